@@ -3,9 +3,9 @@ Akimiski-STEQ interface
 
 This page gives what is seen at the ports and registers of the node
 (``steq_node``) and of its filter partition (``steq_part``), fully enough to
-verify from. The arithmetic behind the sums and taps is in the plan
-(:doc:`plan`). A cycle is one period of ``clk`` (941 ps). ``C`` is the number
-of cycles per (bin, user) pair, 4 at one MAC lane and 2 at two, and ``j = 8k +
+verify from. The arithmetic behind the sums and taps is in the Akimiski-STEQ
+plan. A cycle is one period of ``clk`` (941 ps). ``C`` is the number of cycles
+per (bin, user) pair, 4 at one MAC lane and 2 at two, and ``j = 8k +
 u`` is the index of bin ``k`` and user ``u`` within a block.
 
 Node ports
@@ -284,7 +284,8 @@ Counters stop at their largest value, and a write of any value clears them.
      - 3:0
      - 0
      - bit 0 ``chain_first``, bit 1 ``update_enable``, bit 2 ``start``, bit 3
-       ``power_on`` (request the partitions' supply)
+       ``power_on`` (request the partitions' supply); ``update_enable`` is
+       also cleared whenever the partition reset is asserted
    * - 0x01
      - ``START_DELAY``
      - 8:0
@@ -455,7 +456,8 @@ The TAP has a 4-bit instruction register (capture value 0b0101).
 A BIST run runs March C- at speed on every memory, one type at a time, and
 takes about 8,000 cycles. It overwrites every memory, so the partitions must
 be reset or power-cycled after it. While it runs no pass starts, local sums are
-not queued and error frames are discarded. A memory passes only if its wrapper
+not queued and error frames are discarded. A ``chain_first`` node keeps sending
+its paced beats, with zero added. A memory passes only if its wrapper
 reports the March completed with no mismatch. While isolation is asserted the
 partitions' memories are reported untested and fail.
 

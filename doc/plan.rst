@@ -15,7 +15,7 @@ The node is built in ASAP7 at 1.0625 GHz (941 ps). Four identical hardened
 partitions (``steq_part``, placed as ``u_part0`` to ``u_part3``) hold the
 filters on the switched supply ``VDD_SW``, and the always-on top
 (``steq_node``) holds the chain logic on ``VDD``. Ports, packets and registers
-are in :doc:`interface`.
+are in the Akimiski-STEQ interface.
 
 Arithmetic
 ----------
@@ -107,8 +107,8 @@ partition's partial is
 
 with ``W = W(u,a,k)`` as read and ``X = X(a,k; n)``. The node's local sum is
 the wrapped sum of its partitions' partials. When the pair's update is allowed
-(see :doc:`interface`), with ``E = E(u,k; n-2)``, ``X = X(a,k; n-2)`` and the
-step of ``P(a,k)`` just computed:
+(see the Akimiski-STEQ interface), with ``E = E(u,k; n-2)``,
+``X = X(a,k; n-2)`` and the step of ``P(a,k)`` just computed:
 
 ::
 
@@ -168,3 +168,616 @@ Memories
      - fakeram_256x64
      - the frame of parity ``q`` in store ``q``; word ``j / 2`` holds the
        errors of ``j`` and ``j+1`` in bits 31:0 and 63:32
+
+Floorplan
+---------
+
+The die holds the four partitions in a 2 x 2 array, with the always-on logic
+in a strip along the north edge. The channels between the partitions and the
+ring along the west, south and east edges are 10 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_part0``
+     - south-west
+     - R0
+   * - ``u_part1``
+     - south-east
+     - MY
+   * - ``u_part2``
+     - north-west
+     - R0
+   * - ``u_part3``
+     - north-east
+     - MY
+
+No copy is flipped north to south, so every partition's north edge faces the
+strip and its M6 straps stay at the heights they have in the master. In the
+master the west edge is the outer edge and the east edge is the inner one,
+which faces the centre channel in all four places.
+
+The strip holds the combiner and its queue, the error link and the
+configuration registers, the error store, the block and supply sequencers, the
+TAP and the BIST controller, all beside the always-on bumps. The channels hold
+only the isolation clamps, boundary registers and repeaters, because no bump
+fits over a 10 um channel.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We size the partition from its cells and memories. We take an average cell
+area of 0.146 um\ :sup:`2`, about half that of a ``DFFHQNx1``. This is an
+estimate for a datapath of flops, adders and multipliers in ASAP7, and it will
+be redone from the first synthesis. The 29,000 cells then take about 4,230
+um\ :sup:`2`, and the six SRAMs take 5,270 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 10 20
+
+   * - memory
+     - macro
+     - size (um)
+     - count
+     - area (um\ :sup:`2`)
+   * - tap memories
+     - fakeram_256x128
+     - 16.72 x 84
+     - 2
+     - 2,809
+   * - spectrum ring, sample buffer
+     - fakeram_256x64
+     - 16.72 x 42
+     - 3
+     - 2,107
+   * - power estimates
+     - fakeram7_256x32
+     - 8.36 x 42
+     - 1
+     - 351
+
+At 56% utilization, counting cells and macros against the core area, the
+partition needs about 16,990 um\ :sup:`2`. The die's width is two partitions
+and three 10 um gaps (2W + 30). Its height is two partitions, the south ring,
+the middle channel and the 50 um strip (2H + 70). A square die therefore
+needs W = H + 20, and W x H = 16,990 um\ :sup:`2` gives H = 121 um and W = 140
+um. That outline (16,940 um\ :sup:`2`) is at 56.1%, and the die comes to
+310 x 312 um, which we call 311 um square.
+
+Memory columns
+~~~~~~~~~~~~~~
+
+The SRAMs have their pins on horizontal M4 along one long edge, so they stand
+upright. A column along the partition's west edge holds 84 um of macros,
+either one tap memory or two 42 um macros stacked, because a third 42 um macro
+would need 126 um of the 121 um height. The 336 um of pin edge (2 x 84 + 4 x
+42) therefore needs four columns, which give exactly that. In the master the
+macros are placed MY so that their pins face east, towards the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - column, from the west
+     - macros
+     - signal pins
+   * - 1
+     - sample buffer, power estimates
+     - 214
+   * - 2
+     - spectrum ring 0 and 1
+     - 278
+   * - 3
+     - tap memory 1
+     - 267
+   * - 4
+     - tap memory 0
+     - 267
+
+Columns 1 to 3 are covered by the next column to the east, so each has a pin
+channel 8 um wide in front of it that is kept free of cells. Their signals
+rise to M5 in the channel and cross the columns further east on M5 and M6,
+which the macros leave free (they block M1 to M4 only). Over column 4 that is
+759 signals on the 1,312 M6 tracks of its 84 um height, of which the M6 straps
+take about one in seven. The tap memories are nearest the logic because they
+are accessed in every cycle of a pass. The columns stand on the south edge, so
+the band of about 35 um above them runs along the north edge, where the
+partition's buses leave.
+
+The macro block is 4 x 16.72 + 3 x 8 = 91 um wide. The rest of the outline,
+about 9,200 um\ :sup:`2`, holds the 4,230 um\ :sup:`2` of cells at about 46%,
+which leaves room for the wiring of the complex multipliers behind the tap
+reads.
+
+Pins
+~~~~
+
+.. list-table:: Partition pins (edges of the master)
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - edge
+     - ports
+     - pins
+   * - north, near the centre line
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``pass_*``, ``err_*``,
+       ``cfg_*``, ``tap_wr_*``, ``bist_*``, ``psum_*``, ``idle``, ``ready``
+     - 204
+   * - south, near the centre line
+     - ``sample_valid``, ``sample_first``, ``sample_data``
+     - 26
+   * - east (inner)
+     - ``scan_in``, ``scan_out``
+     - 8
+
+At a pitch of 0.288 um (six M5 tracks) the 204 north pins take 59 um, so they
+fit in the 70 um of the north edge nearest the centre line.
+
+.. list-table:: Node pins
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``clk``, ``rst_n``, ``pwr_req``, ``pwr_good``, the TAP, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 47
+   * - west, beside the strip
+     - ``psum_in_*``, ``err_out_*``
+     - 83
+   * - east, beside the strip
+     - ``psum_out_*``, ``err_in_*``
+     - 83
+   * - south, at the centre channel
+     - ``sample_*``
+     - 104
+
+Strip and channels
+~~~~~~~~~~~~~~~~~~
+
+The two error-store SRAMs stand upright back to back on the centre line of the
+strip (one R0, one MY), with their pins facing the logic on either side. With
+their keep-outs they set the strip at about 50 um. The strip's 15,500
+um\ :sup:`2` then holds the top's 16,000 cells (about 2,340 um\ :sup:`2` at
+the same estimated cell area) and the two macros (1,400 um\ :sup:`2`), which
+leaves plenty of room for the clock and power and for short wires in the
+combiner.
+
+The south partitions' buses leave their north edges into the middle channel,
+where their clamps and boundary registers sit, and run north to the strip.
+Together with the 32 scan signals of all four partitions' inner edges, that is
+440 signals. The centre channel has about 640 vertical tracks on M3, M5 and
+M7, so the buses also use M7 over the inner part of the north partitions,
+where about 1,900 tracks per partition are free of straps. Streams 2 and 3 (52
+signals) run up the lower half of the centre channel from the south pins to
+the north partitions' south edges, and streams 0 and 1 go straight into the
+south partitions.
+
+Clocks and modes
+----------------
+
+``clk`` is the only core clock (941 ps) and enters on the north edge. The top's
+clock tree is built in the strip and reaches the four partition clock pins,
+and every partition builds its own tree from its pin. ``tck`` (40 ns) clocks
+only the TAP and is asynchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 25 45
+
+   * - mode
+     - ``clk``
+     - ``tck``
+     - held
+     - what is timed
+   * - func
+     - 941 ps
+     - 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     - every functional path with the specification's port delays, the BIST
+       bus at rest, and the TAP
+   * - shift
+     - 10 ns
+     - 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_in`` through every chain to ``scan_out``
+   * - mbist
+     - 941 ps
+     - 40 ns
+     - ``scan_en`` 0
+     - the BIST controller through the broadcast bus, the wrappers'
+       multiplexers and the macros to the comparators, at speed
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Both clocks
+carry 30 ps of setup and 10 ps of hold uncertainty, and cells and nets carry
+5% on-chip variation. The fakerams have only a typical view, so their arcs
+carry 10% instead, and every timing figure through a macro is an estimate.
+
+Partition ports are registered on both sides of the boundary, so a path that
+crosses it runs from a register to a register with only wire between them,
+and a clamp on the partition's outputs. The partition's own constraints give
+each side half the period. Because each level is timed alone against those
+budgets, we also time the top flat with the partition netlists.
+
+The clock crossings are ``rst_n``, ``pwr_good`` and ``trst_n`` into ``clk``,
+and the TAP's handshakes with the BIST controller and the status registers.
+Each goes through a synchronizer wrapper, and the two clocks are timed as
+asynchronous groups.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - reset
+     - kind
+     - reaches
+   * - ``rst_n``
+     - synchronized in the top, then synchronous
+     - every register of the top, and through the supply sequencer the
+       partitions
+   * - partition reset
+     - synchronous, from the supply sequencer
+     - every partition register, and while ``test_mode`` is high it follows
+       the synchronized ``rst_n`` alone
+   * - ``trst_n``
+     - asynchronous (``DFFASRHQNx1``)
+     - the TAP only
+
+No ASAP7 scan flop has an asynchronous reset, so ``rst_n`` passes through two
+plain flops and every other register uses it as a synchronous reset. ``clk``
+must therefore run while ``rst_n`` is low, and both assertion and release take
+two cycles. ``trst_n`` defines the TAP's flops even with ``tck`` stopped, and
+they are on no scan chain.
+
+Power domains and grid
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - supply
+     - feeds
+     - switched
+   * - ``VDD``
+     - the top: strip, channels and ring
+     - never
+   * - ``VDD_SW``
+     - the four partitions
+     - off the die, by the board regulator
+   * - ``VSS``
+     - both
+     - never
+
+The UPF declares the three supply ports and two power domains. The top domain
+is ``steq_node`` on ``VDD`` and ``VSS``, and the partition domain holds
+``u_part0`` to ``u_part3`` on ``VDD_SW`` and ``VSS``. It declares no power
+switch, because the regulator switches ``VDD_SW`` off the die, and the supply
+states are ``VDD`` on with ``VDD_SW`` either on or off. One isolation strategy
+covers every output of the partition domain. It clamps to 0 on the parent's
+side, on ``VDD``, enabled by the supply sequencer's isolation signal (active
+high). The clamps are ordinary AND gates in the top's RTL, and the strategy
+describes them rather than asking a tool to insert cells. There is no
+retention, and no level shifter because both rails run at the same voltage.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - along the rows
+     - cell rails, in both levels
+   * - M5, M6
+     - vertical, horizontal
+     - straps in both levels, every 5.4 um, with M6 the partition's top layer
+   * - M7
+     - vertical
+     - over the partitions, ``VDD_SW`` and ``VSS`` straps 0.544 um wide, a
+       pair every 10 um, landing on the partition's M6 straps (about 13% of
+       the M7 tracks)
+   * - M8, M9
+     - horizontal, vertical
+     - the top's power grid, fed from the bumps
+
+The bumps are on a 50 um pitch, about six by six over the die. Those over the
+partitions carry ``VDD_SW`` and ``VSS``, and those over the strip carry
+``VDD`` and ``VSS``. The ``VDD_SW`` and ``VDD`` straps on M8 and M9 are split
+at every partition edge, so the channels and the ring carry only always-on
+straps. ``VSS`` runs through.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop per rail at 1.25 times the full-rate
+workload's power. Drop scales with current, so at the workload's own power the
+limit is 2.4%, and the levels share it because their drops add. The top gets
+1.6% (11.2 mV at 0.7 V) from the bumps to the points where its straps land on
+a partition's M6. Each partition gets 0.8% (5.6 mV) from those points to its
+cells. Sign-off takes the bumps as the top's sources and the landing points as
+the partition's sources. The SRAMs are taken at the specification's power,
+8.4 mW per partition and 2.4 mW for the error store, and the workload run gives
+the activity of the logic.
+
+The channels are fed only through their straps, from the strip and through
+the ring. We estimate their drop as in finding R7 of the Akimiski-STEQ design
+review. The
+loads are the clamps, about 400 boundary registers of the south partitions in
+the middle channel (130 um from the strip), about 100 sample registers at the
+south edge (260 um away), and repeaters. At about 5 uA a flop (2.5 uA for its
+clock, as in R7, and as much again for data, clamps and repeaters) they draw
+2.0 mA and 0.5 mA. The straps have about 0.022 ohm per um (3 ohm over 136 um,
+from R7), so each half of the centre channel is about 2.9 ohm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - feed (estimate)
+     - drop
+     - share of 0.7 V
+   * - centre channel alone
+     - 8.7 mV
+     - 1.25%
+   * - centre channel and ring
+     - 4.5 mV
+     - 0.65%
+
+The ring path from the strip down the west or east edge and along the middle
+channel is about 280 um, and the two in parallel with the centre channel bring
+the feed to about 1.5 ohm. That leaves about 6.7 mV of the top's 11.2 mV for
+the path from the bumps into the strip. If the top IR run shows more, the
+south partitions' boundary registers move into the strip, which they reach in
+one cycle over 130 um of M7, and the channels keep only clamps and repeaters.
+
+Test
+----
+
+Each partition has four scan chains and the top has two, 18 in all, so no
+chain crosses a supply. Chains 4p to 4p+3 run through partition p and chains
+16 and 17 through the top. A partition's scan pins are on its inner edge, and
+the top brings them down the centre channel from the north pins. The chains of
+a level are balanced to within 10% of each other. Synthesis maps to
+``DFFHQN`` flops and a flow script swaps each for the ``SDFH`` scan flop of the
+same drive, because the platform's stock flow does no scan replacement in
+ASAP7. The TAP's flops are on no chain. While ``test_mode`` is high the clamps
+stay open, ``pwr_req`` stays high and the partition reset follows ``rst_n``, so
+the chains see powered partitions whatever the sequencer's flops hold.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller runs March C- at speed on all 26 memories, one macro type
+at a time, with every memory of that type driven in parallel by the broadcast
+bus (the error store goes with the other 256x64 macros). March C- makes ten
+accesses per word:
+
+::
+
+    up or down (w0); up (r0, w1); up (r1, w0);
+    down (r0, w1); down (r1, w0); up or down (r0)
+
+That is 2,560 cycles per type and 7,680 for the three, about 8,000 cycles (7.5
+us) with the steps between elements. Each wrapper compares its own read data
+and keeps sticky fail and done bits, and a memory passes only when its done
+bit is set and its fail bit is clear. The partitions' bits return through the
+clamps and are reported untested while isolation is asserted. The data
+background is one bit repeated over the word, so coupling between bits of one
+word is not targeted.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register, and
+``trst_n`` resets it asynchronously. It starts the BIST and reads registers
+through handshakes into ``clk``, which accept requests only while the
+synchronized ``trst_n`` is high. Its instructions are in the Akimiski-STEQ
+interface, section Test access port.
+
+Sizes and margins
+-----------------
+
+The cell counts are the plan's estimates and will be replaced by the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - level
+     - unit
+     - cells (estimate)
+   * - partition
+     - FFT
+     - 9,000
+   * - partition
+     - MAC lane (one)
+     - 9,000
+   * - partition
+     - power normalization
+     - 2,500
+   * - partition
+     - memory collars
+     - 3,000
+   * - partition
+     - sample buffer, ring, schedule and ports
+     - 5,500
+   * - partition
+     - total
+     - 29,000
+   * - top
+     - combiner and queue
+     - 5,000
+   * - top
+     - BIST and TAP
+     - 3,500
+   * - top
+     - error link and registers
+     - 2,500
+   * - top
+     - error store control
+     - 1,500
+   * - top
+     - sequencers, clamps, boundary registers
+     - 3,500
+   * - top
+     - total
+     - 16,000
+
+The node is then 4 x 29,000 + 16,000 = 132,000 cells and 26 SRAMs. A second
+MAC lane would add about 9,000 cells per partition and bring the node to about
+168,000, so we plan one lane (``MAC_LANES`` = 1) and check that choice against
+the first synthesis.
+
+Every port is registered next to its pin, and the period left inside the
+node is what remains after the specification's outside delay and 30 ps of
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - delay outside
+     - left inside
+   * - ``sample_*``
+     - 376 ps
+     - 535 ps
+   * - ``psum_in_*``, ``psum_out_*``
+     - 471 ps
+     - 440 ps
+   * - ``err_in_*``, ``err_out_*``
+     - 423 ps
+     - 488 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - item
+     - target
+     - plan
+   * - error latency, ``err_in`` to ``err_out``
+     - at most 3 cycles
+     - 2 cycles
+   * - partial-sum latency, ``psum_in`` to ``psum_out``
+     - at most 5 cycles
+     - at most 5 cycles
+   * - combiner queue
+     - an upstream beat meets its local sum
+     - 32 entries of 48 bits (1,536 flops), so a beat may lag its local sum
+       by up to ``28*C`` cycles
+   * - partition utilization
+     - 56%
+     - 56.1%, about 46% in the logic area
+   * - channels
+     - at most 10 um
+     - 10 um
+   * - static IR drop at the workload's power
+     - 2.4%
+     - 1.6% top, 0.8% partition
+   * - SLVT cells
+     - at most 35% per level
+     - LVT preferred in synthesis
+
+Verification plan
+-----------------
+
+The reference model is a bit-exact model of the node written from this plan
+and the Akimiski-STEQ interface. It computes every partial, beat, error-link
+word, tap and counter from the same stimulus that the testbench drives. The
+self-checking testbench is written from the interface by an engineer who does
+not write the RTL. It compares every output word with the model, and checks
+the cycle of every event to which the interface gives a cycle. Every run also
+carries the tap-memory wrapper's assertion that a read and a write never meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - what it drives and checks
+     - design review
+   * - workload
+     - Every antenna at 16.60 Msps, every user and lane busy, error frames
+       from the model, for at least 256 blocks. Pass starts exactly ``512*C``
+       cycles apart, no ring overrun, every beat and tap. Prints the
+       throughput and latency figures and writes the activity for power.
+     - R2, R10
+   * - chain_first
+     - ``chain_first`` set, partitions on and then off. Beat ``j`` of every
+       pass at its cycle, with the local sum or zero.
+     - R1
+   * - power
+     - Power-down in mid-traffic, a quick mute and unmute, ``pwr_good``
+       dropped in operation, power-up, and a tap reload with writes aimed at
+       words in flight. The last block's sums beat by beat, the sequencer
+       states, and the taps after the reload.
+     - R3, R4, R9
+   * - resets
+     - Each reset alone in mid-traffic, ``rst_n`` in mid-frame, and an
+       access in the first cycle after each reset ends.
+     - S2
+   * - sync
+     - Syncs at several distances from a block boundary, including just
+       inside and outside 128 cycles. Block parities, the ignored-sync
+       counter and the sums.
+     - R5
+   * - frames
+     - Frames in time, just in time, too late, and with headers just outside
+       each edge of their window. Taps pair by pair and the update counters.
+     - R11, R16, S4
+   * - silent
+     - A gap of 10 upstream beats at full rate, the upstream link silent for
+       3,500 cycles, and a full queue. Every later beat and the combiner
+       counters.
+     - R12, S1
+   * - bist
+     - BIST through the TAP with the partitions on and off, with
+       ``test_mode`` high from power-on, and with a fault forced in one
+       memory of each type. The BIST registers, and no pass during the run.
+     - R15, S3
+   * - packets
+     - Register writes (with unknown addresses), tap writes back to back,
+       enumeration, broadcast and foreign addresses, unknown types, and a
+       header that ends a packet. Registers read through the TAP, taps, and
+       every forwarded word.
+     -
+   * - start
+     - A reset in mid-traffic, samples before ``start``, then ``START_DELAY``
+       and ``start``. The first block and every pass time after it.
+     - S5
+
+Sign-off runs the testbench on RTL and netlists, mutants from the first
+landing whose testbench passes, and coverage from RTL freeze on. A mutant that
+survives gets a better test. Our own scripts cover the rest:
+
+* a scan shift simulation through all 18 chains on the scanned netlist, with
+  the supply sequencer's flops loaded with every value (R14),
+* a four-state simulation in Icarus from unknown flops, with ``tck`` stopped,
+  in which no control output is unknown after reset (R4, R13),
+* flat timing of the top with the partition netlists, in every mode,
+* a power-down simulation on the final netlist, in which every partition
+  register and output is unknown while ``VDD_SW`` is off, no unknown reaches a
+  top flop or output, the chain sums stay exact, and after power-up and reload
+  the workload matches the model (R3, R4, R9).
+
+The layout runs that close the remaining findings are the floorplan check and
+the global route of each level (R6), the partition IR run (R8) and the top IR
+run (R7, R8). None of the bench or layout runs has been made yet, and every
+layout figure in this plan is an estimate.

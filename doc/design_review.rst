@@ -1,0 +1,239 @@
+Akimiski-STEQ design review
+===========================
+
+The plan was reviewed by working concrete cases through it: area and pins
+against the floorplan, timing and IR budgets, the clock and power plans, and
+the node's own hazards. Each row below gives the failing case, its severity,
+the fix now in the plan or the interface (or the reason for none), and the
+bench run or layout run that covers it. The bench runs are described in the
+Akimiski-STEQ plan, section Verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The node at the upstream end of the chain receives no beats on
+       ``psum_in``. Its combiner only sends when a beat arrives, so its queue
+       fills and no sum ever reaches the nodes downstream or the head.
+     - Register bit ``chain_first``. That node sends one beat per (bin, user)
+       pair, paced by the block sequencer, with the local sum or zero. The
+       sequencer keeps counting while the partitions are off.
+     - chain_first run, partitions on and off
+   * - R2
+     - serious
+     - At one lane a block of samples and a pass both take 2,048 cycles. If a
+       pass waited for the last write-back of the one before (about 8
+       cycles), passes would come 2,056 cycles apart (16.54 Msps), and after
+       about 220 blocks the FFT would overwrite the ring slot still in use.
+     - Pass n+1 reads its first tap word in the cycle after pass n reads its
+       last. The start delay is applied once, to align the node with the
+       chain, and never per block.
+     - workload run, at least 256 blocks at 16.60 Msps, with pass starts
+       checked to be exactly ``512*C`` cycles apart
+   * - R3
+     - serious
+     - Power-down isolated the partitions when the pass ended, while the
+       last partials (bin 63, users 6 and 7) were still in the lane pipeline.
+       That block's sums then lost this node's antennas for two beats.
+     - Power-down stops new passes, waits for the partitions' idle flag (no
+       partial in any register), and only then isolates.
+     - power run, power-down simulation
+   * - R4
+     - serious
+     - The supply sequencer trusted a stale ``pwr_good``. A mute followed
+       within a few cycles by an unmute saw ``pwr_good`` still high and opened
+       the clamps just before the regulator removed ``VDD_SW``. A regulator
+       trip in operation was not seen at all. Unknowns reached ``psum_out``.
+     - A fall of the synchronized ``pwr_good`` asserts isolation and the
+       partition reset at once. ``pwr_req`` rises only after ``pwr_good`` has
+       been low for a programmed time. The regulator must drop ``pwr_good``
+       before the rail falls.
+     - four-state simulation, power-down simulation, power run
+   * - R5
+     - serious
+     - A sync packet reaches the nodes of the chain up to about 21 cycles
+       apart. When a block boundary falls in between, some nodes apply the
+       new parity a block later than others, add nothing from then on and
+       read the wrong error buffer.
+     - A node ignores and counts a sync that arrives within 128 cycles of one
+       of its own block boundaries. The chain head keeps its syncs clear of
+       the block boundaries, by the rule derived in the Akimiski-STEQ
+       integration notes, section Chain head.
+     - sync run
+   * - R6
+     - serious
+     - The six partition SRAMs need 336 um of pin edge (2 x 84 + 4 x 42 um).
+       Single columns along the outer edges of a 131 um square partition give
+       about 245 um, and the error-store SRAMs do not fit a 25 um strip. Turned
+       by 90 degrees, their M4 pins land on an edge that horizontal M4 cannot
+       reach.
+     - SRAMs stand upright in columns along the partition's outer edge, with
+       a pin channel in front of every covered column. The partition outline
+       is drawn from the columns, the north strip is about 50 um high, and
+       the partition is about 20 um wider than it is tall.
+     - floorplan check, global route of each level
+   * - R7
+     - serious
+     - The combiner, its 1,536-bit queue and the link stages sat at the
+       centre of the die, 136 um from the nearest always-on bump. Their clock
+       pins alone draw about 4 mA, about 12 mV through the channel straps,
+       more than the top's 1.6% share of 0.7 V (11.2 mV).
+     - The combiner, queue, error link and registers move into the north
+       strip beside the always-on bumps. The channels keep only clamps,
+       boundary registers and repeaters, and the plan estimates the drop
+       along the channel straps.
+     - top IR
+   * - R8
+     - moderate
+     - M6 and M8 both run horizontally, so the top's M8 and M9 grid has
+       nothing with which to reach a partition's M6 straps. A partition fed
+       on all its M6 pins reads under 1% and proves nothing.
+     - Vertical M7 straps over the partitions join M8 to the partitions' M6
+       straps. No partition copy is flipped north to south. The partition's
+       IR sources are the points where the top's straps land on its M6.
+     - partition IR, top IR
+   * - R9
+     - moderate
+     - After power-up the host reloads taps while passes run. A host write
+       between a word's read and its write-back is lost, and with ``P`` grown
+       from zero the first steps are about 5.7 times their steady size, so
+       the reloaded taps diverge.
+     - Register bit ``update_enable``, which reset clears and which the host
+       keeps clear until the taps are reloaded. A tap write to a word in
+       flight replaces its write-back. ``P`` starts at a
+       programmed floor.
+     - power run with tap writes aimed at in-flight words, power-down
+       simulation
+   * - R10
+     - moderate
+     - Alternating tap words between the two tap memories keeps reads apart
+       from write-backs only for some latencies. With L = 8 at one lane the
+       write-back of word 0 meets the read of word 2, and at two lanes every
+       L that is a multiple of 4 collides.
+     - Write-back latency L = 2 (mod 4).
+     - assertion in the tap-memory wrapper, in every bench run
+   * - R11
+     - moderate
+     - If the whole error frame of block n-2 had to arrive before pass n, the
+       head would have about 450 cycles at two lanes, less than an inverse
+       and forward FFT for eight users take, so every pass would skip its
+       update.
+     - A pass updates once the frame's header has arrived, reading the store
+       behind its write pointer. A pair whose error is not yet written is not
+       updated, and a counter records it.
+     - frames run, with a frame just in time and one too late
+   * - R12
+     - moderate
+     - After an upstream node is reset, 32 local sums of an earlier block
+       wait in the queue, and beats of a later block with the same parity
+       then match them.
+     - The queue drops its oldest entry when full and is emptied after 128
+       cycles (64 at two lanes) with no upstream beat.
+     - silent run, upstream link silent for 3,500 cycles in mid-traffic
+   * - R13
+     - moderate
+     - ``trst_n`` acted only through ``tck`` edges. With ``tck`` stopped, the
+       TAP's flops were unknown after power-up, and a random BIST start could
+       clear the taps in operation.
+     - ``trst_n`` resets the TAP asynchronously, and the TAP is on no scan
+       chain. The ``clk`` side accepts TAP requests only while the
+       synchronized ``trst_n`` is high.
+     - four-state simulation with ``tck`` stopped
+   * - R14
+     - moderate
+     - ``pwr_req`` comes from a scanned flop, so during shift it follows the
+       scan data, and the regulator may remove ``VDD_SW`` in mid-shift.
+     - While ``test_mode`` is high, ``pwr_req`` is held high and isolation is
+       held off.
+     - scan shift simulation, with the supply sequencer's flops loaded with
+       every value
+   * - R15
+     - minor
+     - With the partitions off, their BIST fail bits come back through the
+       clamps as 0, so BIST reports a pass for memories it never tested.
+     - While isolation is asserted, BIST reports the partitions' memories as
+       untested and failed.
+     - bist run with the partitions off
+   * - R16
+     - minor
+     - The error store is read ahead of the pass start, but arrival was
+       judged at the pass start, so the last word pair's write and the first
+       read met on one single-port memory.
+     - Arrival is judged at the first error read, as part of the R11 fix.
+     - frames run
+
+Second review
+-------------
+
+A second review worked the interface page through the same kind of cases and
+found five more faults. Their fixes are in the Akimiski-STEQ interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - One lane at full rate. Node 3 is reset for 40 cycles, so node 4 misses
+       upstream beats 100 to 109 while its queue holds local sums 100 to 110.
+       Beat 110 leaves with zero added and sum 110 stays at the head of the
+       queue. Every later beat then finds an earlier head, and at full rate
+       the queue is never flushed, so node 4's 16 antennas stay lost.
+     - On a miss, every queued sum whose tag equals the forwarded beat's tag
+       or is earlier is dropped. A local sum whose beat has already left is
+       dropped as it arrives.
+     - silent run, a gap of 10 beats at full rate with every later beat
+       checked
+   * - S2
+     - serious
+     - A node leaving reset in mid-frame forwards the rest of an error frame.
+       Error words carry no index, so the nodes upstream store the remaining
+       errors under the wrong bins and users.
+     - After reset the node neither forwards nor decodes error-link words
+       until the next word with ``sop``. The nodes upstream see the rest of
+       the frame as missing words and leave those taps without an update.
+     - resets run, ``rst_n`` in mid-frame
+   * - S3
+     - moderate
+     - With ``test_mode`` high from power-on, the supply sequencer stays off
+       and holds the partition reset, so the partitions' memories are never
+       marched and their BIST can pass untested.
+     - While ``test_mode`` is high the partition reset follows the
+       synchronized ``rst_n`` alone. A memory passes only when its wrapper
+       reports the March completed with no mismatch.
+     - bist run with ``test_mode`` high from power-on
+   * - S4
+     - moderate
+     - An error frame that arrives late is taken for the next frame of the
+       same parity, because the header carries only one parity bit. A later
+       pass then updates its taps with errors two blocks older than it
+       expects.
+     - A frame header is accepted only between the first error read of the
+       pass of opposite parity and that of its own pass. Other headers are
+       discarded and counted. The accepted header is forgotten when the pass
+       that used it ends.
+     - frames run, with a header just outside each edge of its window
+   * - S5
+     - serious
+     - After a reset in mid-traffic the node starts its first block before
+       the host can write ``START_DELAY``. The delay is counted only once, so
+       the node stays out of step with the chain and all its local sums miss.
+     - Register bit ``start``, cleared by reset and set by the host after it
+       writes ``START_DELAY``. The first ``sample_first[0]`` after it begins
+       block 0.
+     - start run
