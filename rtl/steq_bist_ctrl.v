@@ -69,6 +69,7 @@ module steq_bist_ctrl (
   wire element_end;
   wire march_end;
   wire [25:0] untested_now;
+  wire [25:0] isolated_memories;
 
   // March C- elements
   // 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
@@ -163,7 +164,8 @@ module steq_bist_ctrl (
   end
 
   // Result
-  assign untested_now = ~mem_done | ((iso_seen || iso) ? PARTITION_MEMORIES : 26'd0);
+  assign isolated_memories = (iso_seen || iso) ? PARTITION_MEMORIES : 26'd0;
+  assign untested_now = ~mem_done | isolated_memories;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -184,7 +186,7 @@ module steq_bist_ctrl (
       running <= 1'b0;
       done <= 1'b1;
       pass <= ~|mem_fail && ~|untested_now;
-      fail_reg <= mem_fail;
+      fail_reg <= mem_fail | isolated_memories;
       untested_reg <= untested_now;
     end else if (running && iso) begin
       iso_seen <= 1'b1;

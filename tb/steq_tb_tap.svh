@@ -1,0 +1,100 @@
+// Test access port
+// We drive tms and tdi on the falling edge of tck and take tdo on the rising edge.
+
+  localparam logic [3:0] IDCODE = 4'h1;
+  localparam logic [3:0] REG_ADDR = 4'h2;
+  localparam logic [3:0] REG_DATA = 4'h3;
+  localparam logic [3:0] BIST = 4'h4;
+
+  task automatic tap_step(input bit mode, input bit data, output logic out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  task automatic tap_move(input bit mode);
+    logic unused;
+    tap_step(mode, 0, unused);
+  endtask
+
+  task automatic tap_reset();
+    repeat (5) tap_move(1);
+    tap_move(0);
+  endtask
+
+  // From Run-Test/Idle through a shift of n bits and back
+  task automatic tap_shift(input int n, input logic [31:0] data, output logic [31:0] captured);
+    logic out;
+    captured = '0;
+    for (int i = 0; i < n; i++) begin
+      tap_step(i == n - 1, data[i], out);
+      if (out !== 1'b0 && out !== 1'b1)
+        fail("tdo unknown while shifting");
+      captured[i] = out;
+    end
+    tap_move(1);
+    tap_move(0);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [31:0] captured;
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    tap_shift(4, code, captured);
+    if (captured[3:0] !== 4'b0101)
+      fail($sformatf("instruction register captured %b, not 0101", captured[3:0]));
+  endtask
+
+  task automatic tap_data(input int n, input logic [31:0] data, output logic [31:0] captured);
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    tap_shift(n, data, captured);
+  endtask
+
+  task automatic read_register(input int register, output logic [31:0] value);
+    logic [31:0] unused;
+    tap_instruction(REG_ADDR);
+    tap_data(8, register, unused);
+    tap_instruction(REG_DATA);
+    tap_data(32, 0, value);
+  endtask
+
+  task automatic check_register(input int register, input logic [31:0] expected, input logic [31:0] mask = '1,
+                                input string what = "");
+    logic [31:0] value;
+    read_register(register, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %02h %s reads %h, expected %h (mask %h)", register, what, value, expected, mask));
+    else
+      $display("[%0d] register %02h %s reads %h", cycle, register, what, value);
+  endtask
+
+  task automatic start_bist();
+    logic [31:0] unused;
+    tap_instruction(BIST);
+    tap_data(1, 1, unused);
+  endtask
+
+  // Polls BIST_STATUS until done, then checks pass and the per-memory bits.
+  task automatic finish_bist(input bit pass_expected, input logic [31:0] fail_expected,
+                             input logic [31:0] untested_expected);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      wait_cycles(2000);
+      read_register(BIST_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 8);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0 || status[2] !== pass_expected)
+      fail($sformatf("BIST_STATUS %h, expected done with pass %0b", status, pass_expected));
+    else
+      $display("[%0d] BIST done, pass %0b", cycle, status[2]);
+    check_register(BIST_FAIL, fail_expected, 32'h03ff_ffff, "BIST_FAIL");
+    check_register(BIST_UNTESTED, untested_expected, 32'h03ff_ffff, "BIST_UNTESTED");
+  endtask

@@ -1,0 +1,595 @@
+// Runs
+
+  localparam int FAST_TIMING = 32'h0200_0040;
+
+  // Common steps
+
+  task automatic bench_init();
+    rst_n = 0;
+    trst_n = 0;
+    tms = 1;
+    tdi = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    sample_valid = '0;
+    sample_first = '0;
+    sample_data = '0;
+    psum_in_valid = 0;
+    psum_in_data = '0;
+    err_in_valid = 0;
+    err_in_sop = 0;
+    err_in_data = '0;
+    pwr_good = 0;
+    regulator_auto = 1;
+    regulator_count = 0;
+    good_low = 0;
+    last_req = 0;
+    checking = 0;
+    node_address = SELF;
+    ctrl_shadow = 0;
+    min_low_cycles = 'h400;
+    prestart_loud = 0;
+    reset_rise = 0;
+    link_live = 0;
+    frame_end = 0;
+    quiet_from = 0;
+    quiet_to = 0;
+    gap_pass = -1;
+    gap_pair = 0;
+    fixed_delay = 0;
+    resume_missed = 0;
+    epoch = 0;
+    stream_base = 0;
+    node_offset = 0;
+    gap_block = NEVER;
+    psum_latency_max = 0;
+    err_latency_max = 0;
+    beats_checked = 0;
+    words_forwarded = 0;
+    for (int n = 0; n < MAX_PASSES; n++) begin
+      parity[n] = n % 2;
+      contribution[n] = (n < passes) ? EXACT : ZERO;
+      pass_first_beat[n] = 0;
+      pass_wrong[n] = 0;
+    end
+  endtask
+
+  // rst_n low from cycle fall, high again in cycle fall + length
+  task automatic pulse_reset(input longint fall, input int length);
+    at(fall);
+    rst_n = 0;
+    checking = 0;
+    epoch++;
+    at(fall + 6);
+    beats_expected.delete();
+    forward_expected.delete();
+    link_live = 0;
+    node_address = SELF;
+    ctrl_shadow = 0;
+    min_low_cycles = 'h400;
+    at(fall + 7);
+    checking = 1;
+    at(fall + length);
+    rst_n = 1;
+    reset_rise = fall + length;
+  endtask
+
+  task automatic bringup(input bit power, input logic [31:0] timing, input bit stray = 0);
+    bench_init();
+    at(10);
+    trst_n = 1;
+    at(12);
+    checking = 1;
+    at(20);
+    rst_n = 1;
+    reset_rise = 20;
+
+    // Words without sop right after reset must be neither forwarded nor decoded
+    if (stray) begin
+      send_word(21, 0, header(2, SELF, START_DELAY));
+      send_word(22, 0, 32'h111);
+    end
+    tap_ready = 0;
+    fork
+      begin
+        tap_reset();
+        tap_ready = 1;
+      end
+    join_none
+    write_register(STEP, params[3]);
+    write_register(PWR_FLOOR, params[4]);
+    write_register(START_DELAY, start_delay);
+    if (timing != 32'h0400_0100)
+      write_register(PWR_TIMING, timing);
+    if (power) begin
+      write_register(CTRL, POWER_ON);
+      wait_powered(timing[15:0]);
+    end
+    link_idle();
+    while (!tap_ready)
+      @(negedge clk);
+  endtask
+
+  // Streams start two blocks ahead of node block 0 with words the node must
+  // ignore, and start is set in the middle of the block before block 0.
+  task automatic start_node(input int bits, input int last_block);
+    stream_base = cycle + 2 * BLOCK + 400;
+    node_offset = 2;
+    fork
+      drive_samples(0, last_block + 2);
+    join_none
+    at(F(-1) + 1000);
+    write_register(CTRL, bits | START);
+  endtask
+
+  task automatic report_pass_spacing(input int first, input int last);
+    longint spacing;
+    real msps;
+    for (int n = first + 1; n <= last; n++) begin
+      spacing = pass_first_beat[n] - pass_first_beat[n - 1];
+      if (spacing != BLOCK)
+        fail($sformatf("passes %0d and %0d start %0d cycles apart, not %0d", n - 1, n, spacing, BLOCK));
+    end
+    spacing = (pass_first_beat[last] - pass_first_beat[first]) / (last - first);
+    msps = 32.0 / (spacing * period_ns) * 1000.0;
+    $display("FIGURE msps_per_antenna %.2f", msps);
+  endtask
+
+  // Full-rate workload: every stream, pair and lane busy, updates on, error
+  // frames for every pass. Passes 0 to 6 add to upstream beats; after one idle
+  // block period passes 7 to 9 run in chain_first mode, where their beats are
+  // paced by the node and show the spacing of its passes.
+  task automatic run_workload();
+    watchdog(60000);
+    load_scenario("workload");
+    bringup(1, 32'h0400_0100);
+    fork
+      check_register(STATUS, 32'h0000_000e, 32'h0000_000f, "STATUS after power-up");
+    join_none
+    load_taps(0, tap_pairs);
+    link_idle();
+    gap_block = params[10];
+    start_node(POWER_ON | UPDATE_ENABLE, blocks - 1);
+    fork
+      drive_beats(0, params[11] - 1);
+      drive_frames(1, passes - 1);
+      expect_paced(params[11], passes - 1);
+    join_none
+    at(T(params[11] - 1) + 2600);
+    write_register(CTRL, POWER_ON | UPDATE_ENABLE | START | CHAIN_FIRST);
+    at(T(passes - 1) + BLOCK + 100);
+    report_pass_spacing(params[11], passes - 1);
+    check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT (pass 0 skipped)");
+    check_register(COMBINE_COUNT, 32'h0000_0000, '1, "COMBINE_COUNT");
+    $display("FIGURE psum_latency_cycles %0d", psum_latency_max);
+    $display("FIGURE err_latency_cycles %0d", err_latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (beats_checked != passes * PAIRS)
+      fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
+  endtask
+
+  // chain_first with the partitions on, then powered down in the middle of pass 2
+  task automatic run_chain();
+    watchdog(30000);
+    load_scenario("basic");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    contribution[3] = ZERO;
+    contribution[4] = ZERO;
+    start_node(POWER_ON | CHAIN_FIRST, blocks - 1);
+    fork
+      expect_paced(0, passes - 1);
+      drive_ignored_beats(T(0), T(passes - 1) + BLOCK);
+    join_none
+    at(T(2) + 1000);
+    write_register(CTRL, START | CHAIN_FIRST);
+    at(T(passes - 1) + BLOCK + 100);
+    if (pwr_req !== 1'b0)
+      fail("pwr_req still high after power-down");
+    if (beats_checked != passes * PAIRS)
+      fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
+  endtask
+
+  // Power-down in mid-traffic, power-up with memory clear and a tap reload
+  // aimed at words in flight, then a quick mute and unmute and a regulator trip.
+  task automatic aimed_reload(input int n, input int part, input int odd);
+    longint t;
+    for (int j = odd; j < reload_pairs; j += 2) begin
+      t = T(n) + C * j - 8 + j / 2;
+      write_taps(t - 4, 4 * tap_pairs + 4 * j + part, j, part);
+    end
+  endtask
+
+  task automatic plain_reload(input longint earliest, input int part);
+    for (int j = 0; j < reload_pairs; j++)
+      write_taps(earliest, 4 * tap_pairs + 4 * j + part, j, part);
+  endtask
+
+  task automatic run_power();
+    longint trip;
+    watchdog(50000);
+    load_scenario("power");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    for (int n = power_down_pass + 1; n < reload_block; n++)
+      contribution[n] = ZERO;
+    for (int n = passes; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    start_node(POWER_ON | UPDATE_ENABLE, blocks + 2);
+    fork
+      drive_beats(0, passes + 2);
+      drive_frames(1, passes - 1);
+    join_none
+
+    // Power-down and power-up
+    at(T(power_down_pass) + 1000);
+    write_register(CTRL, START);
+    at(T(power_down_pass + 1) + 500);
+    write_register(CTRL, START | POWER_ON);
+    at(T(reload_block - 2) - 200);
+    if (pwr_req !== 1'b1 || pwr_good !== 1'b1)
+      fail("partitions not powered again before the reload");
+    aimed_reload(reload_block - 2, 2, 0);
+    plain_reload(T(reload_block - 2) + 400, 0);
+    plain_reload(T(reload_block - 2) + 400, 1);
+    at(T(reload_block - 1) - 40);
+    aimed_reload(reload_block - 1, 2, 1);
+    plain_reload(T(reload_block - 1) + 400, 3);
+    at(T(reload_block - 1) + 1200);
+    write_register(CTRL, START | POWER_ON | UPDATE_ENABLE);
+
+    // Quick mute and unmute in the last pass with sums
+    at(T(passes - 1) + 1000);
+    write_register(CTRL, START);
+    wait_cycles(3);
+    write_register(CTRL, START | POWER_ON);
+    at(T(passes - 1) + BLOCK + 200);
+    if (pwr_req !== 1'b0)
+      fail("pwr_req did not drop after the mute");
+    wait_powered(64);
+
+    // Regulator trip while running
+    trip = cycle + 300;
+    at(trip);
+    regulator_auto = 0;
+    pwr_good = 0;
+    at(trip + 8);
+    if (pwr_req !== 1'b0)
+      fail("pwr_req still high 8 cycles after power-good fell");
+    at(trip + 100);
+    regulator_auto = 1;
+    wait_powered(64);
+    at(T(passes + 2) + BLOCK + 200);
+    check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT");
+  endtask
+
+  // Resets: trst_n alone, a power cycle, then rst_n alone, each in mid-traffic
+  task automatic run_resets();
+    logic [31:0] id;
+    logic [31:0] unused;
+    longint fall;
+    watchdog(40000);
+    load_scenario("basic");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    for (int n = 2; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    start_node(POWER_ON, blocks - 1);
+    fork
+      drive_beats(0, passes - 1);
+    join_none
+
+    // Test reset, then an access in the first tck cycle after it
+    at(T(0) + 500);
+    @(negedge tck);
+    trst_n = 0;
+    tms = 0;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    tap_move(0);
+    tap_instruction(IDCODE);
+    tap_data(32, 0, id);
+    if (id !== 32'h1005_7e01)
+      fail($sformatf("IDCODE %h after trst_n", id));
+
+    // Partitions' reset through a power cycle
+    at(T(1) + 1000);
+    write_register(CTRL, START);
+    at(T(2) + 200);
+    write_register(CTRL, START | POWER_ON);
+
+    // Core reset, with a beat and a header in the first cycle after it
+    fall = T(3) + 700;
+    quiet_from = fall - 12;
+    quiet_to = fall + 14;
+    pulse_reset(fall, 10);
+    send_word(cycle + 1, 1, header(2, SELF, START_DELAY));
+    send_word(cycle + 1, 0, 32'h0ab);
+    at(cycle + 1);
+    psum_in_valid = 1;
+    psum_in_data = {$urandom, $urandom};
+    begin
+      beat_t e;
+      e.arrived = cycle;
+      e.due = cycle + 5;
+      e.paced = 0;
+      e.mode = ZERO;
+      e.pass = -1;
+      e.pair = 0;
+      e.tag = psum_in_data[47:38];
+      e.data = psum_in_data[37:0];
+      e.sum = '0;
+      beats_expected.push_back(e);
+    end
+    at(cycle + 1);
+    psum_in_valid = 0;
+    at(T(passes - 1) + BLOCK + 100);
+    check_register(START_DELAY, 32'h0ab, 32'h1ff, "START_DELAY written in the first cycle after reset");
+    check_register(CTRL, 32'h0, 32'hf, "CTRL after reset");
+    if (pwr_req !== 1'b0)
+      fail("pwr_req high after rst_n");
+  endtask
+
+  // Sync packets. The node starts one block out of step with the chain, as
+  // after a reset of its own, so its sums meet no beat until a sync moves the
+  // parity of its block 3. A second sync within 128 cycles of a block boundary
+  // must be ignored. Beats stop for a while before pass 3 so that the combiner
+  // empties its queue of sums with the wrong parity.
+  task automatic run_sync();
+    watchdog(30000);
+    load_scenario("basic");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    for (int n = 0; n < MAX_PASSES; n++)
+      parity[n] = (n + 1) % 2;
+    for (int n = 0; n < 3; n++)
+      contribution[n] = ANY;
+    start_node(POWER_ON, blocks - 1);
+    quiet_from = T(3) - 250;
+    quiet_to = T(3) + 30;
+    fork
+      drive_beats(0, passes - 1);
+    join_none
+    at(F(2) + 1000);
+    send_word(F(2) + 1002, 1, header(5, BROADCAST, parity[3]));
+    at(F(4) - 100);
+    send_word(F(4) - 60, 1, header(5, SELF, 1 - parity[4]));
+    at(T(passes - 1) + BLOCK + 100);
+    check_register(LINK_COUNT, 32'h0000_0001, '1, "LINK_COUNT (one ignored sync)");
+  endtask
+
+  // Error frames just in time, half late, missing and discarded
+  task automatic run_frames();
+    watchdog(45000);
+    load_scenario("frames");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    start_node(POWER_ON | UPDATE_ENABLE, blocks - 1);
+    fork
+      drive_beats(0, passes - 1);
+      drive_frames(1, passes - 1);
+    join_none
+    at(T(passes - 1) + BLOCK + 100);
+    check_register(UPDATE_COUNT, 32'h0004_0100, '1, "UPDATE_COUNT (256 unwritten, 4 skipped)");
+    check_register(LINK_COUNT, 32'h0001_0000, '1, "LINK_COUNT (one discarded header)");
+    write_register(UPDATE_COUNT, 32'h1234);
+    link_idle();
+    check_register(UPDATE_COUNT, 32'h0, '1, "UPDATE_COUNT after a write");
+  endtask
+
+  // Upstream link silent for 3,500 cycles, and a gap of ten beats
+  task automatic run_upstream();
+    int skipped;
+    int misses;
+    int drops;
+    watchdog(35000);
+    load_scenario("basic");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    start_node(POWER_ON, blocks - 1);
+    fixed_delay = 1;
+    quiet_from = T(1) + C * 200 + 40;
+    quiet_to = quiet_from + 3500;
+    gap_pass = 4;
+    gap_pair = 20;
+    fork
+      drive_beats(0, passes - 1);
+    join_none
+    at(T(passes - 1) + BLOCK + 300);
+    skipped = passes * PAIRS - beats_checked;
+    misses = 1;
+    drops = skipped + 1;
+    if (resume_missed) begin
+      misses++;
+      drops++;
+    end
+    $display("[%0d] %0d beats skipped, first beat after the silence %s", cycle, skipped,
+             resume_missed ? "missed" : "met its sum");
+    check_register(COMBINE_COUNT, {drops[15:0], misses[15:0]}, '1, "COMBINE_COUNT");
+  endtask
+
+  // BIST in test mode from power-on, then with the partitions off and on
+  task automatic run_bist();
+    watchdog(70000);
+    load_scenario("basic");
+    bench_init();
+    test_mode = 1;
+    regulator_auto = 0;
+    pwr_good = 1;
+    at(10);
+    trst_n = 1;
+    at(12);
+    checking = 1;
+    at(20);
+    rst_n = 1;
+    reset_rise = 20;
+    tap_reset();
+    if (pwr_req !== 1'b1)
+      fail("pwr_req not held high in test mode");
+    start_bist();
+    finish_bist(1, 32'h0, 32'h0);
+
+    // Partitions off
+    test_mode = 0;
+    regulator_auto = 1;
+    pulse_reset(cycle + 2, 10);
+    wait_cycles(100);
+    if (pwr_req !== 1'b0)
+      fail("pwr_req high with the partitions off");
+    start_bist();
+    finish_bist(0, 32'h00ff_ffff, 32'h00ff_ffff);
+
+    // Partitions on
+    write_register(PWR_TIMING, FAST_TIMING);
+    write_register(CTRL, POWER_ON);
+    wait_powered(64);
+    start_bist();
+    finish_bist(1, 32'h0, 32'h0);
+  endtask
+
+  // Every packet type, enumeration, node addressing and a reset in mid-frame
+  task automatic run_packets();
+    longint fall;
+    int decoy;
+    watchdog(60000);
+    load_scenario("basic");
+    bringup(0, 32'h0400_0100, 1);
+    write_register(START_DELAY, 32'h1a5);
+    send_word(cycle + 1, 1, header(0, SELF, 5));
+    send_word(cycle + 1, 1, header(6, BROADCAST, 0));
+    send_word(cycle + 1, 1, header(15, SELF, 0));
+    send_word(cycle + 1, 0, 32'h0000_0155);
+
+    // Enumeration, then writes to the old, the new and the broadcast address
+    send_word(cycle + 1, 1, header(4, 9, 0));
+    link_idle();
+    write_register(PWR_FLOOR, 32'h1234, SELF);
+    write_register(STEP, 32'h305, 9);
+    write_register(PWR_TIMING, FAST_TIMING, BROADCAST);
+    write_register('h05, 32'hdead, 9);
+
+    // A header ends the register write before its data word
+    send_word(cycle + 1, 1, header(2, 9, START_DELAY));
+    send_word(cycle + 1, 1, header(7, 9, 0));
+    send_word(cycle + 1, 0, 32'h077);
+    link_idle();
+    check_register(NODE_ADDR, 32'd9, 32'h3f, "NODE_ADDR after enumeration");
+    check_register(START_DELAY, 32'h1a5, 32'h1ff, "START_DELAY");
+    check_register(PWR_FLOOR, 32'h100, '1, "PWR_FLOOR (write to the old address)");
+    check_register(STEP, 32'h305, 32'hfff, "STEP");
+    check_register(PWR_TIMING, FAST_TIMING, '1, "PWR_TIMING (broadcast)");
+    check_register('h05, 32'h0, '1, "unused address");
+
+    // Tap writes to the node, to broadcast and to other nodes
+    write_register(CTRL, POWER_ON, 9);
+    wait_powered(64);
+    for (int i = 0; i < 4 * tap_pairs; i++) begin
+      write_taps(cycle + 1, i, i / 4, i % 4, (i % 2) ? 9 : BROADCAST);
+      if (i % 5 == 0) begin
+        decoy = (i + 1) % (4 * tap_pairs);
+        write_taps(cycle + 1, decoy, i / 4, i % 4, (i % 3) ? SELF : 10);
+      end
+    end
+    link_idle();
+    start_delay = 'h1a5;
+    for (int n = 2; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    stream_base = cycle + 2 * BLOCK + 400;
+    node_offset = 2;
+    fork
+      drive_samples(0, 4);
+      expect_paced(0, 1);
+    join_none
+    at(F(-1) + 1000);
+    write_register(CTRL, POWER_ON | CHAIN_FIRST | START, 9);
+
+    // Reset in the middle of an error frame
+    at(T(1) + BLOCK + 200);
+    send_word(cycle + 1, 1, header(1, 9, 0));
+    for (int j = 0; j < 200; j++)
+      send_word(cycle + 1, 0, j);
+    fall = cycle + 60;
+    pulse_reset(fall, 10);
+    link_idle();
+    send_word(cycle + 1, 1, header(0, SELF, 0));
+    link_idle();
+    if (words_forwarded == 0)
+      fail("nothing forwarded");
+    check_register(NODE_ADDR, 32'd62, 32'h3f, "NODE_ADDR after reset");
+  endtask
+
+  // Start bit and start delay, first from power-on with loud samples before
+  // block 0 that must not reach its window, then after a reset in mid-traffic
+  task automatic run_start();
+    longint fall;
+    int first;
+    int checked;
+    watchdog(35000);
+    load_scenario("basic");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    prestart_loud = 1;
+    for (int n = 2; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    start_node(POWER_ON | CHAIN_FIRST, 12);
+    fork
+      expect_paced(0, 1);
+    join_none
+    fall = T(1) + 1500;
+    pulse_reset(fall, 10);
+
+    // chain_first alone must not start passes
+    for (int n = 0; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    send_word(fall + 11, 1, header(2, SELF, CTRL));
+    send_word(fall + 11, 0, CHAIN_FIRST);
+    ctrl_shadow = CHAIN_FIRST;
+    wait_cycles(BLOCK + 200);
+    write_register(START_DELAY, 37);
+    link_idle();
+
+    // The first sample_first after start begins block 0
+    first = (cycle - stream_base) / BLOCK + 2;
+    at(stream_F(first) - 1000);
+    $display("[%0d] start set before stream block %0d at cycle %0d", cycle, first, stream_F(first));
+    write_register(CTRL, CHAIN_FIRST | START);
+    node_offset = first;
+    start_delay = 37;
+    checked = beats_checked;
+    fork
+      expect_paced(0, 1);
+    join_none
+    at(T(1) + BLOCK + 100);
+    if (beats_checked - checked != 2 * PAIRS)
+      fail($sformatf("%0d beats checked after start, expected %0d", beats_checked - checked, 2 * PAIRS));
+  endtask
+
+  initial begin
+    passes = 0;
+    bench_init();
+    wait_cycles(1);
+    $display("run %s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "chain": run_chain();
+      "power": run_power();
+      "resets": run_resets();
+      "sync": run_sync();
+      "frames": run_frames();
+      "upstream": run_upstream();
+      "bist": run_bist();
+      "packets": run_packets();
+      "start": run_start();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
