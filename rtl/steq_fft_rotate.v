@@ -1,0 +1,82 @@
+// Complex multiply by a Q1.14 twiddle factor, floored to one bit over the input
+//
+// We use three real products, (re + im) w_re, re (w_im - w_re) and im (w_re + w_im), and
+// split each factor into a signed high byte and an unsigned low byte, so that no stage holds
+// a whole 16-bit multiply. The first stage adds re and im and looks up the factor by the
+// input's position in the run, the second forms six short products, and the third adds them
+// and drops 14 bits. The result appears three cycles after the input.
+module steq_fft_rotate #(
+  parameter WIDTH = 14,
+  parameter POINTS = 64
+) (
+  input clk,
+  input [5:0] position,
+  input signed [WIDTH-1:0] in_re,
+  input signed [WIDTH-1:0] in_im,
+  output reg signed [WIDTH:0] out_re,
+  output reg signed [WIDTH:0] out_im
+);
+
+  localparam FULL = WIDTH + 17;
+
+  wire [5:0] table_position;
+  wire signed [15:0] factor_re;
+  wire signed [15:0] factor_difference;
+  wire signed [15:0] factor_sum;
+
+  reg signed [WIDTH-1:0] value_re;
+  reg signed [WIDTH-1:0] value_im;
+  reg signed [WIDTH:0] value_sum;
+  reg signed [15:0] weight_re;
+  reg signed [15:0] weight_difference;
+  reg signed [15:0] weight_sum;
+
+  reg signed [WIDTH+8:0] first_high;
+  reg signed [WIDTH+9:0] first_low;
+  reg signed [WIDTH+7:0] second_high;
+  reg signed [WIDTH+8:0] second_low;
+  reg signed [WIDTH+7:0] third_high;
+  reg signed [WIDTH+8:0] third_low;
+
+  wire signed [FULL-1:0] product_re;
+  wire signed [FULL-1:0] product_im;
+
+  // Factor lookup and pre-add
+  assign table_position = (POINTS == 64) ? position : {position[3:0], 2'b00};
+
+  steq_fft_twiddle u_twiddle (
+    .position(table_position),
+    .factor_re(factor_re),
+    .factor_difference(factor_difference),
+    .factor_sum(factor_sum)
+  );
+
+  always @(posedge clk) begin
+    value_re <= in_re;
+    value_im <= in_im;
+    value_sum <= in_re + in_im;
+    weight_re <= factor_re;
+    weight_difference <= factor_difference;
+    weight_sum <= factor_sum;
+  end
+
+  // Short products
+  always @(posedge clk) begin
+    first_high <= value_sum * $signed(weight_re[15:8]);
+    first_low <= value_sum * $signed({1'b0, weight_re[7:0]});
+    second_high <= value_re * $signed(weight_difference[15:8]);
+    second_low <= value_re * $signed({1'b0, weight_difference[7:0]});
+    third_high <= value_im * $signed(weight_sum[15:8]);
+    third_low <= value_im * $signed({1'b0, weight_sum[7:0]});
+  end
+
+  // Sum and floor
+  assign product_re = ((first_high - third_high) <<< 8) + first_low - third_low;
+  assign product_im = ((first_high + second_high) <<< 8) + first_low + second_low;
+
+  always @(posedge clk) begin
+    out_re <= product_re[WIDTH+14:14];
+    out_im <= product_im[WIDTH+14:14];
+  end
+
+endmodule
