@@ -155,7 +155,8 @@ A local sum whose tag is equal to or earlier than the tag of the last beat that
 left is dropped as it arrives. A local sum that arrives at a full queue drops
 the oldest entry. Every dropped sum counts once in the drop counter. When no
 upstream beat has arrived for 128 cycles (64 at two lanes) the queue is
-emptied, counted as drops, and the record of the last tag is cleared. With the
+emptied, counted as drops, and the record of the last tag is cleared. This
+repeats every 128 cycles (64) for as long as no beat arrives. With the
 partitions isolated no local sum is queued, and beats leave unchanged without a
 count.
 
@@ -253,7 +254,8 @@ parity was accepted. It then updates the taps of pair ``j`` when frame word
 by ``T(m) + C*j - 24``. A pair whose word was not stored is not updated, and
 counts once in the unwritten counter. A pass with ``update_enable`` set and no
 accepted header updates nothing and counts once in the skipped-pass counter.
-The accepted header is forgotten at the end of the pass that used it.
+The accepted header passes to its pass at that pass's first error read, and
+is forgotten when the pass ends.
 
 Taps and tap writes
 ~~~~~~~~~~~~~~~~~~~

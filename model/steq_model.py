@@ -275,8 +275,8 @@ def add_sums(a, b):
 class Combiner:
     """Queue of local sums and its rules for upstream and paced beats.
 
-    Call tick() once a cycle. The queue is emptied once after flush_after
-    cycles without an upstream beat, and again only after another beat.
+    Call tick() once a cycle. The queue is emptied after flush_after cycles
+    without an upstream beat, and again after every further flush_after.
     """
 
     def __init__(self, lanes=1):
@@ -290,6 +290,7 @@ class Combiner:
     def tick(self):
         self.idle += 1
         if self.idle == self.flush_after:
+            self.idle = 0
             self.drops += len(self.queue)
             self.queue = []
             self.last_tag = None

@@ -26,7 +26,8 @@ module steq_block_seq (
   output read_first,
   output beat_valid,
   output [9:0] beat_tag,
-  output sync_ignored
+  output sync_ignored,
+  output recording
 );
 
   localparam MAC_LANES = `STEQ_MAC_LANES;
@@ -34,7 +35,7 @@ module steq_block_seq (
   localparam [11:0] NOMINAL_PERIOD = 512 * PAIR_CYCLES;
   localparam [12:0] SYNC_GUARD = 13'd128;
 
-  // Offsets from the reference cycle T(n), see the interface timing
+  // Offsets from the reference cycle T(n)
   localparam [9:0] COUNT_BIAS = 10'd509;
   localparam [9:0] WINDOW_COUNT = 10'd15;
   localparam [5:0] PASS_START = 6'd4;
@@ -69,6 +70,9 @@ module steq_block_seq (
   wire beat_parity;
 
   assign block_start = start & first;
+
+  // Samples reach the partitions from the first block on
+  assign recording = start & (started | first);
 
   // Block parity and period
   always @(posedge clk) begin

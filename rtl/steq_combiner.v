@@ -192,10 +192,13 @@ module steq_combiner (
   assign full = |(entry_valid & ~remove & tail) & ~flush;
 
   // Flush after a quiet upstream link
+  // The flush repeats for as long as the link stays quiet. A single flush
+  // would let sums queued after it wait for a beat of the same tag one full
+  // turn of the tags later.
   always @(posedge clk) begin
-    if (!rst_n || beat) begin
+    if (!rst_n || beat || flush) begin
       quiet <= 8'd0;
-    end else if (quiet != QUIET_LIMIT) begin
+    end else begin
       quiet <= quiet + 8'd1;
     end
   end

@@ -36,7 +36,7 @@ module steq_lane_feed (
   localparam MAC_LANES = `STEQ_MAC_LANES;
   localparam PAIR_CYCLES = 4 / MAC_LANES;
 
-  // An error is last used 9 + C cycles after it is stored, so the store
+  // An error is last used 11 + C cycles after it is stored, so the store
   // needs 4 slots at one lane and 8 at two.
   localparam ERROR_INDEX = (PAIR_CYCLES == 4) ? 2 : 3;
   localparam ERROR_SLOTS = 1 << ERROR_INDEX;

@@ -109,6 +109,7 @@ module steq_node (
   wire beat_valid;
   wire [9:0] beat_tag;
   wire sync_ignored;
+  wire recording;
   wire err_valid;
   wire err_ok;
   wire [31:0] err_data;
@@ -271,7 +272,8 @@ module steq_node (
     .read_first(read_first),
     .beat_valid(beat_valid),
     .beat_tag(beat_tag),
-    .sync_ignored(sync_ignored)
+    .sync_ignored(sync_ignored),
+    .recording(recording)
   );
 
   // Pass issue
@@ -425,8 +427,8 @@ module steq_node (
 
   always @(posedge clk) begin
     edge_rst_n <= {4{part_rst_n}};
-    edge_sample_valid <= sample_valid_q;
-    edge_sample_first <= sample_first_q;
+    edge_sample_valid <= sample_valid_q & {4{recording}};
+    edge_sample_first <= sample_first_q & {4{recording}};
     edge_sample_data <= sample_data_q;
     edge_pass_parity <= {4{pass_parity}};
     edge_err_ok <= {4{err_ok}};

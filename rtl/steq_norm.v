@@ -35,15 +35,15 @@ module steq_norm (
 );
 
   wire [31:0] power_read;
-  reg write_4;
-  reg [7:0] address_4;
-  reg [31:0] power_4;
+  reg write_5;
+  reg [7:0] address_5;
+  reg [31:0] power_5;
 
   // Power memory port
-  wire memory_ce = clear | read | write_4;
-  wire memory_we = clear | write_4;
-  wire [7:0] memory_address = clear ? clear_address : (write_4 ? address_4 : {read_antenna, read_bin});
-  wire [31:0] memory_wdata = clear ? pwr_floor : power_4;
+  wire memory_ce = clear | read | write_5;
+  wire memory_we = clear | write_5;
+  wire [7:0] memory_address = clear ? clear_address : (write_5 ? address_5 : {read_antenna, read_bin});
+  wire [31:0] memory_wdata = clear ? pwr_floor : power_5;
 
   steq_sram_256x32 u_power (
     .clk(clk),
@@ -65,11 +65,11 @@ module steq_norm (
     .bist_done(bist_done)
   );
 
-  // The write-back of an antenna comes six cycles after its read, so the
+  // The write-back of an antenna comes seven cycles after its read, so the
   // four reads of a bin and its four writes never share a cycle.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read && write_4));
+      assert (!(read && write_5));
     end
   end
 
@@ -112,18 +112,22 @@ module steq_norm (
   end
 
   // Square partial products
-  wire signed [7:0] old_i_high = old_i_0[15:8];
-  wire signed [8:0] old_i_low = {1'b0, old_i_0[7:0]};
-  wire signed [7:0] old_q_high = old_q_0[15:8];
-  wire signed [8:0] old_q_low = {1'b0, old_q_0[7:0]};
+  wire signed [5:0] old_i_high = old_i_0[15:10];
+  wire signed [5:0] old_i_middle = {1'b0, old_i_0[9:5]};
+  wire signed [5:0] old_i_low = {1'b0, old_i_0[4:0]};
+  wire signed [5:0] old_q_high = old_q_0[15:10];
+  wire signed [5:0] old_q_middle = {1'b0, old_q_0[9:5]};
+  wire signed [5:0] old_q_low = {1'b0, old_q_0[4:0]};
 
   reg valid_1;
   reg [7:0] address_1;
   reg [31:0] power_1;
-  reg signed [23:0] square_i_high_1;
-  reg signed [23:0] square_i_low_1;
-  reg signed [23:0] square_q_high_1;
-  reg signed [23:0] square_q_low_1;
+  reg signed [21:0] square_i_high_1;
+  reg signed [21:0] square_i_middle_1;
+  reg signed [21:0] square_i_low_1;
+  reg signed [21:0] square_q_high_1;
+  reg signed [21:0] square_q_middle_1;
+  reg signed [21:0] square_q_low_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -137,19 +141,18 @@ module steq_norm (
     address_1 <= address_0;
     power_1 <= power_0;
     square_i_high_1 <= old_i_0 * old_i_high;
+    square_i_middle_1 <= old_i_0 * old_i_middle;
     square_i_low_1 <= old_i_0 * old_i_low;
     square_q_high_1 <= old_q_0 * old_q_high;
+    square_q_middle_1 <= old_q_0 * old_q_middle;
     square_q_low_1 <= old_q_0 * old_q_low;
   end
 
-  // Energy less the estimate
-  wire signed [33:0] estimate_1 = {2'b00, power_1};
-  wire signed [33:0] difference = (square_i_high_1 <<< 8) + square_i_low_1 + (square_q_high_1 <<< 8) + square_q_low_1 - estimate_1;
-
+  // Energy
   reg valid_2;
   reg [7:0] address_2;
   reg [31:0] power_2;
-  reg signed [33:0] difference_2;
+  reg [31:0] energy_2;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -162,10 +165,14 @@ module steq_norm (
   always @(posedge clk) begin
     address_2 <= address_1;
     power_2 <= power_1;
-    difference_2 <= difference;
+    energy_2 <= (square_i_high_1 <<< 10) + (square_i_middle_1 <<< 5) + square_i_low_1 + (square_q_high_1 <<< 10) + (square_q_middle_1 <<< 5) + square_q_low_1;
   end
 
-  // Smoothing shift
+  // Smoothing step
+  wire signed [33:0] energy_wide = {2'b00, energy_2};
+  wire signed [33:0] estimate_wide = {2'b00, power_2};
+  wire signed [33:0] difference = energy_wide - estimate_wide;
+
   reg valid_3;
   reg [7:0] address_3;
   reg [31:0] power_3;
@@ -182,64 +189,99 @@ module steq_norm (
   always @(posedge clk) begin
     address_3 <= address_2;
     power_3 <= power_2;
-    change_3 <= difference_2 >>> pwr_shift;
+    change_3 <= difference >>> pwr_shift;
   end
 
-  // New estimate, written back
+  // Smoothed estimate
   // The sum lies between the energy and the old estimate, so it is never
-  // negative and fits 33 bits.
-  wire [33:0] smoothed = {2'b00, power_3} + change_3;
+  // negative and fits 32 bits.
+  reg valid_4;
+  reg [7:0] address_4;
+  reg [33:0] smoothed_4;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_4 <= 1'b0;
+      valid_4 <= 1'b0;
     end else begin
-      write_4 <= valid_3;
+      valid_4 <= valid_3;
     end
   end
 
   always @(posedge clk) begin
     address_4 <= address_3;
-    if (smoothed[32:0] < {1'b0, pwr_floor}) begin
-      power_4 <= pwr_floor;
+    smoothed_4 <= {2'b00, power_3} + change_3;
+  end
+
+  // Floor, written back
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_5 <= 1'b0;
     end else begin
-      power_4 <= smoothed[31:0];
+      write_5 <= valid_4;
     end
   end
 
-  // Step mantissa and shift
-  wire [4:0] exponent = highest_bit(power_4);
-  wire [34:0] padded = {power_4, 3'b000};
-  wire [2:0] mantissa = padded[exponent +: 3];
+  always @(posedge clk) begin
+    address_5 <= address_4;
+    if (smoothed_4[31:0] < pwr_floor) begin
+      power_5 <= pwr_floor;
+    end else begin
+      power_5 <= smoothed_4[31:0];
+    end
+  end
 
-  reg valid_5;
-  reg [1:0] antenna_5;
-  reg [5:0] ratio_5;
-  reg [5:0] shift_5;
+  // Leading one
+  reg valid_6;
+  reg [1:0] antenna_6;
+  reg [31:0] power_6;
+  reg [4:0] exponent_6;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
     end else begin
-      valid_5 <= write_4;
+      valid_6 <= write_5;
     end
   end
 
   always @(posedge clk) begin
-    antenna_5 <= address_4[7:6];
-    shift_5 <= exponent + mu_shift + 6'd5;
-    if (power_4 == 32'd0) begin
-      ratio_5 <= 6'd0;
+    antenna_6 <= address_5[7:6];
+    power_6 <= power_5;
+    exponent_6 <= highest_bit(power_5);
+  end
+
+  // Step mantissa and shift
+  wire [34:0] padded = {power_6, 3'b000};
+  wire [2:0] mantissa = padded[exponent_6 +: 3];
+
+  reg valid_7;
+  reg [1:0] antenna_7;
+  reg [5:0] ratio_7;
+  reg [5:0] shift_7;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_7 <= 1'b0;
     end else begin
-      ratio_5 <= reciprocal(mantissa);
+      valid_7 <= valid_6;
     end
   end
 
-  assign step_valid = valid_5;
-  assign step_antenna = antenna_5;
-  assign step_ratio = ratio_5;
-  assign step_shift = shift_5;
-  assign busy = read_pending | valid_0 | valid_1 | valid_2 | valid_3 | write_4 | valid_5;
+  always @(posedge clk) begin
+    antenna_7 <= antenna_6;
+    shift_7 <= exponent_6 + mu_shift + 6'd5;
+    if (power_6 == 32'd0) begin
+      ratio_7 <= 6'd0;
+    end else begin
+      ratio_7 <= reciprocal(mantissa);
+    end
+  end
+
+  assign step_valid = valid_7;
+  assign step_antenna = antenna_7;
+  assign step_ratio = ratio_7;
+  assign step_shift = shift_7;
+  assign busy = read_pending | valid_0 | valid_1 | valid_2 | valid_3 | valid_4 | write_5 | valid_6 | valid_7;
 
   function [4:0] highest_bit;
     input [31:0] value;

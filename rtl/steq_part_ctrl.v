@@ -35,9 +35,9 @@ module steq_part_ctrl (
 
   // With pass_start at the pins in cycle S, the error of pair j is taken
   // from the input register in cycle S + C*j + 5 and word j is read in cycle
-  // S + C*j + 14. Bin 0's steps are ready just in time for that read.
+  // S + C*j + 16. Bin 0's steps arrive two cycles before the lanes need them.
   localparam ERROR_OFFSET = 5;
-  localparam READ_OFFSET = 14;
+  localparam READ_OFFSET = 16;
   localparam START_STAGES = READ_OFFSET - 2;
 
   // Memory clear

@@ -566,9 +566,10 @@
     start_delay = 37;
     checked = beats_checked;
     fork
-      expect_paced(0, 1);
+      expect_paced(0, 2);
     join_none
-    at(T(1) + BLOCK + 100);
+    // Count after pass 1's last beat and before pass 2's first at T(2) + 48
+    at(T(1) + BLOCK + 46);
     if (beats_checked - checked != 2 * PAIRS)
       fail($sformatf("%0d beats checked after start, expected %0d", beats_checked - checked, 2 * PAIRS));
   endtask
