@@ -34,7 +34,7 @@ module steq_fft (
   reg [5:0] position_rotate_1;
   reg [5:0] position_bf2i_2;
   reg [5:0] position_bf2ii_2;
-  reg [5:0] position_rotate_2;
+  reg [3:0] position_rotate_2;
   reg [5:0] position_bf2i_3;
   reg [5:0] position_bf2ii_3;
   reg [7:0] position_output;
@@ -96,7 +96,7 @@ module steq_fft (
       position_rotate_1 <= 6'd0;
       position_bf2i_2 <= 6'd0;
       position_bf2ii_2 <= 6'd0;
-      position_rotate_2 <= 6'd0;
+      position_rotate_2 <= 4'd0;
       position_bf2i_3 <= 6'd0;
       position_bf2ii_3 <= 6'd0;
       position_output <= 8'd0;
@@ -105,7 +105,7 @@ module steq_fft (
       position_rotate_1 <= phase + 6'd1 - AT_ROTATE_1[5:0];
       position_bf2i_2 <= phase + 6'd1 - AT_BF2I_2[5:0];
       position_bf2ii_2 <= phase + 6'd1 - AT_BF2II_2[5:0];
-      position_rotate_2 <= phase + 6'd1 - AT_ROTATE_2[5:0];
+      position_rotate_2 <= phase[3:0] + 4'd1 - AT_ROTATE_2[3:0];
       position_bf2i_3 <= phase + 6'd1 - AT_BF2I_3[5:0];
       position_bf2ii_3 <= phase + 6'd1 - AT_BF2II_3[5:0];
       position_output <= elapsed[7:0] + 8'd1 - AT_OUTPUT[7:0];
@@ -145,8 +145,7 @@ module steq_fft (
   );
 
   steq_fft_rotate #(
-    .WIDTH(14),
-    .POINTS(64)
+    .WIDTH(14)
   ) u_rotate_1 (
     .clk(clk),
     .position(position_rotate_1),
@@ -182,9 +181,8 @@ module steq_fft (
     .out_im(b2_im)
   );
 
-  steq_fft_rotate #(
-    .WIDTH(17),
-    .POINTS(16)
+  steq_fft_rotate_fixed #(
+    .WIDTH(17)
   ) u_rotate_2 (
     .clk(clk),
     .position(position_rotate_2),

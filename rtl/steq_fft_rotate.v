@@ -1,4 +1,4 @@
-// Complex multiply by a Q1.14 twiddle factor, floored to one bit over the input
+// Complex multiply by a 64-point twiddle factor, floored to one bit over the input
 //
 // We use three real products, (re + im) w_re, re (w_im - w_re) and im (w_re + w_im), and
 // split each factor into a signed high byte and an unsigned low byte, so that no stage holds
@@ -6,8 +6,7 @@
 // input's position in the run, the second forms six short products, and the third adds them
 // and drops 14 bits. The result appears three cycles after the input.
 module steq_fft_rotate #(
-  parameter WIDTH = 14,
-  parameter POINTS = 64
+  parameter WIDTH = 14
 ) (
   input clk,
   input [5:0] position,
@@ -19,7 +18,6 @@ module steq_fft_rotate #(
 
   localparam FULL = WIDTH + 17;
 
-  wire [5:0] table_position;
   wire signed [15:0] factor_re;
   wire signed [15:0] factor_difference;
   wire signed [15:0] factor_sum;
@@ -42,10 +40,8 @@ module steq_fft_rotate #(
   wire signed [FULL-1:0] product_im;
 
   // Factor lookup and pre-add
-  assign table_position = (POINTS == 64) ? position : {position[3:0], 2'b00};
-
   steq_fft_twiddle u_twiddle (
-    .position(table_position),
+    .position(position),
     .factor_re(factor_re),
     .factor_difference(factor_difference),
     .factor_sum(factor_sum)

@@ -2,7 +2,7 @@
 //
 // Position m takes w = exp(-j 2 pi e / 64) with e = (m mod 16) * (0, 2, 1, 3)[m / 16],
 // rounded part by part. We keep its real part and the difference and sum of its parts,
-// which the three-product rotator needs. The 16-point stage pair looks up position 4m.
+// which the three-product rotator needs.
 module steq_fft_twiddle (
   input [5:0] position,
   output reg signed [15:0] factor_re,

@@ -97,7 +97,14 @@ module steq_sram_256x64 (
 
   always @(posedge clk) begin
     group_last <= read_last;
-    group_mismatch <= group_difference;
+  end
+
+  // The macro's read data is undefined outside a read, so we load the
+  // mismatch flags only under a compare to keep unknowns out of this flop.
+  always @(posedge clk) begin
+    if (read_compare) begin
+      group_mismatch <= group_difference;
+    end
   end
 
   // Sticky result
