@@ -5,7 +5,7 @@
 // pair's antennas. Its update path multiplies the error by the conjugate of
 // the old spectrum, already scaled by the step mantissa, shifts the product
 // down by the step exponent and adds it to the tap with saturation. Each
-// multiply is split into three partial products, summed in the next stage.
+// multiply is split into two partial products, summed in the next stage.
 module steq_mac_lane (
   input clk,
   input rst_n,
@@ -44,7 +44,6 @@ module steq_mac_lane (
   reg last_0;
   reg allow_0;
   reg [5:0] shift_0;
-  reg [31:0] tap_0;
   reg signed [15:0] wi_0;
   reg signed [15:0] wq_0;
   reg signed [16:0] wsum_0;
@@ -71,7 +70,6 @@ module steq_mac_lane (
     last_0 <= in_last;
     allow_0 <= in_allow;
     shift_0 <= in_shift;
-    tap_0 <= in_tap;
     wi_0 <= tap_i;
     wq_0 <= tap_q;
     wsum_0 <= tap_i + tap_q;
@@ -89,25 +87,19 @@ module steq_mac_lane (
   // Partial products
   // The filter products are (Wi+Wq)Xi, Wi(Xq-Xi) and Wq(Xi+Xq), and the
   // update products (Ei+Eq)Si, Ei(Si+Sq) and Eq(Si-Sq). Each is split into
-  // three partial products by the second operand, in 5-bit or 7-bit slices.
-  wire signed [5:0] xi_high = xi_0[15:10];
-  wire signed [5:0] xi_middle = {1'b0, xi_0[9:5]};
-  wire signed [5:0] xi_low = {1'b0, xi_0[4:0]};
-  wire signed [6:0] xdiff_high = xdiff_0[16:10];
-  wire signed [5:0] xdiff_middle = {1'b0, xdiff_0[9:5]};
-  wire signed [5:0] xdiff_low = {1'b0, xdiff_0[4:0]};
-  wire signed [6:0] xsum_high = xsum_0[16:10];
-  wire signed [5:0] xsum_middle = {1'b0, xsum_0[9:5]};
-  wire signed [5:0] xsum_low = {1'b0, xsum_0[4:0]};
-  wire signed [6:0] si_high = si_0[20:14];
-  wire signed [7:0] si_middle = {1'b0, si_0[13:7]};
-  wire signed [7:0] si_low = {1'b0, si_0[6:0]};
-  wire signed [7:0] ssum_high = ssum_0[21:14];
-  wire signed [7:0] ssum_middle = {1'b0, ssum_0[13:7]};
-  wire signed [7:0] ssum_low = {1'b0, ssum_0[6:0]};
-  wire signed [7:0] sdiff_high = sdiff_0[21:14];
-  wire signed [7:0] sdiff_middle = {1'b0, sdiff_0[13:7]};
-  wire signed [7:0] sdiff_low = {1'b0, sdiff_0[6:0]};
+  // two partial products by the high and the low byte of one operand.
+  wire signed [7:0] xi_high = xi_0[15:8];
+  wire signed [8:0] xi_low = {1'b0, xi_0[7:0]};
+  wire signed [8:0] xdiff_high = xdiff_0[16:8];
+  wire signed [8:0] xdiff_low = {1'b0, xdiff_0[7:0]};
+  wire signed [8:0] xsum_high = xsum_0[16:8];
+  wire signed [8:0] xsum_low = {1'b0, xsum_0[7:0]};
+  wire signed [8:0] esum_high = esum_0[16:8];
+  wire signed [8:0] esum_low = {1'b0, esum_0[7:0]};
+  wire signed [7:0] ei_high = ei_0[15:8];
+  wire signed [8:0] ei_low = {1'b0, ei_0[7:0]};
+  wire signed [7:0] eq_high = eq_0[15:8];
+  wire signed [8:0] eq_low = {1'b0, eq_0[7:0]};
 
   reg valid_1;
   reg first_1;
@@ -115,24 +107,18 @@ module steq_mac_lane (
   reg allow_1;
   reg [5:0] shift_1;
   reg [31:0] tap_1;
-  reg signed [22:0] filter_a_high_1;
-  reg signed [22:0] filter_a_middle_1;
-  reg signed [22:0] filter_a_low_1;
-  reg signed [22:0] filter_b_high_1;
-  reg signed [22:0] filter_b_middle_1;
-  reg signed [22:0] filter_b_low_1;
-  reg signed [22:0] filter_c_high_1;
-  reg signed [22:0] filter_c_middle_1;
-  reg signed [22:0] filter_c_low_1;
-  reg signed [24:0] update_a_high_1;
-  reg signed [24:0] update_a_middle_1;
-  reg signed [24:0] update_a_low_1;
-  reg signed [24:0] update_b_high_1;
-  reg signed [24:0] update_b_middle_1;
-  reg signed [24:0] update_b_low_1;
-  reg signed [24:0] update_c_high_1;
-  reg signed [24:0] update_c_middle_1;
-  reg signed [24:0] update_c_low_1;
+  reg signed [24:0] filter_a_high_1;
+  reg signed [25:0] filter_a_low_1;
+  reg signed [25:0] filter_b_high_1;
+  reg signed [25:0] filter_b_low_1;
+  reg signed [25:0] filter_c_high_1;
+  reg signed [25:0] filter_c_low_1;
+  reg signed [29:0] update_a_high_1;
+  reg signed [29:0] update_a_low_1;
+  reg signed [29:0] update_b_high_1;
+  reg signed [30:0] update_b_low_1;
+  reg signed [29:0] update_c_high_1;
+  reg signed [30:0] update_c_low_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -147,69 +133,43 @@ module steq_mac_lane (
     last_1 <= last_0;
     allow_1 <= allow_0;
     shift_1 <= shift_0;
-    tap_1 <= tap_0;
+    tap_1 <= {wi_0, wq_0};
     filter_a_high_1 <= wsum_0 * xi_high;
-    filter_a_middle_1 <= wsum_0 * xi_middle;
     filter_a_low_1 <= wsum_0 * xi_low;
     filter_b_high_1 <= wi_0 * xdiff_high;
-    filter_b_middle_1 <= wi_0 * xdiff_middle;
     filter_b_low_1 <= wi_0 * xdiff_low;
     filter_c_high_1 <= wq_0 * xsum_high;
-    filter_c_middle_1 <= wq_0 * xsum_middle;
     filter_c_low_1 <= wq_0 * xsum_low;
-    update_a_high_1 <= esum_0 * si_high;
-    update_a_middle_1 <= esum_0 * si_middle;
-    update_a_low_1 <= esum_0 * si_low;
-    update_b_high_1 <= ei_0 * ssum_high;
-    update_b_middle_1 <= ei_0 * ssum_middle;
-    update_b_low_1 <= ei_0 * ssum_low;
-    update_c_high_1 <= eq_0 * sdiff_high;
-    update_c_middle_1 <= eq_0 * sdiff_middle;
-    update_c_low_1 <= eq_0 * sdiff_low;
-  end
-
-  // Product sums
-  // The filter products need only their low 34 bits, because the partial
-  // keeps bits 33:15 of the wrapped total. The gradient fits 38 bits.
-  reg valid_2;
-  reg first_2;
-  reg last_2;
-  reg allow_2;
-  reg [5:0] shift_2;
-  reg [31:0] tap_2;
-  reg [33:0] filter_a_2;
-  reg [33:0] filter_b_2;
-  reg [33:0] filter_c_2;
-  reg [37:0] update_a_2;
-  reg [37:0] update_b_2;
-  reg [37:0] update_c_2;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      valid_2 <= 1'b0;
-    end else begin
-      valid_2 <= valid_1;
-    end
-  end
-
-  always @(posedge clk) begin
-    first_2 <= first_1;
-    last_2 <= last_1;
-    allow_2 <= allow_1;
-    shift_2 <= shift_1;
-    tap_2 <= tap_1;
-    filter_a_2 <= (filter_a_high_1 <<< 10) + (filter_a_middle_1 <<< 5) + filter_a_low_1;
-    filter_b_2 <= (filter_b_high_1 <<< 10) + (filter_b_middle_1 <<< 5) + filter_b_low_1;
-    filter_c_2 <= (filter_c_high_1 <<< 10) + (filter_c_middle_1 <<< 5) + filter_c_low_1;
-    update_a_2 <= (update_a_high_1 <<< 14) + (update_a_middle_1 <<< 7) + update_a_low_1;
-    update_b_2 <= (update_b_high_1 <<< 14) + (update_b_middle_1 <<< 7) + update_b_low_1;
-    update_c_2 <= (update_c_high_1 <<< 14) + (update_c_middle_1 <<< 7) + update_c_low_1;
+    update_a_high_1 <= si_0 * esum_high;
+    update_a_low_1 <= si_0 * esum_low;
+    update_b_high_1 <= ssum_0 * ei_high;
+    update_b_low_1 <= ssum_0 * ei_low;
+    update_c_high_1 <= sdiff_0 * eq_high;
+    update_c_low_1 <= sdiff_0 * eq_low;
   end
 
   // Filter accumulation
-  reg sum_valid_3;
+  // Only the low 34 bits are kept, because the partial keeps bits 33:15 of
+  // the wrapped total.
   reg [33:0] accumulator_i;
   reg [33:0] accumulator_q;
+  wire signed [33:0] base_i = first_1 ? 34'd0 : accumulator_i;
+  wire signed [33:0] base_q = first_1 ? 34'd0 : accumulator_q;
+
+  always @(posedge clk) begin
+    if (valid_1) begin
+      accumulator_i <= base_i + (filter_a_high_1 <<< 8) + filter_a_low_1 - (filter_c_high_1 <<< 8) - filter_c_low_1;
+      accumulator_q <= base_q + (filter_a_high_1 <<< 8) + filter_a_low_1 + (filter_b_high_1 <<< 8) + filter_b_low_1;
+    end
+  end
+
+  // The pair's sum waits a cycle, so that it leaves at the same stage as the
+  // first update.
+  reg valid_2;
+  reg last_2;
+  reg sum_valid_3;
+  reg [33:0] sum_i_3;
+  reg [33:0] sum_q_3;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -220,32 +180,52 @@ module steq_mac_lane (
   end
 
   always @(posedge clk) begin
-    if (valid_2) begin
-      if (first_2) begin
-        accumulator_i <= filter_a_2 - filter_c_2;
-        accumulator_q <= filter_a_2 + filter_b_2;
-      end else begin
-        accumulator_i <= accumulator_i + filter_a_2 - filter_c_2;
-        accumulator_q <= accumulator_q + filter_a_2 + filter_b_2;
-      end
-    end
+    sum_i_3 <= accumulator_i;
+    sum_q_3 <= accumulator_q;
   end
 
   assign sum_valid = sum_valid_3;
-  assign sum_i = accumulator_i;
-  assign sum_q = accumulator_q;
+  assign sum_i = sum_i_3;
+  assign sum_q = sum_q_3;
 
   // Gradient and coarse shift by whole bytes
-  wire signed [37:0] gradient_i = update_a_2 - update_c_2;
-  wire signed [37:0] gradient_q = update_a_2 - update_b_2;
+  // The gradient fits 38 bits.
+  wire signed [37:0] gradient_i = (update_a_high_1 <<< 8) + update_a_low_1 - (update_c_high_1 <<< 8) - update_c_low_1;
+  wire signed [37:0] gradient_q = (update_a_high_1 <<< 8) + update_a_low_1 - (update_b_high_1 <<< 8) - update_b_low_1;
+
+  reg allow_2;
+  reg [2:0] shift_2;
+  reg [31:0] tap_2;
+  reg signed [37:0] coarse_i_2;
+  reg signed [37:0] coarse_q_2;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+    end
+  end
+
+  always @(posedge clk) begin
+    last_2 <= last_1;
+    allow_2 <= allow_1;
+    shift_2 <= shift_1[2:0];
+    tap_2 <= tap_1;
+    coarse_i_2 <= gradient_i >>> {shift_1[5:3], 3'b000};
+    coarse_q_2 <= gradient_q >>> {shift_1[5:3], 3'b000};
+  end
+
+  // Fine shift and step limit
+  // A tap whose update is not allowed takes a zero step.
+  wire signed [37:0] shifted_i = coarse_i_2 >>> shift_2;
+  wire signed [37:0] shifted_q = coarse_q_2 >>> shift_2;
 
   reg valid_3;
   reg last_3;
-  reg allow_3;
-  reg [2:0] shift_3;
   reg [31:0] tap_3;
-  reg signed [37:0] coarse_i_3;
-  reg signed [37:0] coarse_q_3;
+  reg [17:0] step_i_3;
+  reg [17:0] step_q_3;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -257,23 +237,21 @@ module steq_mac_lane (
 
   always @(posedge clk) begin
     last_3 <= last_2;
-    allow_3 <= allow_2;
-    shift_3 <= shift_2[2:0];
     tap_3 <= tap_2;
-    coarse_i_3 <= gradient_i >>> {shift_2[5:3], 3'b000};
-    coarse_q_3 <= gradient_q >>> {shift_2[5:3], 3'b000};
+    if (allow_2) begin
+      step_i_3 <= limit18(shifted_i);
+      step_q_3 <= limit18(shifted_q);
+    end else begin
+      step_i_3 <= 18'd0;
+      step_q_3 <= 18'd0;
+    end
   end
 
-  // Fine shift and step limit
-  wire signed [37:0] shifted_i = coarse_i_3 >>> shift_3;
-  wire signed [37:0] shifted_q = coarse_q_3 >>> shift_3;
-
+  // Tap update
   reg valid_4;
   reg last_4;
-  reg allow_4;
-  reg [31:0] tap_4;
-  reg [17:0] step_i_4;
-  reg [17:0] step_q_4;
+  reg [18:0] updated_i_4;
+  reg [18:0] updated_q_4;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -285,16 +263,11 @@ module steq_mac_lane (
 
   always @(posedge clk) begin
     last_4 <= last_3;
-    allow_4 <= allow_3;
-    tap_4 <= tap_3;
-    step_i_4 <= limit18(shifted_i);
-    step_q_4 <= limit18(shifted_q);
+    updated_i_4 <= {{3{tap_3[31]}}, tap_3[31:16]} + {step_i_3[17], step_i_3};
+    updated_q_4 <= {{3{tap_3[15]}}, tap_3[15:0]} + {step_q_3[17], step_q_3};
   end
 
-  // Tap update
-  wire [18:0] updated_i = {{3{tap_4[31]}}, tap_4[31:16]} + {step_i_4[17], step_i_4};
-  wire [18:0] updated_q = {{3{tap_4[15]}}, tap_4[15:0]} + {step_q_4[17], step_q_4};
-
+  // Saturation
   reg valid_5;
   reg last_5;
   reg [31:0] tap_5;
@@ -309,11 +282,7 @@ module steq_mac_lane (
 
   always @(posedge clk) begin
     last_5 <= last_4;
-    if (allow_4) begin
-      tap_5 <= {limit16(updated_i), limit16(updated_q)};
-    end else begin
-      tap_5 <= tap_4;
-    end
+    tap_5 <= {limit16(updated_i_4), limit16(updated_q_4)};
   end
 
   assign tap_valid = valid_5;

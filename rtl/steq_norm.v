@@ -18,7 +18,6 @@ module steq_norm (
   input [3:0] pwr_shift,
   input [31:0] pwr_floor,
   output step_valid,
-  output [1:0] step_antenna,
   output [5:0] step_ratio,
   output [5:0] step_shift,
   output busy,
@@ -35,15 +34,19 @@ module steq_norm (
 );
 
   wire [31:0] power_read;
-  reg write_5;
-  reg [7:0] address_5;
-  reg [31:0] power_5;
+  reg read_pending;
+  reg [7:0] read_address;
+  reg write_3;
+  reg [7:0] address_3;
+  reg [31:0] power_3;
 
   // Power memory port
-  wire memory_ce = clear | read | write_5;
-  wire memory_we = clear | write_5;
-  wire [7:0] memory_address = clear ? clear_address : (write_5 ? address_5 : {read_antenna, read_bin});
-  wire [31:0] memory_wdata = clear ? pwr_floor : power_5;
+  // The estimate is read a cycle after the spectra, when its address is
+  // already in a register.
+  wire memory_ce = clear | read_pending | write_3;
+  wire memory_we = clear | write_3;
+  wire [7:0] memory_address = clear ? clear_address : (write_3 ? address_3 : read_address);
+  wire [31:0] memory_wdata = clear ? pwr_floor : power_3;
 
   steq_sram_256x32 u_power (
     .clk(clk),
@@ -65,18 +68,15 @@ module steq_norm (
     .bist_done(bist_done)
   );
 
-  // The write-back of an antenna comes seven cycles after its read, so the
+  // The write-back of an antenna comes four cycles after its read, so the
   // four reads of a bin and its four writes never share a cycle.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read && write_5));
+      assert (!(read_pending && write_3));
     end
   end
 
   // Read in flight
-  reg read_pending;
-  reg [7:0] read_address;
-
   always @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -89,10 +89,9 @@ module steq_norm (
     read_address <= {read_antenna, read_bin};
   end
 
-  // Memory outputs
+  // Old spectrum
   reg valid_0;
   reg [7:0] address_0;
-  reg [31:0] power_0;
   reg signed [15:0] old_i_0;
   reg signed [15:0] old_q_0;
 
@@ -106,28 +105,24 @@ module steq_norm (
 
   always @(posedge clk) begin
     address_0 <= read_address;
-    power_0 <= power_read;
     old_i_0 <= old_spectrum[31:16];
     old_q_0 <= old_spectrum[15:0];
   end
 
   // Square partial products
-  wire signed [5:0] old_i_high = old_i_0[15:10];
-  wire signed [5:0] old_i_middle = {1'b0, old_i_0[9:5]};
-  wire signed [5:0] old_i_low = {1'b0, old_i_0[4:0]};
-  wire signed [5:0] old_q_high = old_q_0[15:10];
-  wire signed [5:0] old_q_middle = {1'b0, old_q_0[9:5]};
-  wire signed [5:0] old_q_low = {1'b0, old_q_0[4:0]};
+  // With each component split into a signed high byte h and an unsigned low
+  // byte l, its square is h*h*2^16 + h*l*2^9 + l*l.
+  wire signed [7:0] old_i_high = old_i_0[15:8];
+  wire signed [8:0] old_i_low = {1'b0, old_i_0[7:0]};
+  wire signed [7:0] old_q_high = old_q_0[15:8];
+  wire signed [8:0] old_q_low = {1'b0, old_q_0[7:0]};
 
   reg valid_1;
   reg [7:0] address_1;
   reg [31:0] power_1;
-  reg signed [21:0] square_i_high_1;
-  reg signed [21:0] square_i_middle_1;
-  reg signed [21:0] square_i_low_1;
-  reg signed [21:0] square_q_high_1;
-  reg signed [21:0] square_q_middle_1;
-  reg signed [21:0] square_q_low_1;
+  reg signed [17:0] square_high_1;
+  reg signed [17:0] square_cross_1;
+  reg signed [17:0] square_low_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -139,20 +134,19 @@ module steq_norm (
 
   always @(posedge clk) begin
     address_1 <= address_0;
-    power_1 <= power_0;
-    square_i_high_1 <= old_i_0 * old_i_high;
-    square_i_middle_1 <= old_i_0 * old_i_middle;
-    square_i_low_1 <= old_i_0 * old_i_low;
-    square_q_high_1 <= old_q_0 * old_q_high;
-    square_q_middle_1 <= old_q_0 * old_q_middle;
-    square_q_low_1 <= old_q_0 * old_q_low;
+    power_1 <= power_read;
+    square_high_1 <= old_i_high * old_i_high + old_q_high * old_q_high;
+    square_cross_1 <= old_i_high * old_i_low + old_q_high * old_q_low;
+    square_low_1 <= old_i_low * old_i_low + old_q_low * old_q_low;
   end
 
-  // Energy
+  // Energy less the old estimate
+  wire signed [33:0] estimate_wide = {2'b00, power_1};
+
   reg valid_2;
   reg [7:0] address_2;
   reg [31:0] power_2;
-  reg [31:0] energy_2;
+  reg signed [33:0] difference_2;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -165,123 +159,62 @@ module steq_norm (
   always @(posedge clk) begin
     address_2 <= address_1;
     power_2 <= power_1;
-    energy_2 <= (square_i_high_1 <<< 10) + (square_i_middle_1 <<< 5) + square_i_low_1 + (square_q_high_1 <<< 10) + (square_q_middle_1 <<< 5) + square_q_low_1;
+    difference_2 <= (square_high_1 <<< 16) + (square_cross_1 <<< 9) + square_low_1 - estimate_wide;
   end
 
-  // Smoothing step
-  wire signed [33:0] energy_wide = {2'b00, energy_2};
-  wire signed [33:0] estimate_wide = {2'b00, power_2};
-  wire signed [33:0] difference = energy_wide - estimate_wide;
-
-  reg valid_3;
-  reg [7:0] address_3;
-  reg [31:0] power_3;
-  reg signed [33:0] change_3;
+  // Smoothed estimate and floor, written back
+  // The sum lies between the energy and the old estimate, so it is never
+  // negative and fits 32 bits.
+  wire signed [33:0] change = difference_2 >>> pwr_shift;
+  wire [33:0] smoothed = {2'b00, power_2} + change;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid_3 <= 1'b0;
+      write_3 <= 1'b0;
     end else begin
-      valid_3 <= valid_2;
+      write_3 <= valid_2;
     end
   end
 
   always @(posedge clk) begin
     address_3 <= address_2;
-    power_3 <= power_2;
-    change_3 <= difference >>> pwr_shift;
+    if (smoothed[31:0] < pwr_floor) begin
+      power_3 <= pwr_floor;
+    end else begin
+      power_3 <= smoothed[31:0];
+    end
   end
 
-  // Smoothed estimate
-  // The sum lies between the energy and the old estimate, so it is never
-  // negative and fits 32 bits.
+  // Step mantissa and shift
+  wire [4:0] exponent = highest_bit(power_3);
+  wire [34:0] padded = {power_3, 3'b000};
+  wire [2:0] mantissa = padded[exponent +: 3];
+
   reg valid_4;
-  reg [7:0] address_4;
-  reg [33:0] smoothed_4;
+  reg [5:0] ratio_4;
+  reg [5:0] shift_4;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
     end else begin
-      valid_4 <= valid_3;
+      valid_4 <= write_3;
     end
   end
 
   always @(posedge clk) begin
-    address_4 <= address_3;
-    smoothed_4 <= {2'b00, power_3} + change_3;
-  end
-
-  // Floor, written back
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      write_5 <= 1'b0;
+    shift_4 <= exponent + mu_shift + 6'd5;
+    if (power_3 == 32'd0) begin
+      ratio_4 <= 6'd0;
     end else begin
-      write_5 <= valid_4;
+      ratio_4 <= reciprocal(mantissa);
     end
   end
 
-  always @(posedge clk) begin
-    address_5 <= address_4;
-    if (smoothed_4[31:0] < pwr_floor) begin
-      power_5 <= pwr_floor;
-    end else begin
-      power_5 <= smoothed_4[31:0];
-    end
-  end
-
-  // Leading one
-  reg valid_6;
-  reg [1:0] antenna_6;
-  reg [31:0] power_6;
-  reg [4:0] exponent_6;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      valid_6 <= 1'b0;
-    end else begin
-      valid_6 <= write_5;
-    end
-  end
-
-  always @(posedge clk) begin
-    antenna_6 <= address_5[7:6];
-    power_6 <= power_5;
-    exponent_6 <= highest_bit(power_5);
-  end
-
-  // Step mantissa and shift
-  wire [34:0] padded = {power_6, 3'b000};
-  wire [2:0] mantissa = padded[exponent_6 +: 3];
-
-  reg valid_7;
-  reg [1:0] antenna_7;
-  reg [5:0] ratio_7;
-  reg [5:0] shift_7;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      valid_7 <= 1'b0;
-    end else begin
-      valid_7 <= valid_6;
-    end
-  end
-
-  always @(posedge clk) begin
-    antenna_7 <= antenna_6;
-    shift_7 <= exponent_6 + mu_shift + 6'd5;
-    if (power_6 == 32'd0) begin
-      ratio_7 <= 6'd0;
-    end else begin
-      ratio_7 <= reciprocal(mantissa);
-    end
-  end
-
-  assign step_valid = valid_7;
-  assign step_antenna = antenna_7;
-  assign step_ratio = ratio_7;
-  assign step_shift = shift_7;
-  assign busy = read_pending | valid_0 | valid_1 | valid_2 | valid_3 | valid_4 | write_5 | valid_6 | valid_7;
+  assign step_valid = valid_4;
+  assign step_ratio = ratio_4;
+  assign step_shift = shift_4;
+  assign busy = read_pending | valid_0 | valid_1 | valid_2 | write_3 | valid_4;
 
   function [4:0] highest_bit;
     input [31:0] value;

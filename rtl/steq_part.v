@@ -139,7 +139,7 @@ module steq_part (
   wire transfer;
   wire issue_valid;
   wire [1:0] issue_phase;
-  wire [8:0] issue_pair;
+  wire [8:0] operand_pair;
   wire prefetch_read;
   wire [1:0] prefetch_antenna;
   wire [5:0] prefetch_bin;
@@ -165,7 +165,7 @@ module steq_part (
     .transfer(transfer),
     .issue_valid(issue_valid),
     .issue_phase(issue_phase),
-    .issue_pair(issue_pair),
+    .operand_pair(operand_pair),
     .prefetch_read(prefetch_read),
     .prefetch_antenna(prefetch_antenna),
     .prefetch_bin(prefetch_bin),
@@ -244,7 +244,6 @@ module steq_part (
 
   // Power normalization
   wire step_valid;
-  wire [1:0] step_antenna;
   wire [5:0] step_ratio;
   wire [5:0] step_shift;
   wire norm_busy;
@@ -264,7 +263,6 @@ module steq_part (
     .pwr_shift(pwr_shift_q),
     .pwr_floor(pwr_floor_q),
     .step_valid(step_valid),
-    .step_antenna(step_antenna),
     .step_ratio(step_ratio),
     .step_shift(step_shift),
     .busy(norm_busy),
@@ -282,8 +280,6 @@ module steq_part (
 
   // Lane operands
   reg spectrum_valid;
-  reg [1:0] spectrum_antenna;
-  wire [127:0] tap_word;
   wire [32*MAC_LANES-1:0] lane_tap;
   wire [32*MAC_LANES-1:0] lane_spectrum;
   wire [42*MAC_LANES-1:0] lane_scaled;
@@ -299,18 +295,13 @@ module steq_part (
     end
   end
 
-  always @(posedge clk) begin
-    spectrum_antenna <= prefetch_antenna;
-  end
-
   steq_lane_feed u_feed (
     .clk(clk),
+    .rst_n(rst_n),
     .spectrum_valid(spectrum_valid),
-    .spectrum_antenna(spectrum_antenna),
     .current_spectrum(current_spectrum),
     .old_spectrum(old_spectrum),
     .step_valid(step_valid),
-    .step_antenna(step_antenna),
     .step_ratio(step_ratio),
     .step_shift(step_shift),
     .transfer(transfer),
@@ -318,10 +309,7 @@ module steq_part (
     .error_pair(error_pair),
     .error_allow(err_valid_q & err_ok_q),
     .error_data(err_data_q),
-    .issue_phase(issue_phase),
-    .issue_pair(issue_pair),
-    .tap_word(tap_word),
-    .lane_tap(lane_tap),
+    .operand_pair(operand_pair),
     .lane_spectrum(lane_spectrum),
     .lane_scaled(lane_scaled),
     .lane_shift(lane_shift),
@@ -377,7 +365,7 @@ module steq_part (
     .read(read),
     .read_pair(read_pair),
     .read_gap(read_gap),
-    .tap_word(tap_word),
+    .lane_tap(lane_tap),
     .update_valid(update_valid[0]),
     .update_last(update_last[0]),
     .update_tap(update_tap),

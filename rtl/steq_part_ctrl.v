@@ -26,7 +26,7 @@ module steq_part_ctrl (
   output transfer,
   output issue_valid,
   output [1:0] issue_phase,
-  output [8:0] issue_pair,
+  output [8:0] operand_pair,
   output prefetch_read,
   output [1:0] prefetch_antenna,
   output [5:0] prefetch_bin,
@@ -154,7 +154,7 @@ module steq_part_ctrl (
   assign transfer = tap_valid & (tap_phase == 2'd0) & (tap_pair[2:0] == 3'd0);
   assign issue_valid = lane_valid;
   assign issue_phase = lane_phase;
-  assign issue_pair = lane_pair;
+  assign operand_pair = tap_pair;
 
   // Spectrum and step fetch
   wire bin_start = lane_valid & (lane_phase == 2'd0) & (lane_pair[2:0] == 3'd0);

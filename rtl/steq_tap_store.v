@@ -16,7 +16,7 @@ module steq_tap_store (
   input read,
   input [8:0] read_pair,
   input read_gap,
-  output [127:0] tap_word,
+  output [32*`STEQ_MAC_LANES-1:0] lane_tap,
   input update_valid,
   input update_last,
   input [32*`STEQ_MAC_LANES-1:0] update_tap,
@@ -46,9 +46,11 @@ module steq_tap_store (
   wire [255:0] memory_read;
 
   // Read data
+  // Each lane's taps turn round once a pair, so that the lane's antenna of
+  // the cycle is always in the first of its words.
   reg read_pending;
   reg read_memory;
-  reg [127:0] word;
+  reg [31:0] read_tap [0:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -60,17 +62,35 @@ module steq_tap_store (
 
   always @(posedge clk) begin
     read_memory <= read_pair[0];
-    if (read_pending) begin
-      word <= read_memory ? memory_read[255:128] : memory_read[127:0];
-    end
   end
 
-  assign tap_word = word;
+  wire [127:0] read_word = read_memory ? memory_read[255:128] : memory_read[127:0];
+
+  genvar antenna;
+  generate
+    for (antenna = 0; antenna < 4; antenna = antenna + 1) begin : g_antenna
+      localparam SOURCE = (antenna % PAIR_CYCLES == PAIR_CYCLES - 1) ? antenna + 1 - PAIR_CYCLES : antenna + 1;
+
+      always @(posedge clk) begin
+        if (read_pending) begin
+          read_tap[antenna] <= read_word[32*antenna +: 32];
+        end else begin
+          read_tap[antenna] <= read_tap[SOURCE];
+        end
+      end
+    end
+  endgenerate
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < MAC_LANES; lane = lane + 1) begin : g_lane_tap
+      assign lane_tap[32*lane +: 32] = read_tap[lane * PAIR_CYCLES];
+    end
+  endgenerate
 
   // Write-back words
   wire [127:0] update_word;
 
-  genvar lane;
   generate
     for (lane = 0; lane < MAC_LANES; lane = lane + 1) begin : g_lane
       wire [31:0] tap = update_tap[32*lane +: 32];
@@ -78,10 +98,9 @@ module steq_tap_store (
       reg [LANE_BITS-1:0] lane_word;
       wire [LANE_BITS-1:0] shifted = {tap, assembly};
 
+      // The taps of a pair come in consecutive cycles.
       always @(posedge clk) begin
-        if (update_valid) begin
-          assembly <= shifted[LANE_BITS-1:32];
-        end
+        assembly <= shifted[LANE_BITS-1:32];
         if (update_valid && update_last) begin
           lane_word <= shifted;
         end
@@ -123,7 +142,6 @@ module steq_tap_store (
   end
 
   // Host words
-  wire [95:0] host_parts;
   reg [127:0] host_word;
   reg [8:0] host_target;
   reg host_pending;
@@ -136,24 +154,24 @@ module steq_tap_store (
   wire [8:0] flight_length = read_count - writeback_count;
   wire host_in_flight = host_distance < flight_length;
 
-  genvar part;
-  generate
-    for (part = 0; part < 3; part = part + 1) begin : g_host_part
-      reg [31:0] part_data;
+  // A host word's antennas come in consecutive cycles. The host word is
+  // zero after reset, so that the memory clear writes it.
+  reg [95:0] host_parts;
 
-      always @(posedge clk) begin
-        if (host_valid && host_antenna == part) begin
-          part_data <= host_data;
-        end
-      end
+  always @(posedge clk) begin
+    host_parts <= {host_data, host_parts[95:32]};
+  end
 
-      assign host_parts[32*part +: 32] = part_data;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      host_word <= 128'd0;
+    end else if (host_complete) begin
+      host_word <= {host_data, host_parts};
     end
-  endgenerate
+  end
 
   always @(posedge clk) begin
     if (host_complete) begin
-      host_word <= {host_data, host_parts};
       host_target <= host_index;
     end
   end
@@ -203,7 +221,7 @@ module steq_tap_store (
       wire memory_ce = clear | read_here | writeback_here | host_here;
       wire memory_we = clear | writeback_here | host_here;
       wire [7:0] memory_address = clear ? clear_address : (read_here ? read_pair[8:1] : (writeback_here ? writeback_count[8:1] : host_target[8:1]));
-      wire [127:0] memory_wdata = clear ? 128'd0 : (writeback_here ? update_word : host_word);
+      wire [127:0] memory_wdata = writeback_here ? update_word : host_word;
 
       always @(posedge clk) begin
         if (rst_n) begin
