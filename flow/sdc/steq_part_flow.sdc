@@ -1,0 +1,10 @@
+# Filter partition, for the implementation flow
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set clk_period 941
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# scan_en and test_mode stay free here, so that repair also sees the shift
+# paths; the sign-off modes hold them by case analysis.
+source [file join $::env(SDC_FOLDER) steq_part_io.sdc]

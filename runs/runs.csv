@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+part_stub_bringup,steq_part,global_place,,,,,,9680,,stand-in with the real ports; placed-design check failed on unconnected supplies of placement buffers
+node_synth,steq_node,synth,,,,,,3674,16093,partitions as black boxes; SLVT 15.7%; early sign-off PARTIAL after the shift-mode link budgets were fixed
+part_synth,steq_part,synth,,,,,,12030,54228,RTL of 07:25; 6479 flops; SLVT 16.4%; 1.9 times the planned 29000 cells
+part_gp_first,steq_part,global_place,-92.6,-40134,7.7,,,13343,65374,outline 163.6 x 143.6 um; utilization 58.4% failed the floorplan check
+part_synth_hier,steq_part,synth,,,,,,,,SYNTH_HIERARCHICAL=1 netlist unreadable by OpenSTA (STA-0171 on signed ports); flat kept
+part_gp_outline,steq_part,global_place,-90.7,-36584,7.4,0.194,,13323,65261,outline 167.9 x 148.0 um with 10% placement growth; utilization 55.1%; both checks and early sign-off pass
+part_gp_abc,steq_part,global_place,-175.4,-106705,7.7,,,13235,64541,SYNTH_ARGS without -noabc: 52943 cells at synthesis but twice the negative slack; -noabc kept
+node_synth_0820,steq_node,synth,,,,,,3734,16434,RTL of 08:20; SLVT 25.7%; early sign-off PARTIAL (sdc constrained exceptions pass)
+part_gp_0820,steq_part,global_place,-334.5,-102131,7.9,0.194,,12383,57523,RTL of 08:20: 46621 cells at synthesis; outline 161.7 x 141.8 um; utilization 55.6%; worst path an unbuffered 29 fF net
+part_resize_0820,steq_part,resize,-198.1,-89658,7.9,,,12394,,after repair_design; worst paths are logic depth of 26 to 35 cells

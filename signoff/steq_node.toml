@@ -1,0 +1,96 @@
+# Node top, the always-on domain
+include = "signoff/steq_node.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/steq_node/results/asap7/steq_node/base/1_2_yosys.v"
+odb = "build/flow/steq_node/results/asap7/steq_node/base/6_final.odb"
+gds = "build/flow/steq_node/results/asap7/steq_node/base/6_final.gds"
+
+# The platform ships no GDS for its fakerams, and only a typical Liberty view.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/steq_node_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/steq_node_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/steq_node_mbist.sdc"]
+
+# Asynchronous inputs
+# In shift mode the reset synchronizer is a stretch of a scan chain.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift loads the reset synchronizer's flops through their scan inputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "outside reset, asserted and released through the two-stage synchronizer of the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+reason = "power-good from the board regulator, taken into clk by the supply sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_tap.u_bridge.u_trst_sync.*"]
+reason = "TAP reset seen on the clk side, where TAP requests are refused while it is low"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset; TMS is held high while it is released, so the TAP stays in Test-Logic-Reset whatever tck does"
+
+# TAP handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.read_toggle", "u_tap.bist_toggle"]
+reason = "register-read and BIST-start requests from tck, sent as toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.read_address"]
+reason = "held on the tck side until the read toggle has crossed, and sampled only on that toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_bridge.done_toggle"]
+reason = "read-done toggle back into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.u_bridge.read_data_reg"]
+reason = "held on the clk side from one read to the next, and copied on tck only on the done toggle"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis, and the chains are stitched in placement"
+
+# Filter partition, hardened apart and placed four times
+[[macro]]
+name = "steq_part"

@@ -1,0 +1,51 @@
+# Filter partition, hardened once and placed four times
+include = "signoff/steq_part.limits.toml"
+design = "designs/steq_part.json"
+
+[files]
+synth = "build/flow/steq_part/results/asap7/steq_part/base/1_2_yosys.v"
+odb = "build/flow/steq_part/results/asap7/steq_part/base/6_final.odb"
+gds = "build/flow/steq_part/results/asap7/steq_part/base/6_final.gds"
+
+# The platform ships no GDS for its fakerams, and only a typical Liberty view.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/steq_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/steq_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/steq_part_mbist.sdc"]
+
+# Port budgets of the partition's own choosing. Both sides of every port are
+# registered, and the node and the partition take half of the period each.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis, and the chains are stitched in placement"
