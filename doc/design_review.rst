@@ -38,8 +38,10 @@ First review
      - Pass n+1 reads its first tap word in the cycle after pass n reads its
        last. The start delay is applied once, to align the node with the
        chain, and never per block.
-     - workload run, at least 256 blocks at 16.60 Msps, with pass starts
-       checked to be exactly ``512*C`` cycles apart
+     - workload run, 11 blocks at 16.60 Msps, with every pass start checked
+       to come exactly ``512*C`` cycles after the one before, so that no lag
+       can build up; the partition also asserts that passes start at least
+       ``512*C`` cycles apart
    * - R3
      - serious
      - Power-down isolated the partitions when the pass ended, while the

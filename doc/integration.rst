@@ -179,6 +179,14 @@ The simple rule for the head is to send a sync so that it reaches node 7
 within 200 cycles after ``R(n)``. Such a sync sets the parity of block
 ``n+2``, so it carries the parity that the head wants for pass ``n+2``.
 
+A sync must keep the parity sequence of the nodes that are already in step,
+so the head sends the parity that block would have anyway. A sync that gives
+two consecutive blocks one parity opens the frame window of the second pass
+during the first, and its frame then overwrites errors that the first pass
+has not read. The protocol check of the frame buffer shows this case (see the
+Akimiski-STEQ protocol check). If a node has to be moved by one block, the
+head clears ``update_enable`` first and sets it again two passes later.
+
 Error frames
 ~~~~~~~~~~~~
 
@@ -204,7 +212,9 @@ reaches the head at ``R(m-2) + 511*C``. At full rate ``R(m) = R(m-2) +
 164`` cycles, which is 1,888 cycles (1.78 us) at one lane and 862 cycles (0.81
 us) at two. A header that misses its window is discarded and counted in
 ``LINK_COUNT``, and a word that misses its deadline leaves its pair without an
-update and counts in ``UPDATE_COUNT``.
+update and counts in ``UPDATE_COUNT``. A frame that the head can't send by
+its deadline must be dropped, not sent late: one parity bit can't tell it
+from the frame two passes later, whose window it would fall into.
 
 Regulator
 ---------

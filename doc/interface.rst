@@ -130,8 +130,9 @@ Partial-sum link
 A beat is ``{parity, user[2:0], bin[5:0], I[18:0], Q[18:0]}`` (bits 47, 46:44,
 43:38, 37:19, 18:0). The tag ``{parity, bin, user}`` orders beats with the
 sequence number ``s = 512*parity + 8*bin + user``. Tag ``A`` is earlier than tag
-``B`` when ``(s(B) - s(A)) mod 1024`` lies in 1 to 511. I and Q wrap modulo
-2^19 and are never saturated.
+``B`` when ``(s(B) - s(A)) mod 1024`` lies in 1 to 511, and later when it lies
+in 513 to 1023. The node takes a tag exactly 512 away as later. I and Q wrap
+modulo 2^19 and are never saturated.
 
 The node's local sum for a tag is the wrapped sum of its four partitions'
 partials for that bin and user (see the plan). The combiner keeps up to 32
@@ -251,7 +252,8 @@ not stored. Headers within 4 cycles of a window edge may go either way.
 Pass ``m`` updates its taps when ``update_enable`` is set and a header of its
 parity was accepted. It then updates the taps of pair ``j`` when frame word
 ``j`` was stored in time, which is certain for a word that reaches ``err_in``
-by ``T(m) + C*j - 24``. A pair whose word was not stored is not updated, and
+by ``T(m) + C*j - 24`` and impossible for one that reaches it at ``T(m) + C*j
++ 44`` or later. A pair whose word was not stored is not updated, and
 counts once in the unwritten counter. A pass with ``update_enable`` set and no
 accepted header updates nothing and counts once in the skipped-pass counter.
 The accepted header passes to its pass at that pass's first error read, and
@@ -263,8 +265,10 @@ Taps and tap writes
 Taps are 16-bit I and Q in Q1.15, held in the partitions, and come back as
 zero after power-up. A tap write always takes effect while ``update_enable`` is
 clear. While it is set, a tap written during the pass that reads it ends as
-either the written value or the written value plus that pass's update. Tap
-writes may follow each other in every cycle of the link.
+either the written value (the write lands after the word's read) or the written
+value plus that pass's update (it lands before the read). Tap writes may follow
+each other in every cycle of the link. A tap write cut short by a header is
+dropped, and one that arrives before the partitions are ready is ignored.
 
 Registers
 ---------
@@ -364,7 +368,10 @@ first ``sample_first[0]`` after ``start`` is set begins block 0, of parity 0.
 Each later block has the opposite parity of the one before, unless a sync was
 accepted since the last block began: the block then takes the sync's parity. A
 sync that arrives within 128 cycles before or after a ``sample_first[0]`` is
-ignored and counted.
+ignored and counted. The node expects the next block to begin one measured
+block period after the last (``512*C`` cycles before it has measured one), and
+ignores a sync before block 0 too. Clearing ``start`` stops the block count,
+the pass countdown and any pending sync, and a pass already running finishes.
 
 Supply sequencing
 -----------------
@@ -373,26 +380,29 @@ Supply sequencing
    :header-rows: 1
    :widths: 20 80
 
-   * - state
+   * - state (code)
      - what happens
-   * - off
+   * - off (0)
      - isolation and partition reset asserted, ``pwr_req`` low
-   * - request
+   * - request (1)
      - entered when ``power_on`` is set and synchronized ``pwr_good`` has been
        low for the minimum time; ``pwr_req`` rises
-   * - settle
+   * - settle (2)
      - synchronized ``pwr_good`` seen high; count the settling cycles
-   * - release
+   * - release (3)
      - isolation released, partition reset still held for 16 cycles
-   * - on
+   * - on (4)
      - partition reset released; the partitions clear their memories in 256
        cycles and then report ready
-   * - stopping
-     - entered when ``power_on`` is cleared; no new pass starts, wait for the
-       partitions' idle flag
-   * - isolate
+   * - stopping (5)
+     - entered when ``power_on`` is cleared; no new pass starts; wait until
+       the partitions' idle flag has been high for 16 cycles
+   * - isolate (6)
      - isolation asserted, then partition reset, then ``pwr_req`` drops and
        the state is off
+
+The code is ``STATUS`` bits 7:4. Clearing ``power_on`` in request or settle
+goes to isolate at once; in release the sequence reaches on first.
 
 A fall of the synchronized ``pwr_good`` in any state but off asserts isolation
 and the partition reset in the next cycle and goes to off. While
@@ -415,7 +425,8 @@ Resets
        rises; the first word after it is taken.
    * - ``trst_n``
      - the TAP to test-logic-reset, asynchronously; the core is not affected,
-       and TAP requests are refused while it is low
+       and TAP requests are refused while it is low. It must stay low for at
+       least 4 ``clk`` cycles.
    * - partition reset
      - the partitions' registers; after it the partitions clear their memories
        and ignore passes and samples until ready
