@@ -45,7 +45,8 @@
       "+test=upstream",
       "+test=bist",
       "+test=packets",
-      "+test=start"
+      "+test=start",
+      "+test=stale"
     ]
   },
   "spec": "doc/plan.rst",

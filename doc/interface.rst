@@ -122,7 +122,10 @@ begins pass ``n`` over block ``n`` at the reference cycle
 
 ``T(n) = F(n+1) + 512 + start_delay``
 
-and every other time on this page counts from ``T(n)``.
+and every other time on this page counts from ``T(n)``. The last word of block
+``n+1`` must reach the pins no earlier than ``T(n) - 300``, because its
+transform must not be complete when pass ``n`` begins. A stream that spreads
+its words evenly over the block meets this with any start delay.
 
 Partial-sum link
 ~~~~~~~~~~~~~~~~

@@ -152,7 +152,7 @@ class Node:
         self.mu_shift = sc["step"] & 0xF
         self.pwr_shift = (sc["step"] >> 8) & 0xF
         self.stats = dict(tap_saturations=0, floor_binds=0, spectrum_saturations=0,
-                          updates=0, psum_wraps=0)
+                          updates=0, small_power_updates=0, psum_wraps=0)
         self.power_on()
         self.load_taps(sc["taps"][:4 * sc["tap_pairs"]])
 
@@ -228,6 +228,9 @@ class Node:
                         self.stats["tap_saturations"] += 1
                     if (di, dq) != (0, 0):
                         self.stats["updates"] += 1
+                        # A small estimate puts its low bits into the step mantissa.
+                        if self.power[a][k] < 32:
+                            self.stats["small_power_updates"] += 1
                     self.taps[a][j] = new
         return local
 
@@ -386,12 +389,15 @@ def tone_block(rng, amplitude, tones, noise):
 
 
 def square_block(b):
-    """Full-scale complex square wave at bin 1, whose first harmonic saturates X."""
+    """Full-scale complex square wave at bin 1, whose first harmonic saturates X.
+
+    The four antennas of a partition start a quarter period apart, so that
+    every partition saturates I and Q both ways."""
     block = []
     for a in range(ANTENNAS):
         samples = []
         for t in range(32):
-            phase = (32 * b + t + 2 * a) % 64
+            phase = (32 * b + t + a // 4 + 16 * (a % 4)) % 64
             i = 2047 if (phase + 16) % 64 < 32 else -2048
             q = 2047 if phase < 32 else -2048
             samples.append((i, q))
@@ -484,8 +490,8 @@ def scenarios():
         scenario("power", 3, blocks=12, tap_pairs=64, frames=[0, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1],
                  start_delay=5, update_from=0, power_down_pass=3, reload_block=7, reload_pairs=64,
                  update_again=7, loud=(1,), square=(8, 9), quiet=(4, 5, 6)),
-        scenario("frames", 4, blocks=10, tap_pairs=64, frames=[0, 1, 1, 2, 3, 0, 4, 1, 0],
-                 start_delay=3, step_value=0x302, update_from=0, loud=(3,)),
+        scenario("frames", 4, blocks=10, tap_pairs=64, frames=[0, 1, 1, 2, 3, 0, 4, 3, 0],
+                 start_delay=3, step_value=0x302, floor_value=20, update_from=0, loud=(3,)),
     ]
 
 

@@ -165,12 +165,17 @@ module steq_tap (
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_seen <= 1'b0;
-      read_copy <= 32'd0;
     end else begin
       done_seen <= done_sync;
-      if (done_sync ^ done_seen) begin
-        read_copy <= read_data;
-      end
+    end
+  end
+
+  // The copy keeps the last value read through a test reset, because the
+  // core that holds that value is not reset by trst_n. A copy made again
+  // after the reset, when the done toggle was left high, is the same word.
+  always @(posedge tck) begin
+    if (done_sync ^ done_seen) begin
+      read_copy <= read_data;
     end
   end
 

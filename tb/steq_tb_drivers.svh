@@ -8,6 +8,8 @@
   bit prestart_loud;
   bit tap_ready;
   int min_low_cycles;
+  // Spacing of a stream's words, in half cycles
+  int word_halves;
 
   // Sample streams
 
@@ -30,12 +32,12 @@
     for (int s = first; s <= last; s++)
       for (int w = 0; w < 128; w++) begin
         t = stream_F(s);
-        at(t + 4 * C * w);
+        at(t + word_halves * w / 2);
         sample_valid = 4'hf;
         sample_first = (w == 0) ? 4'hf : 4'h0;
         for (int p = 0; p < 4; p++)
           sample_data[24*p +: 24] = sample_word(s - node_offset, p, w);
-        at(t + 4 * C * w + 1);
+        at(t + word_halves * w / 2 + 1);
         sample_valid = 4'h0;
         sample_first = 4'h0;
       end
@@ -66,8 +68,12 @@
   // Beat j of pass n arrives d cycles after the time its local sum is queued,
   // d in 1 to 28*C. The default d sweeps that window in steps of C/2 cycles,
   // slow enough to keep the beats in order.
-  longint quiet_from;
-  longint quiet_to;
+  typedef struct {
+    longint from;
+    longint to;
+  } window_t;
+
+  window_t quiet [$];
   int gap_pass;
   int gap_pair;
   bit fixed_delay;
@@ -84,6 +90,36 @@
     return 1 + (C / 2) * ((phase < top) ? phase : 2 * top - phase);
   endfunction
 
+  // Beat schedule
+  function automatic longint beat_time(input int n, input int j);
+    return T(n) + C * j + 40 + beat_delay(n, j);
+  endfunction
+
+  function automatic bit silent(input longint t);
+    foreach (quiet[i])
+      if (t >= quiet[i].from && t < quiet[i].to)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit in_gap(input int n, input int j);
+    return n == gap_pass && j >= gap_pair && j < gap_pair + 10;
+  endfunction
+
+  // Upstream beats of passes first to last that the bench sends between cycles from and to
+  function automatic int beats_sent(input int first, input int last, input longint from, input longint to);
+    int count;
+    longint t;
+    count = 0;
+    for (int n = first; n <= last; n++)
+      for (int j = 0; j < PAIRS; j++) begin
+        t = beat_time(n, j);
+        if (t >= from && t < to && !silent(t) && !in_gap(n, j))
+          count++;
+      end
+    return count;
+  endfunction
+
   task automatic drive_beats(input int first, input int last);
     beat_t e;
     longint t;
@@ -91,12 +127,12 @@
     resuming = 0;
     for (int n = first; n <= last; n++)
       for (int j = 0; j < PAIRS; j++) begin
-        t = T(n) + C * j + 40 + beat_delay(n, j);
-        if (t >= quiet_from && t < quiet_to) begin
+        t = beat_time(n, j);
+        if (silent(t)) begin
           resuming = 1;
           continue;
         end
-        if (n == gap_pass && j >= gap_pair && j < gap_pair + 10)
+        if (in_gap(n, j))
           continue;
         at(t);
         e.arrived = t;
@@ -110,10 +146,9 @@
         e.mode = contribution[n];
         // The first beat after a silence may find stale sums ahead of its own,
         // and the beat after a gap of ten must find its own dropped.
-        if (resuming) begin
+        if (resuming && e.mode == EXACT)
           e.mode = EITHER;
-          resuming = 0;
-        end
+        resuming = 0;
         if (n == gap_pass && j == gap_pair + 10)
           e.mode = ZERO;
         psum_in_valid = 1;

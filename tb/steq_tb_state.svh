@@ -118,14 +118,17 @@
 
   // Block schedule
   // The streams run at full rate from stream_base, with one idle block period
-  // before node block gap_block. Node block n is stream block n + node_offset.
+  // before node block gap_block, and node block b starts lag[b] cycles late.
+  // Node block n is stream block n + node_offset.
   longint stream_base;
   int node_offset;
+  int lag [0:MAX_PASSES];
   int parity [0:MAX_PASSES-1];
   int contribution [0:MAX_PASSES-1];
 
   function automatic longint stream_F(input int s);
-    return stream_base + longint'(BLOCK) * s + ((s - node_offset >= gap_block) ? BLOCK : 0);
+    return stream_base + longint'(BLOCK) * s + ((s - node_offset >= gap_block) ? BLOCK : 0) +
+           ((s - node_offset >= 0 && s - node_offset <= MAX_PASSES) ? lag[s - node_offset] : 0);
   endfunction
 
   function automatic longint F(input int b);

@@ -56,8 +56,12 @@
     tap_shift(n, data, captured);
   endtask
 
+  // Reads since rst_n, whose parity is that of the node's read-done toggle
+  int reads_since_reset;
+
   task automatic read_register(input int register, output logic [31:0] value);
     logic [31:0] unused;
+    reads_since_reset++;
     tap_instruction(REG_ADDR);
     tap_data(8, register, unused);
     tap_instruction(REG_DATA);
@@ -97,4 +101,50 @@
       $display("[%0d] BIST done, pass %0b", cycle, status[2]);
     check_register(BIST_FAIL, fail_expected, 32'h03ff_ffff, "BIST_FAIL");
     check_register(BIST_UNTESTED, untested_expected, 32'h03ff_ffff, "BIST_UNTESTED");
+  endtask
+
+  // REG_DATA holds the value read at the address update, however long the
+  // capture comes after it. Two reads cover both levels of the request toggle.
+  task automatic check_read_snapshot(input int register, input logic [31:0] value_read, input logic [31:0] value_later,
+                                     input logic [31:0] mask);
+    logic [31:0] unused;
+    logic [31:0] value;
+    for (int i = 0; i < 2; i++) begin
+      write_register(register, value_read + i);
+      link_idle();
+      reads_since_reset++;
+      tap_instruction(REG_ADDR);
+      tap_data(8, register, unused);
+      wait_cycles(40);
+      write_register(register, value_later);
+      link_idle();
+      tap_instruction(REG_DATA);
+      tap_data(32, 0, value);
+      if ((value & mask) !== ((value_read + i) & mask))
+        fail($sformatf("REG_DATA %h after a later write of %h, expected the value read, %h", value, value_later,
+                       value_read + i));
+    end
+  endtask
+
+  // A test reset leaves the last value read in REG_DATA: the core, which
+  // holds it, is not affected. An odd number of reads since rst_n leaves the
+  // read-done toggle high and an even number low, and both must keep it.
+  task automatic check_read_after_trst(input int register, input logic [31:0] expected, input int odd);
+    logic [31:0] value;
+    if (reads_since_reset % 2 == odd)
+      read_register(register, value);
+    read_register(register, value);
+    if (value !== expected)
+      fail($sformatf("register %02h reads %h before the test reset, expected %h", register, value, expected));
+    @(negedge tck);
+    trst_n = 0;
+    tms = 1;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    tap_move(0);
+    tap_instruction(REG_DATA);
+    tap_data(32, 0, value);
+    if (value !== expected)
+      fail($sformatf("REG_DATA %h after the test reset, expected the last value read, %h", value, expected));
   endtask

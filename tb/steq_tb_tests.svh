@@ -30,11 +30,12 @@
     ctrl_shadow = 0;
     min_low_cycles = 'h400;
     prestart_loud = 0;
+    word_halves = 8 * C;
+    reads_since_reset = 0;
     reset_rise = 0;
     link_live = 0;
     frame_end = 0;
-    quiet_from = 0;
-    quiet_to = 0;
+    quiet.delete();
     gap_pass = -1;
     gap_pair = 0;
     fixed_delay = 0;
@@ -47,6 +48,8 @@
     err_latency_max = 0;
     beats_checked = 0;
     words_forwarded = 0;
+    for (int b = 0; b <= MAX_PASSES; b++)
+      lag[b] = 0;
     for (int n = 0; n < MAX_PASSES; n++) begin
       parity[n] = n % 2;
       contribution[n] = (n < passes) ? EXACT : ZERO;
@@ -68,6 +71,7 @@
     node_address = SELF;
     ctrl_shadow = 0;
     min_low_cycles = 'h400;
+    reads_since_reset = 0;
     at(fall + 7);
     checking = 1;
     at(fall + length);
@@ -169,11 +173,14 @@
       fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
   endtask
 
-  // chain_first with the partitions on, then powered down in the middle of pass 2
+  // chain_first with the partitions on, then powered down in the middle of pass 2.
+  // Each block's words come every 2.5 cycles from its first, so block n+1 is
+  // transformed while pass n starts and must not be taken for block n.
   task automatic run_chain();
     watchdog(30000);
     load_scenario("basic");
     bringup(1, FAST_TIMING);
+    word_halves = 5;
     load_taps(0, tap_pairs);
     link_idle();
     contribution[3] = ZERO;
@@ -305,8 +312,7 @@
 
     // Core reset, with a beat and a header in the first cycle after it
     fall = T(3) + 700;
-    quiet_from = fall - 12;
-    quiet_to = fall + 14;
+    quiet.push_back('{fall - 12, fall + 14});
     pulse_reset(fall, 10);
     send_word(cycle + 1, 1, header(2, SELF, START_DELAY));
     send_word(cycle + 1, 0, 32'h0ab);
@@ -351,8 +357,7 @@
     for (int n = 0; n < 3; n++)
       contribution[n] = ANY;
     start_node(POWER_ON, blocks - 1);
-    quiet_from = T(3) - 250;
-    quiet_to = T(3) + 30;
+    quiet.push_back('{T(3) - 250, T(3) + 30});
     fork
       drive_beats(0, passes - 1);
     join_none
@@ -364,47 +369,72 @@
     check_register(LINK_COUNT, 32'h0000_0001, '1, "LINK_COUNT (one ignored sync)");
   endtask
 
-  // Error frames just in time, half late, missing and discarded
+  // Error frames just in time, half late, missing and discarded, with a low
+  // power floor so that small estimates set the step
   task automatic run_frames();
+    int unwritten;
+    int skipped;
     watchdog(45000);
     load_scenario("frames");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
     link_idle();
+    // Passes 2 and 3 start 2 cycles further apart than at full rate, and
+    // passes 5 and 6 another 6, so that reads of the new pass meet
+    // write-backs of the old one in one tap memory or the other.
+    for (int b = 4; b <= MAX_PASSES; b++)
+      lag[b] = (b < 7) ? 2 : 8;
     start_node(POWER_ON | UPDATE_ENABLE, blocks - 1);
     fork
       drive_beats(0, passes - 1);
       drive_frames(1, passes - 1);
     join_none
     at(T(passes - 1) + BLOCK + 100);
-    check_register(UPDATE_COUNT, 32'h0004_0100, '1, "UPDATE_COUNT (256 unwritten, 4 skipped)");
+    unwritten = 0;
+    skipped = 0;
+    for (int n = 0; n < passes; n++) begin
+      if (passes_mem[n] == 3)
+        unwritten += PAIRS / 2;
+      if (passes_mem[n] == 0 || passes_mem[n] == 4)
+        skipped++;
+    end
+    check_register(UPDATE_COUNT, {skipped[15:0], unwritten[15:0]}, '1,
+                   $sformatf("UPDATE_COUNT (%0d unwritten, %0d skipped)", unwritten, skipped));
     check_register(LINK_COUNT, 32'h0001_0000, '1, "LINK_COUNT (one discarded header)");
     write_register(UPDATE_COUNT, 32'h1234);
     link_idle();
     check_register(UPDATE_COUNT, 32'h0, '1, "UPDATE_COUNT after a write");
   endtask
 
-  // Upstream link silent for 3,500 cycles, and a gap of ten beats
+  // Upstream link silent for 3,500 cycles, and a gap of ten beats. Then two
+  // supply glitches, in passes 7 and 9 of zero data, with the link silent
+  // from the start of the pass until shortly after the glitch.
   task automatic run_upstream();
     int skipped;
     int misses;
     int drops;
-    watchdog(35000);
+    longint glitch [0:1];
+    logic [31:0] count [0:2];
+    watchdog(50000);
     load_scenario("basic");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
     link_idle();
-    start_node(POWER_ON, blocks - 1);
+    start_node(POWER_ON, blocks + 5);
+    // The model gives no sums past the last block's pass.
+    contribution[passes] = ANY;
+    contribution[passes + 1] = ANY;
     fixed_delay = 1;
-    quiet_from = T(1) + C * 200 + 40;
-    quiet_to = quiet_from + 3500;
+    quiet.push_back('{T(1) + C * 200 + 40, T(1) + C * 200 + 40 + 3500});
     gap_pass = 4;
     gap_pair = 20;
+    plan_glitch(7, 0, glitch[0]);
+    plan_glitch(9, 2, glitch[1]);
     fork
-      drive_beats(0, passes - 1);
+      drive_beats(0, passes + 5);
     join_none
     at(T(passes - 1) + BLOCK + 300);
-    skipped = passes * PAIRS - beats_checked;
+    skipped = passes * PAIRS - beats_sent(0, passes - 1, 0, T(passes + 6));
     misses = 1;
     drops = skipped + 1;
     if (resume_missed) begin
@@ -414,6 +444,62 @@
     $display("[%0d] %0d beats skipped, first beat after the silence %s", cycle, skipped,
              resume_missed ? "missed" : "met its sum");
     check_register(COMBINE_COUNT, {drops[15:0], misses[15:0]}, '1, "COMBINE_COUNT");
+
+    // Every beat after a glitch misses, while the count stands still in the silences.
+    write_register(PWR_TIMING, 32'h0);
+    link_idle();
+    at(T(7) + 100);
+    fork
+      read_register(COMBINE_COUNT, count[0]);
+      supply_glitch(glitch[0]);
+    join
+    at(T(9) + 100);
+    fork
+      read_register(COMBINE_COUNT, count[1]);
+      supply_glitch(glitch[1]);
+    join
+    at(T(passes + 6) + 200);
+    read_register(COMBINE_COUNT, count[2]);
+    for (int i = 0; i < 2; i++) begin
+      misses = beats_sent(7 + 2 * i, 8 + 2 * i, quiet[1 + i].to, (i == 0) ? quiet[2].from : T(passes + 7));
+      if (count[i + 1][15:0] - count[i][15:0] != misses)
+        fail($sformatf("%0d misses after the glitch in pass %0d, expected %0d", count[i + 1][15:0] - count[i][15:0],
+                       7 + 2 * i, misses));
+      else
+        $display("[%0d] %0d misses after the glitch in pass %0d", cycle, misses, 7 + 2 * i);
+    end
+  endtask
+
+  // A glitch late in odd pass n, at the given phase of the pair cycle, between
+  // two flushes of the silent link. The tag-0 beat of pass n+1 must then find
+  // no sum: the partitions are not ready again by T(n+1), and during the
+  // glitch they are isolated. Two phases half a pair apart cover every cycle
+  // in which a partial may leave.
+  task automatic plan_glitch(input int n, input int phase, output longint glitch);
+    longint last;
+    longint flush;
+    last = 0;
+    for (int j = 0; j < PAIRS; j++)
+      if (beat_time(n - 1, j) < T(n) + 40 && beat_time(n - 1, j) > last)
+        last = beat_time(n - 1, j);
+    flush = last + 128 * ((T(n + 1) - 60 - last - 10) / 128);
+    glitch = flush + 10;
+    while ((glitch - T(n)) % 4 != phase)
+      glitch++;
+    quiet.push_back('{T(n) + 40, flush + 90});
+  endtask
+
+  // pwr_good low across two clock edges
+  task automatic supply_glitch(input longint glitch);
+    at(glitch - 2);
+    regulator_auto = 0;
+    pwr_good = 0;
+    at(glitch);
+    pwr_good = 1;
+    at(glitch + 10);
+    if (pwr_req !== 1'b1)
+      fail("pwr_req not high again after a glitch of power-good");
+    regulator_auto = 1;
   endtask
 
   // BIST in test mode from power-on, then with the partitions off and on
@@ -459,7 +545,7 @@
   task automatic run_packets();
     longint fall;
     int decoy;
-    watchdog(60000);
+    watchdog(90000);
     load_scenario("basic");
     bringup(0, 32'h0400_0100, 1);
     write_register(START_DELAY, 32'h1a5);
@@ -524,6 +610,11 @@
     if (words_forwarded == 0)
       fail("nothing forwarded");
     check_register(NODE_ADDR, 32'd62, 32'h3f, "NODE_ADDR after reset");
+
+    // Register reads through the TAP
+    check_read_snapshot(START_DELAY, 32'h0c3, 32'h15a, 32'h1ff);
+    check_read_after_trst(START_DELAY, 32'h15a, 1);
+    check_read_after_trst(START_DELAY, 32'h15a, 0);
   endtask
 
   // Start bit and start delay, first from power-on with loud samples before
@@ -574,6 +665,43 @@
       fail($sformatf("%0d beats checked after start, expected %0d", beats_checked - checked, 2 * PAIRS));
   endtask
 
+  // Stale sums: the upstream link falls silent early in pass 1 while the
+  // partitions go on queueing its sums after the first flush, a supply trip
+  // then stops them, and they come up again only after pass 3 has begun, so
+  // they skip it. The link returns in pass 3, whose tags repeat those of pass
+  // 1. No beat may carry a sum of pass 1, and every beat of pass 3 misses. The
+  // drops depend on the cycle in which the trip cuts the pass.
+  task automatic run_stale();
+    int misses;
+    watchdog(30000);
+    load_scenario("basic");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    for (int n = 2; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    start_node(POWER_ON, blocks - 1);
+    fixed_delay = 1;
+    quiet.push_back('{T(1) + C * 60 + 40, T(3) + C * 50 + 40});
+    fork
+      drive_beats(0, passes - 1);
+    join_none
+
+    // Trip with the sums of pairs 90 to 120 queued
+    at(T(1) + C * 120 + 40);
+    regulator_auto = 0;
+    pwr_good = 0;
+    write_register(CTRL, START);
+    wait_cycles(100);
+    regulator_auto = 1;
+    // Regulator, settling, release and the memory clear put ready about 150 cycles after T(3).
+    at(T(3) - 500);
+    write_register(CTRL, START | POWER_ON);
+    at(T(passes - 1) + BLOCK + 300);
+    misses = beats_sent(3, 3, 0, T(passes));
+    check_register(COMBINE_COUNT, misses, 32'h0000_ffff, "COMBINE_COUNT misses");
+  endtask
+
   initial begin
     passes = 0;
     bench_init();
@@ -590,6 +718,7 @@
       "bist": run_bist();
       "packets": run_packets();
       "start": run_start();
+      "stale": run_stale();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
