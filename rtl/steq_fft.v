@@ -19,13 +19,13 @@ module steq_fft (
   // Cycles from the input register to each stage's input
   localparam [8:0] AT_BF2II_1 = 9'd33;
   localparam [8:0] AT_ROTATE_1 = 9'd50;
-  localparam [8:0] AT_BF2I_2 = 9'd53;
-  localparam [8:0] AT_BF2II_2 = 9'd62;
-  localparam [8:0] AT_ROTATE_2 = 9'd67;
-  localparam [8:0] AT_BF2I_3 = 9'd70;
-  localparam [8:0] AT_BF2II_3 = 9'd73;
-  localparam [8:0] AT_OUTPUT = 9'd75;
-  localparam [8:0] LAST_OUTPUT = 9'd330;
+  localparam [8:0] AT_BF2I_2 = 9'd54;
+  localparam [8:0] AT_BF2II_2 = 9'd63;
+  localparam [8:0] AT_ROTATE_2 = 9'd68;
+  localparam [8:0] AT_BF2I_3 = 9'd71;
+  localparam [8:0] AT_BF2II_3 = 9'd74;
+  localparam [8:0] AT_OUTPUT = 9'd76;
+  localparam [8:0] LAST_OUTPUT = 9'd331;
 
   reg [8:0] elapsed;
   reg busy;

@@ -1,10 +1,11 @@
 // Complex multiply by a 64-point twiddle factor, floored to one bit over the input
 //
 // We use three real products, (re + im) w_re, re (w_im - w_re) and im (w_re + w_im), and
-// split each factor into a signed high byte and an unsigned low byte, so that no stage holds
-// a whole 16-bit multiply. The first stage adds re and im and looks up the factor by the
-// input's position in the run, the second forms six short products, and the third adds them
-// and drops 14 bits. The result appears three cycles after the input.
+// split each factor into a signed slice of its bits 15:10 and unsigned slices of bits 9:5
+// and 4:0, so that no stage holds a whole 16-bit multiply. The first stage adds re and im
+// and looks up the factor by the input's position in the run, the second forms nine short
+// products, the third combines them slice by slice, and the fourth adds the slices and
+// drops 14 bits. The result appears four cycles after the input.
 module steq_fft_rotate #(
   parameter WIDTH = 14
 ) (
@@ -29,12 +30,22 @@ module steq_fft_rotate #(
   reg signed [15:0] weight_difference;
   reg signed [15:0] weight_sum;
 
-  reg signed [WIDTH+8:0] first_high;
-  reg signed [WIDTH+9:0] first_low;
-  reg signed [WIDTH+7:0] second_high;
-  reg signed [WIDTH+8:0] second_low;
-  reg signed [WIDTH+7:0] third_high;
-  reg signed [WIDTH+8:0] third_low;
+  reg signed [WIDTH+6:0] first_high;
+  reg signed [WIDTH+6:0] first_middle;
+  reg signed [WIDTH+6:0] first_low;
+  reg signed [WIDTH+5:0] second_high;
+  reg signed [WIDTH+5:0] second_middle;
+  reg signed [WIDTH+5:0] second_low;
+  reg signed [WIDTH+5:0] third_high;
+  reg signed [WIDTH+5:0] third_middle;
+  reg signed [WIDTH+5:0] third_low;
+
+  reg signed [WIDTH+7:0] re_high;
+  reg signed [WIDTH+7:0] re_middle;
+  reg signed [WIDTH+7:0] re_low;
+  reg signed [WIDTH+7:0] im_high;
+  reg signed [WIDTH+7:0] im_middle;
+  reg signed [WIDTH+7:0] im_low;
 
   wire signed [FULL-1:0] product_re;
   wire signed [FULL-1:0] product_im;
@@ -58,17 +69,30 @@ module steq_fft_rotate #(
 
   // Short products
   always @(posedge clk) begin
-    first_high <= value_sum * $signed(weight_re[15:8]);
-    first_low <= value_sum * $signed({1'b0, weight_re[7:0]});
-    second_high <= value_re * $signed(weight_difference[15:8]);
-    second_low <= value_re * $signed({1'b0, weight_difference[7:0]});
-    third_high <= value_im * $signed(weight_sum[15:8]);
-    third_low <= value_im * $signed({1'b0, weight_sum[7:0]});
+    first_high <= value_sum * $signed(weight_re[15:10]);
+    first_middle <= value_sum * $signed({1'b0, weight_re[9:5]});
+    first_low <= value_sum * $signed({1'b0, weight_re[4:0]});
+    second_high <= value_re * $signed(weight_difference[15:10]);
+    second_middle <= value_re * $signed({1'b0, weight_difference[9:5]});
+    second_low <= value_re * $signed({1'b0, weight_difference[4:0]});
+    third_high <= value_im * $signed(weight_sum[15:10]);
+    third_middle <= value_im * $signed({1'b0, weight_sum[9:5]});
+    third_low <= value_im * $signed({1'b0, weight_sum[4:0]});
+  end
+
+  // Slice sums
+  always @(posedge clk) begin
+    re_high <= first_high - third_high;
+    re_middle <= first_middle - third_middle;
+    re_low <= first_low - third_low;
+    im_high <= first_high + second_high;
+    im_middle <= first_middle + second_middle;
+    im_low <= first_low + second_low;
   end
 
   // Sum and floor
-  assign product_re = ((first_high - third_high) <<< 8) + first_low - third_low;
-  assign product_im = ((first_high + second_high) <<< 8) + first_low + second_low;
+  assign product_re = (re_high <<< 10) + (re_middle <<< 5) + re_low;
+  assign product_im = (im_high <<< 10) + (im_middle <<< 5) + im_low;
 
   always @(posedge clk) begin
     out_re <= product_re[WIDTH+14:14];

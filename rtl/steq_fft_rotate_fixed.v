@@ -3,8 +3,9 @@
 // The 16-point stage pair turns by multiples of 22.5 degrees only. Once the input parts
 // are swapped and negated for the quadrant, the factor pair is (16384, 0), (15137, 6270)
 // or (11585, 11585), so each product is a sum of a few shifted operands in one carry-save
-// tree. The first stage reduces the angle, the second adds the terms and drops 14 bits,
-// and the third swaps the output parts of a reflected angle, three cycles in all.
+// tree. The first stage reduces the angle, the second adds the positive and the negative
+// terms apart, and the third takes their difference, drops 14 bits and swaps the output
+// parts of a reflected angle, three cycles in all.
 module steq_fft_rotate_fixed #(
   parameter WIDTH = 17
 ) (
@@ -57,12 +58,14 @@ module steq_fft_rotate_fixed #(
   wire signed [FULL-1:0] second_8;
   wire signed [FULL-1:0] second_13;
   wire signed [FULL-1:0] second_7;
+  reg signed [FULL-1:0] first_positive;
+  reg signed [FULL-1:0] first_negative;
+  reg signed [FULL-1:0] second_positive;
+  reg signed [FULL-1:0] second_negative;
+  reg reflect_output;
+
   wire signed [FULL-1:0] product_first;
   wire signed [FULL-1:0] product_second;
-
-  reg signed [WIDTH:0] rotated_first;
-  reg signed [WIDTH:0] rotated_second;
-  reg reflect_output;
 
   // Exponent e of exp(-j 2 pi e / 16), by quarter of the run
   assign step = position[1:0];
@@ -121,22 +124,21 @@ module steq_fft_rotate_fixed #(
   assign second_13 = sixteenth ? operand_first <<< 13 : 0;
   assign second_7 = sixteenth ? operand_first <<< 7 : 0;
 
-  assign product_first = first_14 + first_5 + first_0 + first_13 + first_7
-                       - first_10 - first_8 - first_11 - first_1;
-  assign product_second = second_14 + second_5 + second_0 + second_11 + second_1
-                        - second_10 - second_8 - second_13 - second_7;
-
-  // Floor
   always @(posedge clk) begin
-    rotated_first <= product_first[WIDTH+14:14];
-    rotated_second <= product_second[WIDTH+14:14];
+    first_positive <= first_14 + first_5 + first_0 + first_13 + first_7;
+    first_negative <= first_10 + first_8 + first_11 + first_1;
+    second_positive <= second_14 + second_5 + second_0 + second_11 + second_1;
+    second_negative <= second_10 + second_8 + second_13 + second_7;
     reflect_output <= reflect_product;
   end
 
-  // Reflected angles swap the output parts
+  // Floor, and reflected angles swap the output parts
+  assign product_first = first_positive - first_negative;
+  assign product_second = second_positive - second_negative;
+
   always @(posedge clk) begin
-    out_re <= reflect_output ? rotated_second : rotated_first;
-    out_im <= reflect_output ? rotated_first : rotated_second;
+    out_re <= reflect_output ? product_second[WIDTH+14:14] : product_first[WIDTH+14:14];
+    out_im <= reflect_output ? product_first[WIDTH+14:14] : product_second[WIDTH+14:14];
   end
 
 endmodule

@@ -3,18 +3,15 @@
 // Operands of the lanes: the bin's spectra and steps, and the pair's error
 //
 // The spectra and steps of the next bin are gathered while the lanes work on
-// the current one and move over together at the bin boundary. The old
-// spectrum waits in the scaled register until its step mantissa arrives and
-// then is replaced by its product with the mantissa. Errors arrive ahead of
+// the current one and move over together at the bin boundary. A step brings
+// the old spectrum already scaled by its mantissa. Errors arrive ahead of
 // their tap words and wait in a small store indexed by the pair.
 module steq_lane_feed (
   input clk,
-  input rst_n,
   input spectrum_valid,
   input [31:0] current_spectrum,
-  input [31:0] old_spectrum,
   input step_valid,
-  input [5:0] step_ratio,
+  input [41:0] step_scaled,
   input [5:0] step_shift,
   input transfer,
   input error_push,
@@ -40,18 +37,10 @@ module steq_lane_feed (
   // Next bin
   // A bin's four spectra arrive in antenna order, and its four steps in the
   // same order after all of them, so the next bin is gathered in shift
-  // chains. Each step takes the old spectrum at the head of the scaled chain
-  // and returns its product with the mantissa at the tail.
+  // chains.
   reg [31:0] spectrum_next [0:3];
   reg [41:0] scaled_next [0:3];
   reg [5:0] shift_next [0:3];
-
-  wire signed [15:0] waiting_i = scaled_next[0][36:21];
-  wire signed [15:0] waiting_q = scaled_next[0][15:0];
-  wire signed [6:0] ratio = {1'b0, step_ratio};
-  wire signed [20:0] scaled_i = waiting_i * ratio;
-  wire signed [20:0] scaled_q = waiting_q * ratio;
-  wire [41:0] old_extended = {{5{old_spectrum[31]}}, old_spectrum[31:16], {5{old_spectrum[15]}}, old_spectrum[15:0]};
 
   always @(posedge clk) begin
     if (spectrum_valid) begin
@@ -60,28 +49,15 @@ module steq_lane_feed (
       spectrum_next[2] <= spectrum_next[3];
       spectrum_next[3] <= current_spectrum;
     end
-    if (spectrum_valid || step_valid) begin
+    if (step_valid) begin
       scaled_next[0] <= scaled_next[1];
       scaled_next[1] <= scaled_next[2];
       scaled_next[2] <= scaled_next[3];
-    end
-    if (spectrum_valid) begin
-      scaled_next[3] <= old_extended;
-    end else if (step_valid) begin
-      scaled_next[3] <= {scaled_i, scaled_q};
-    end
-    if (step_valid) begin
+      scaled_next[3] <= step_scaled;
       shift_next[0] <= shift_next[1];
       shift_next[1] <= shift_next[2];
       shift_next[2] <= shift_next[3];
       shift_next[3] <= step_shift;
-    end
-  end
-
-  // The steps of a bin come five cycles after its spectra.
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(spectrum_valid && step_valid));
     end
   end
 

@@ -5,7 +5,8 @@
 // pair's antennas. Its update path multiplies the error by the conjugate of
 // the old spectrum, already scaled by the step mantissa, shifts the product
 // down by the step exponent and adds it to the tap with saturation. Each
-// multiply is split into two partial products, summed in the next stage.
+// filter multiply is split into two partial products and each update multiply
+// into three, summed in the next stage.
 module steq_mac_lane (
   input clk,
   input rst_n,
@@ -85,21 +86,26 @@ module steq_mac_lane (
   end
 
   // Partial products
-  // The filter products are (Wi+Wq)Xi, Wi(Xq-Xi) and Wq(Xi+Xq), and the
-  // update products (Ei+Eq)Si, Ei(Si+Sq) and Eq(Si-Sq). Each is split into
-  // two partial products by the high and the low byte of one operand.
+  // The filter products are (Wi+Wq)Xi, Wi(Xq-Xi) and Wq(Xi+Xq), split by the
+  // high and the low byte of the spectrum operand. The update products are
+  // (Ei+Eq)Si, Ei(Si+Sq) and Eq(Si-Sq), split by three slices of the error
+  // operand (bits 10 and up, signed, and the unsigned bits 9:5 and 4:0),
+  // because the scaled operand is 22 bits wide.
   wire signed [7:0] xi_high = xi_0[15:8];
   wire signed [8:0] xi_low = {1'b0, xi_0[7:0]};
   wire signed [8:0] xdiff_high = xdiff_0[16:8];
   wire signed [8:0] xdiff_low = {1'b0, xdiff_0[7:0]};
   wire signed [8:0] xsum_high = xsum_0[16:8];
   wire signed [8:0] xsum_low = {1'b0, xsum_0[7:0]};
-  wire signed [8:0] esum_high = esum_0[16:8];
-  wire signed [8:0] esum_low = {1'b0, esum_0[7:0]};
-  wire signed [7:0] ei_high = ei_0[15:8];
-  wire signed [8:0] ei_low = {1'b0, ei_0[7:0]};
-  wire signed [7:0] eq_high = eq_0[15:8];
-  wire signed [8:0] eq_low = {1'b0, eq_0[7:0]};
+  wire signed [6:0] esum_high = esum_0[16:10];
+  wire signed [5:0] esum_middle = {1'b0, esum_0[9:5]};
+  wire signed [5:0] esum_low = {1'b0, esum_0[4:0]};
+  wire signed [5:0] ei_high = ei_0[15:10];
+  wire signed [5:0] ei_middle = {1'b0, ei_0[9:5]};
+  wire signed [5:0] ei_low = {1'b0, ei_0[4:0]};
+  wire signed [5:0] eq_high = eq_0[15:10];
+  wire signed [5:0] eq_middle = {1'b0, eq_0[9:5]};
+  wire signed [5:0] eq_low = {1'b0, eq_0[4:0]};
 
   reg valid_1;
   reg first_1;
@@ -113,12 +119,15 @@ module steq_mac_lane (
   reg signed [25:0] filter_b_low_1;
   reg signed [25:0] filter_c_high_1;
   reg signed [25:0] filter_c_low_1;
-  reg signed [29:0] update_a_high_1;
-  reg signed [29:0] update_a_low_1;
-  reg signed [29:0] update_b_high_1;
-  reg signed [30:0] update_b_low_1;
-  reg signed [29:0] update_c_high_1;
-  reg signed [30:0] update_c_low_1;
+  reg signed [27:0] update_a_high_1;
+  reg signed [26:0] update_a_middle_1;
+  reg signed [26:0] update_a_low_1;
+  reg signed [27:0] update_b_high_1;
+  reg signed [27:0] update_b_middle_1;
+  reg signed [27:0] update_b_low_1;
+  reg signed [27:0] update_c_high_1;
+  reg signed [27:0] update_c_middle_1;
+  reg signed [27:0] update_c_low_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -141,63 +150,35 @@ module steq_mac_lane (
     filter_c_high_1 <= wq_0 * xsum_high;
     filter_c_low_1 <= wq_0 * xsum_low;
     update_a_high_1 <= si_0 * esum_high;
+    update_a_middle_1 <= si_0 * esum_middle;
     update_a_low_1 <= si_0 * esum_low;
     update_b_high_1 <= ssum_0 * ei_high;
+    update_b_middle_1 <= ssum_0 * ei_middle;
     update_b_low_1 <= ssum_0 * ei_low;
     update_c_high_1 <= sdiff_0 * eq_high;
+    update_c_middle_1 <= sdiff_0 * eq_middle;
     update_c_low_1 <= sdiff_0 * eq_low;
   end
 
-  // Filter accumulation
-  // Only the low 34 bits are kept, because the partial keeps bits 33:15 of
-  // the wrapped total.
-  reg [33:0] accumulator_i;
-  reg [33:0] accumulator_q;
-  wire signed [33:0] base_i = first_1 ? 34'd0 : accumulator_i;
-  wire signed [33:0] base_q = first_1 ? 34'd0 : accumulator_q;
+  // Filter terms and gradient slices
+  // Only the low 34 bits of a filter term are kept, because the partial
+  // keeps bits 33:15 of the wrapped total. The gradient is formed slice by
+  // slice here and added up with the coarse shift.
 
-  always @(posedge clk) begin
-    if (valid_1) begin
-      accumulator_i <= base_i + (filter_a_high_1 <<< 8) + filter_a_low_1 - (filter_c_high_1 <<< 8) - filter_c_low_1;
-      accumulator_q <= base_q + (filter_a_high_1 <<< 8) + filter_a_low_1 + (filter_b_high_1 <<< 8) + filter_b_low_1;
-    end
-  end
-
-  // The pair's sum waits a cycle, so that it leaves at the same stage as the
-  // first update.
   reg valid_2;
+  reg first_2;
   reg last_2;
-  reg sum_valid_3;
-  reg [33:0] sum_i_3;
-  reg [33:0] sum_q_3;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid_3 <= 1'b0;
-    end else begin
-      sum_valid_3 <= valid_2 & last_2;
-    end
-  end
-
-  always @(posedge clk) begin
-    sum_i_3 <= accumulator_i;
-    sum_q_3 <= accumulator_q;
-  end
-
-  assign sum_valid = sum_valid_3;
-  assign sum_i = sum_i_3;
-  assign sum_q = sum_q_3;
-
-  // Gradient and coarse shift by whole bytes
-  // The gradient fits 38 bits.
-  wire signed [37:0] gradient_i = (update_a_high_1 <<< 8) + update_a_low_1 - (update_c_high_1 <<< 8) - update_c_low_1;
-  wire signed [37:0] gradient_q = (update_a_high_1 <<< 8) + update_a_low_1 - (update_b_high_1 <<< 8) - update_b_low_1;
-
   reg allow_2;
-  reg [2:0] shift_2;
+  reg [5:0] shift_2;
   reg [31:0] tap_2;
-  reg signed [37:0] coarse_i_2;
-  reg signed [37:0] coarse_q_2;
+  reg [33:0] term_i_2;
+  reg [33:0] term_q_2;
+  reg signed [28:0] gradient_i_high_2;
+  reg signed [28:0] gradient_i_middle_2;
+  reg signed [28:0] gradient_i_low_2;
+  reg signed [28:0] gradient_q_high_2;
+  reg signed [28:0] gradient_q_middle_2;
+  reg signed [28:0] gradient_q_low_2;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -208,24 +189,68 @@ module steq_mac_lane (
   end
 
   always @(posedge clk) begin
+    first_2 <= first_1;
     last_2 <= last_1;
     allow_2 <= allow_1;
-    shift_2 <= shift_1[2:0];
+    shift_2 <= shift_1;
     tap_2 <= tap_1;
-    coarse_i_2 <= gradient_i >>> {shift_1[5:3], 3'b000};
-    coarse_q_2 <= gradient_q >>> {shift_1[5:3], 3'b000};
+    term_i_2 <= (filter_a_high_1 <<< 8) + filter_a_low_1 - (filter_c_high_1 <<< 8) - filter_c_low_1;
+    term_q_2 <= (filter_a_high_1 <<< 8) + filter_a_low_1 + (filter_b_high_1 <<< 8) + filter_b_low_1;
+    gradient_i_high_2 <= update_a_high_1 - update_c_high_1;
+    gradient_i_middle_2 <= update_a_middle_1 - update_c_middle_1;
+    gradient_i_low_2 <= update_a_low_1 - update_c_low_1;
+    gradient_q_high_2 <= update_a_high_1 - update_b_high_1;
+    gradient_q_middle_2 <= update_a_middle_1 - update_b_middle_1;
+    gradient_q_low_2 <= update_a_low_1 - update_b_low_1;
   end
 
-  // Fine shift and step limit
-  // A tap whose update is not allowed takes a zero step.
-  wire signed [37:0] shifted_i = coarse_i_2 >>> shift_2;
-  wire signed [37:0] shifted_q = coarse_q_2 >>> shift_2;
+  // Filter accumulation
+  reg [33:0] accumulator_i;
+  reg [33:0] accumulator_q;
+  wire [33:0] base_i = first_2 ? 34'd0 : accumulator_i;
+  wire [33:0] base_q = first_2 ? 34'd0 : accumulator_q;
 
+  always @(posedge clk) begin
+    if (valid_2) begin
+      accumulator_i <= base_i + term_i_2;
+      accumulator_q <= base_q + term_q_2;
+    end
+  end
+
+  // The pair's sum leaves a cycle after its last term.
   reg valid_3;
   reg last_3;
+  reg sum_valid_4;
+  reg [33:0] sum_i_4;
+  reg [33:0] sum_q_4;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid_4 <= 1'b0;
+    end else begin
+      sum_valid_4 <= valid_3 & last_3;
+    end
+  end
+
+  always @(posedge clk) begin
+    sum_i_4 <= accumulator_i;
+    sum_q_4 <= accumulator_q;
+  end
+
+  assign sum_valid = sum_valid_4;
+  assign sum_i = sum_i_4;
+  assign sum_q = sum_q_4;
+
+  // Gradient and coarse shift by whole bytes
+  // The gradient fits 38 bits.
+  wire signed [37:0] gradient_i = (gradient_i_high_2 <<< 10) + (gradient_i_middle_2 <<< 5) + gradient_i_low_2;
+  wire signed [37:0] gradient_q = (gradient_q_high_2 <<< 10) + (gradient_q_middle_2 <<< 5) + gradient_q_low_2;
+
+  reg allow_3;
+  reg [2:0] shift_3;
   reg [31:0] tap_3;
-  reg [17:0] step_i_3;
-  reg [17:0] step_q_3;
+  reg signed [37:0] coarse_i_3;
+  reg signed [37:0] coarse_q_3;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -237,21 +262,23 @@ module steq_mac_lane (
 
   always @(posedge clk) begin
     last_3 <= last_2;
+    allow_3 <= allow_2;
+    shift_3 <= shift_2[2:0];
     tap_3 <= tap_2;
-    if (allow_2) begin
-      step_i_3 <= limit18(shifted_i);
-      step_q_3 <= limit18(shifted_q);
-    end else begin
-      step_i_3 <= 18'd0;
-      step_q_3 <= 18'd0;
-    end
+    coarse_i_3 <= gradient_i >>> {shift_2[5:3], 3'b000};
+    coarse_q_3 <= gradient_q >>> {shift_2[5:3], 3'b000};
   end
 
-  // Tap update
+  // Fine shift and step limit
+  // A tap whose update is not allowed takes a zero step.
+  wire signed [37:0] shifted_i = coarse_i_3 >>> shift_3;
+  wire signed [37:0] shifted_q = coarse_q_3 >>> shift_3;
+
   reg valid_4;
   reg last_4;
-  reg [18:0] updated_i_4;
-  reg [18:0] updated_q_4;
+  reg [31:0] tap_4;
+  reg [17:0] step_i_4;
+  reg [17:0] step_q_4;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -263,11 +290,20 @@ module steq_mac_lane (
 
   always @(posedge clk) begin
     last_4 <= last_3;
-    updated_i_4 <= {{3{tap_3[31]}}, tap_3[31:16]} + {step_i_3[17], step_i_3};
-    updated_q_4 <= {{3{tap_3[15]}}, tap_3[15:0]} + {step_q_3[17], step_q_3};
+    tap_4 <= tap_3;
+    if (allow_3) begin
+      step_i_4 <= limit18(shifted_i);
+      step_q_4 <= limit18(shifted_q);
+    end else begin
+      step_i_4 <= 18'd0;
+      step_q_4 <= 18'd0;
+    end
   end
 
-  // Saturation
+  // Tap update and saturation
+  wire [18:0] updated_i = {{3{tap_4[31]}}, tap_4[31:16]} + {step_i_4[17], step_i_4};
+  wire [18:0] updated_q = {{3{tap_4[15]}}, tap_4[15:0]} + {step_q_4[17], step_q_4};
+
   reg valid_5;
   reg last_5;
   reg [31:0] tap_5;
@@ -282,13 +318,13 @@ module steq_mac_lane (
 
   always @(posedge clk) begin
     last_5 <= last_4;
-    tap_5 <= {limit16(updated_i_4), limit16(updated_q_4)};
+    tap_5 <= {limit16(updated_i), limit16(updated_q)};
   end
 
   assign tap_valid = valid_5;
   assign tap_last = last_5;
   assign tap_out = tap_5;
-  assign busy = valid_0 | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | sum_valid_3;
+  assign busy = valid_0 | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | sum_valid_4;
 
   function [17:0] limit18;
     input [37:0] value;

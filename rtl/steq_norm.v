@@ -4,7 +4,8 @@
 // towards the energy of the old spectrum by the programmed fraction, keep it
 // at or above the floor and write it back to the same word. The new estimate
 // then gives the step as a mantissa r = floor(256 / m), from the four bits at
-// and below its leading one, and a shift of e + 5 + mu_shift.
+// and below its leading one, and a shift of e + 5 + mu_shift. The old spectrum
+// rides along and leaves multiplied by the mantissa.
 module steq_norm (
   input clk,
   input rst_n,
@@ -18,7 +19,7 @@ module steq_norm (
   input [3:0] pwr_shift,
   input [31:0] pwr_floor,
   output step_valid,
-  output [5:0] step_ratio,
+  output [41:0] step_scaled,
   output [5:0] step_shift,
   output busy,
   input bist_en,
@@ -36,17 +37,17 @@ module steq_norm (
   wire [31:0] power_read;
   reg read_pending;
   reg [7:0] read_address;
-  reg write_3;
-  reg [7:0] address_3;
-  reg [31:0] power_3;
+  reg write_4;
+  reg [7:0] address_4;
+  reg [31:0] power_4;
 
   // Power memory port
   // The estimate is read a cycle after the spectra, when its address is
   // already in a register.
-  wire memory_ce = clear | read_pending | write_3;
-  wire memory_we = clear | write_3;
-  wire [7:0] memory_address = clear ? clear_address : (write_3 ? address_3 : read_address);
-  wire [31:0] memory_wdata = clear ? pwr_floor : power_3;
+  wire memory_ce = clear | read_pending | write_4;
+  wire memory_we = clear | write_4;
+  wire [7:0] memory_address = clear ? clear_address : (write_4 ? address_4 : read_address);
+  wire [31:0] memory_wdata = clear ? pwr_floor : power_4;
 
   steq_sram_256x32 u_power (
     .clk(clk),
@@ -68,11 +69,23 @@ module steq_norm (
     .bist_done(bist_done)
   );
 
-  // The write-back of an antenna comes four cycles after its read, so the
+  // Check arming
+  // The checks start only after a reset has loaded this pattern, so that a
+  // netlist simulation from random or all-ones flops does not fire them
+  // before the reset reaches the partition. Nothing of it is synthesized.
+  reg [15:0] check_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
+  // The write-back of an antenna comes five cycles after its read, so the
   // four reads of a bin and its four writes never share a cycle.
   always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(read_pending && write_3));
+    if (rst_n && check_armed == 16'h5a3c) begin
+      assert (!(read_pending && write_4));
     end
   end
 
@@ -120,9 +133,13 @@ module steq_norm (
   reg valid_1;
   reg [7:0] address_1;
   reg [31:0] power_1;
-  reg signed [17:0] square_high_1;
-  reg signed [17:0] square_cross_1;
-  reg signed [17:0] square_low_1;
+  reg [31:0] old_1;
+  reg signed [17:0] high_i_1;
+  reg signed [17:0] high_q_1;
+  reg signed [17:0] cross_i_1;
+  reg signed [17:0] cross_q_1;
+  reg signed [17:0] low_i_1;
+  reg signed [17:0] low_q_1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -135,9 +152,13 @@ module steq_norm (
   always @(posedge clk) begin
     address_1 <= address_0;
     power_1 <= power_read;
-    square_high_1 <= old_i_high * old_i_high + old_q_high * old_q_high;
-    square_cross_1 <= old_i_high * old_i_low + old_q_high * old_q_low;
-    square_low_1 <= old_i_low * old_i_low + old_q_low * old_q_low;
+    old_1 <= {old_i_0, old_q_0};
+    high_i_1 <= old_i_high * old_i_high;
+    high_q_1 <= old_q_high * old_q_high;
+    cross_i_1 <= old_i_high * old_i_low;
+    cross_q_1 <= old_q_high * old_q_low;
+    low_i_1 <= old_i_low * old_i_low;
+    low_q_1 <= old_q_low * old_q_low;
   end
 
   // Energy less the old estimate
@@ -146,6 +167,7 @@ module steq_norm (
   reg valid_2;
   reg [7:0] address_2;
   reg [31:0] power_2;
+  reg [31:0] old_2;
   reg signed [33:0] difference_2;
 
   always @(posedge clk) begin
@@ -159,62 +181,112 @@ module steq_norm (
   always @(posedge clk) begin
     address_2 <= address_1;
     power_2 <= power_1;
-    difference_2 <= (square_high_1 <<< 16) + (square_cross_1 <<< 9) + square_low_1 - estimate_wide;
+    old_2 <= old_1;
+    difference_2 <= (high_i_1 <<< 16) + (high_q_1 <<< 16) + (cross_i_1 <<< 9) + (cross_q_1 <<< 9) + low_i_1 + low_q_1 - estimate_wide;
   end
 
-  // Smoothed estimate and floor, written back
+  // Smoothed estimate
   // The sum lies between the energy and the old estimate, so it is never
   // negative and fits 32 bits.
   wire signed [33:0] change = difference_2 >>> pwr_shift;
   wire [33:0] smoothed = {2'b00, power_2} + change;
 
+  reg valid_3;
+  reg [7:0] address_3;
+  reg [31:0] old_3;
+  reg [31:0] smoothed_3;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_3 <= 1'b0;
+      valid_3 <= 1'b0;
     end else begin
-      write_3 <= valid_2;
+      valid_3 <= valid_2;
     end
   end
 
   always @(posedge clk) begin
     address_3 <= address_2;
-    if (smoothed[31:0] < pwr_floor) begin
-      power_3 <= pwr_floor;
+    old_3 <= old_2;
+    smoothed_3 <= smoothed[31:0];
+  end
+
+  // Floor, written back
+  reg [31:0] old_4;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_4 <= 1'b0;
     end else begin
-      power_3 <= smoothed[31:0];
+      write_4 <= valid_3;
+    end
+  end
+
+  always @(posedge clk) begin
+    address_4 <= address_3;
+    old_4 <= old_3;
+    if (smoothed_3 < pwr_floor) begin
+      power_4 <= pwr_floor;
+    end else begin
+      power_4 <= smoothed_3;
     end
   end
 
   // Step mantissa and shift
-  wire [4:0] exponent = highest_bit(power_3);
-  wire [34:0] padded = {power_3, 3'b000};
+  wire [4:0] exponent = highest_bit(power_4);
+  wire [34:0] padded = {power_4, 3'b000};
   wire [2:0] mantissa = padded[exponent +: 3];
 
-  reg valid_4;
-  reg [5:0] ratio_4;
-  reg [5:0] shift_4;
+  reg valid_5;
+  reg [31:0] old_5;
+  reg [5:0] ratio_5;
+  reg [5:0] shift_5;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
     end else begin
-      valid_4 <= write_3;
+      valid_5 <= write_4;
     end
   end
 
   always @(posedge clk) begin
-    shift_4 <= exponent + mu_shift + 6'd5;
-    if (power_3 == 32'd0) begin
-      ratio_4 <= 6'd0;
+    old_5 <= old_4;
+    shift_5 <= exponent + mu_shift + 6'd5;
+    if (power_4 == 32'd0) begin
+      ratio_5 <= 6'd0;
     end else begin
-      ratio_4 <= reciprocal(mantissa);
+      ratio_5 <= reciprocal(mantissa);
     end
   end
 
-  assign step_valid = valid_4;
-  assign step_ratio = ratio_4;
-  assign step_shift = shift_4;
-  assign busy = read_pending | valid_0 | valid_1 | valid_2 | write_3 | valid_4;
+  // Old spectrum times the mantissa
+  wire signed [15:0] old_i_5 = old_5[31:16];
+  wire signed [15:0] old_q_5 = old_5[15:0];
+  wire signed [6:0] ratio = {1'b0, ratio_5};
+
+  reg valid_6;
+  reg [5:0] shift_6;
+  reg signed [20:0] scaled_i_6;
+  reg signed [20:0] scaled_q_6;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_6 <= 1'b0;
+    end else begin
+      valid_6 <= valid_5;
+    end
+  end
+
+  always @(posedge clk) begin
+    shift_6 <= shift_5;
+    scaled_i_6 <= old_i_5 * ratio;
+    scaled_q_6 <= old_q_5 * ratio;
+  end
+
+  assign step_valid = valid_6;
+  assign step_scaled = {scaled_i_6, scaled_q_6};
+  assign step_shift = shift_6;
+  assign busy = read_pending | valid_0 | valid_1 | valid_2 | valid_3 | write_4 | valid_5 | valid_6;
 
   function [4:0] highest_bit;
     input [31:0] value;

@@ -244,7 +244,7 @@ module steq_part (
 
   // Power normalization
   wire step_valid;
-  wire [5:0] step_ratio;
+  wire [41:0] step_scaled;
   wire [5:0] step_shift;
   wire norm_busy;
   wire norm_bist_fail;
@@ -263,7 +263,7 @@ module steq_part (
     .pwr_shift(pwr_shift_q),
     .pwr_floor(pwr_floor_q),
     .step_valid(step_valid),
-    .step_ratio(step_ratio),
+    .step_scaled(step_scaled),
     .step_shift(step_shift),
     .busy(norm_busy),
     .bist_en(bist_narrow),
@@ -297,12 +297,10 @@ module steq_part (
 
   steq_lane_feed u_feed (
     .clk(clk),
-    .rst_n(rst_n),
     .spectrum_valid(spectrum_valid),
     .current_spectrum(current_spectrum),
-    .old_spectrum(old_spectrum),
     .step_valid(step_valid),
-    .step_ratio(step_ratio),
+    .step_scaled(step_scaled),
     .step_shift(step_shift),
     .transfer(transfer),
     .error_push(error_push),

@@ -35,7 +35,8 @@ module steq_part_ctrl (
 
   // With pass_start at the pins in cycle S, the error of pair j is taken
   // from the input register in cycle S + C*j + 5 and word j is read in cycle
-  // S + C*j + 16. Bin 0's steps arrive two cycles before the lanes need them.
+  // S + C*j + 16. Bin 0's last step arrives in cycle S + 13, and the lanes
+  // take the bin in cycle S + 17.
   localparam ERROR_OFFSET = 5;
   localparam READ_OFFSET = 16;
   localparam START_STAGES = READ_OFFSET - 2;
@@ -119,9 +120,21 @@ module steq_part_ctrl (
   assign read_gap = gap;
   assign read_parity = pass_parity_read;
 
+  // Check arming
+  // The checks start only after a reset has loaded this pattern, so that a
+  // netlist simulation from random or all-ones flops does not fire them
+  // before the reset reaches the partition. Nothing of it is synthesized.
+  reg [15:0] check_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
   // Passes must start at least 512*C cycles apart.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!(read_start && read_active && !read_final));
     end
   end
@@ -185,7 +198,7 @@ module steq_part_ctrl (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!((accept || fetch_next) && fetch_active));
     end
   end

@@ -92,10 +92,22 @@ module steq_spectrum_ring (
     end
   end
 
+  // Check arming
+  // The checks start only after a reset has loaded this pattern, so that a
+  // netlist simulation from random or all-ones flops does not fire them
+  // before the reset reaches the partition. Nothing of it is synthesized.
+  reg [15:0] check_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
   // An FFT word comes at most every second cycle and a bin's reads take four
   // cycles, so two entries always suffice.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!(push && queue_count == 2'd2 && !write_queued));
     end
   end

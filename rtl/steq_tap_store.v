@@ -199,10 +199,22 @@ module steq_tap_store (
     end
   end
 
+  // Check arming
+  // The checks start only after a reset has loaded this pattern, so that a
+  // netlist simulation from random or all-ones flops does not fire them
+  // before the reset reaches the partition. Nothing of it is synthesized.
+  reg [15:0] check_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
   // A read meets a due write-back only when a pass starts after a gap, while
   // the previous pass still writes back. The write-back then waits one cycle.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!collide || (read_gap && read_pair < writeback_count));
       assert (!(deferred && read && read_pair[0] == writeback_memory));
       assert (!(deferred && due));
@@ -224,7 +236,7 @@ module steq_tap_store (
       wire [127:0] memory_wdata = writeback_here ? update_word : host_word;
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && check_armed == 16'h5a3c) begin
           assert (!(read_here && (writeback_here || host_here)));
         end
       end

@@ -9,3 +9,8 @@ part_gp_abc,steq_part,global_place,-175.4,-106705,7.7,,,13235,64541,SYNTH_ARGS w
 node_synth_0820,steq_node,synth,,,,,,3734,16434,RTL of 08:20; SLVT 25.7%; early sign-off PARTIAL (sdc constrained exceptions pass)
 part_gp_0820,steq_part,global_place,-334.5,-102131,7.9,0.194,,12383,57523,RTL of 08:20: 46621 cells at synthesis; outline 161.7 x 141.8 um; utilization 55.6%; worst path an unbuffered 29 fF net
 part_resize_0820,steq_part,resize,-198.1,-89658,7.9,,,12394,,after repair_design; worst paths are logic depth of 26 to 35 cells
+part_resize_head,steq_part,resize,-214.7,-84261,7.7,,,12363,57203,trimmed RTL at 5ade914: 46484 cells at synthesis; SLVT 8.2%; worst an update product of the lane; 19-bit adds mapped as ripple carries
+part_resize_booth,steq_part,resize,-99.0,-20036,8.0,,,12327,56588,same RTL with SYNTH_ARGS -noabc -booth -arith_tree: 47687 cells at synthesis; SLVT 11.6%; lane netlist matches its golden model
+part_resize_pipe,steq_part,resize,-19.9,-2953,7.5,,,12392,54525,pipeline stages in lane; normalization and rotators: 49986 cells at synthesis; SLVT 11.7%; write-back word late at two lanes so not kept
+part_resize_pipe_lanes,steq_part,resize,-59.7,-4075,7.5,,,12438,55360,tap add and saturation in one stage; bench and unit regression at one and two lanes pass; gradient stage mapped 40 ps slower
+part_resize_final,steq_part,resize,-15.7,-95,7.6,,,12273,53157,gradient in slices; outline with 3% placement growth (161.5 x 141.8 um; utilization 55.1%); 49024 cells at synthesis; SLVT 12.3%; floorplan and placed checks pass

@@ -24,8 +24,11 @@ export ADDITIONAL_LIBS = $(foreach m,$(PART_MACROS),$(PLATFORM_ASAP7)/lib/NLDM/$
 # buffers are LVT. SLVT is held to 35% of the cells by the specification.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
+# Booth multipliers and carry-save trees for sums of several terms: the
+# platform's mapping leaves the lane's and rotators' products eight to ten
+# cells deeper, and ABC then relaxes every other path to that depth.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth -arith_tree
 export SYNTH_HIERARCHICAL = 0
 export POST_SYNTH_TCL = $(PROJECT)/flow/scan_flops.tcl
 

@@ -3,9 +3,10 @@
 # The outline is drawn at 56% utilization of the placed partition, counting the
 # cells, the buffers that placement puts on every port, the taps and the SRAMs,
 # and is 20 um wider than tall so that the node's die comes out near square
-# beside its 50 um strip. Timing-driven placement adds about a tenth to the
-# synthesized cell area (10.5% on the first placement of the full RTL), which
-# the outline allows for.
+# beside its 50 um strip. Timing-driven placement adds to the synthesized cell
+# area, which the outline allows for: 10.5% on the first placement of the full
+# RTL, and little once the logic fits the cycle (a tenth allowed gave 53.7% on
+# the pipelined RTL), so we allow 3%.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + [master_area $master]}]
   }
 }
-set placement_growth 1.10
+set placement_growth 1.03
 set port_buffer [master_area [$db findMaster BUFx2_ASAP7_75t_L]]
 set ports [expr {[llength [$block getBTerms]] - 1}]
 set logic_area [expr {$logic_area * $placement_growth + $ports * $port_buffer}]
