@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: all model check-vectors lint bench mutants ci signoff clean
+.PHONY: all model check-vectors lint bench mutants ci ci-sim ci-flow signoff clean
 
 all: place-part
 
@@ -36,8 +36,20 @@ bench:
 mutants:
 	signoff run signoff/steq_node.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/node_mutants
 
-# What CI runs on every landing
-ci: check-vectors bench mutants place-part check-floorplan early
+# What CI runs on every landing: simulation and the partition's flow side by
+# side, each logging to its own file
+ci:
+	mkdir -p build/ci
+	$(MAKE) ci-sim > build/ci/sim.log 2>&1 & sim=$$!; \
+	$(MAKE) ci-flow > build/ci/flow.log 2>&1; flow=$$?; \
+	wait $$sim; sim=$$?; \
+	tail -n 40 build/ci/sim.log; tail -n 40 build/ci/flow.log; \
+	echo "CI: simulation exit $$sim, flow exit $$flow"; \
+	test $$sim -eq 0 -a $$flow -eq 0
+
+ci-sim: check-vectors bench mutants
+
+ci-flow: place-part check-floorplan early
 
 clean:
 	rm -rf build/*
