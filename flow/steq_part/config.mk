@@ -45,4 +45,6 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Scan chains are stitched by location right after global placement
+export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl

@@ -1,0 +1,151 @@
+Scan chains
+===========
+
+Chains
+------
+
+A partition has four chains, ``scan_in[0..3]`` to ``scan_out[0..3]``, and the
+node top two of its own, ``scan_in[16..17]`` to ``scan_out[16..17]``. The
+node's other 16 bits pass through the partitions and their clamps, so no
+chain crosses a supply.
+
+``flow/scan_flops.tcl`` swaps each ``DFFHQN`` for an ``SDFH`` after
+synthesis. ``flow/scan_stitch.tcl`` then stitches them after global
+placement. It takes as a level's chains the ``scan_out`` bits that the RTL
+ties low, and puts the last flop of each chain in place of the tie cell. It
+splits the flops on the shift clock into bands of equal count from south to
+north, one band a chain. Each chain runs through its band in a serpentine over
+stripes of rows, starting on the side of its scan pins. A stripe is about
+sqrt(3 A / n) high, and each band has an even number of stripes, so a chain
+ends on the side where it starts. A chain never ends on a flop whose data
+comes straight from a port or from another clock, such as a synchronizer's
+first stage. Flops on another clock, the test access port's, stay off the
+chains. The reset synchronizer stays on a chain, as sign-off's crossing
+entries for shift mode expect.
+
+``SDFHx1`` has only ``QN``, so every flop inverts. The flop at place p of a
+chain (from 0) holds the complement of the bit that entered at ``scan_in``
+when p is even, and ``scan_out`` is inverted when the chain's length is odd.
+The script writes the order to ``chains.txt`` in the results folder: chain,
+place, instance, and whether the flop's output is inverted.
+
+Lengths from the placed databases. The partition is the placed base
+database; the node is a rough placement of its synthesized netlist (the
+partitions and error-store memories put in by hand), since the node flow
+has not placed it yet. Wire is the Manhattan distance from pin to pin through
+the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - flops
+     - wire (um)
+     - ``scan_out``
+   * - partition
+     - 0
+     - 1,495
+     - 2,646
+     - inverted
+   * - partition
+     - 1
+     - 1,496
+     - 3,377
+     - true
+   * - partition
+     - 2
+     - 1,496
+     - 2,796
+     - true
+   * - partition
+     - 3
+     - 1,496
+     - 2,841
+     - true
+   * - node
+     - 16
+     - 1,786
+     - 5,724 (rough placement)
+     - true
+   * - node
+     - 17
+     - 1,787
+     - 6,272 (rough placement)
+     - inverted
+
+Flop counts are balanced to one flop. Wire is not balanced: the partition's
+chain 1 has 28% more than chain 0. At the node, 2 scan flops on ``tck`` stay
+off the chains.
+
+The hook
+--------
+
+``POST_GLOBAL_PLACE_TCL`` already joins the supplies of new cells, so the
+script runs as the first step of the next stage, on the globally placed
+database, before the design is repaired:
+
+::
+
+    export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+
+The chains are therefore in ``3_4_place_resized.odb`` and later, not in
+``3_3_place_gp.odb``.
+
+Shift simulation
+----------------
+
+``scripts/scan_shift.sh NETLIST CHAINS LEVEL`` simulates a netlist written
+from the stitched database in Icarus with the platform's cell models,
+copies without their specify blocks, and memories that write whole words.
+``test_mode`` and ``scan_en`` stay high. Each chain takes 256 bits: a walking
+one in zeros, a burst of 0011 repeated, ones, and a walking zero in ones. The
+bench checks in every cycle that:
+
+- each ``scan_out`` bit shows the bit that entered its chain exactly the
+  chain's length earlier, with the chain's inversion;
+- each flop that the bits have reached holds the bit that its place in
+  ``chains.txt`` gives it, so the file matches the netlist;
+- at the node, ``pwr_req`` is high and the clamps are open.
+
+At the node, the supply sequencer's flops are then loaded through the chains
+with all 1,024 combinations of their ten flops other than the counter's
+(state, isolation, partition reset, pass enable, ``pwr_req`` register and the
+two ``pwr_good`` synchronizer stages). The bench checks that each load arrived,
+while ``pwr_req`` and the clamps are checked every cycle. The partitions are
+there a pass-through from ``scan_in`` to ``scan_out``, so the node's chains 0
+to 15 show the clamps directly. The partitions' own chains are checked at
+partition level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - result
+     - time
+   * - partition, stitched placed database
+     - 1,752
+     - pass
+     - 1 min 1 s to 1 min 30 s
+   * - partition, through the flow hook and repair
+     - 1,752
+     - pass
+     - 1 min 19 s
+   * - partition, ``chains.txt`` with places 100 and 101 of chain 2 swapped
+     - 1,752
+     - fail, both flops reported
+     - 1 min 2 s
+   * - node, rough placement, stub partitions
+     - 11,834
+     - pass, 1,024 loads
+     - 4 min 54 s
+
+Not covered: capture and at-speed test, timing of the shift paths (sign-off's
+shift mode covers that), the counter's flops in every combination (they take
+whatever bits the stream has), the partition reset in test mode, and a node
+run with the partitions' netlists in place of the pass-through.
+
+Run it from the project's root, for example::
+
+    scripts/scan_shift.sh stitched.v chains.txt part
