@@ -1,4 +1,5 @@
 # Placed-design gate: CHECK_ODB=placed.odb CHECK_SDC=flow.sdc openroad -no_init -exit scripts/check_placed.tcl
+# Optional: CHECK_LIBS (views of hardened blocks), CHECK_TIMING (a report to write)
 
 # Each kind of fault is printed five times at most
 set failures 0
@@ -15,6 +16,11 @@ foreach lib [lsort [glob $lib_folder/asap7sc7p5t_*VT_SS_nldm_2*.lib*]] {
 }
 foreach lib [glob $lib_folder/{fakeram_256x128,fakeram_256x64,fakeram7_256x32}.lib] {
   read_liberty $lib
+}
+if {[info exists ::env(CHECK_LIBS)]} {
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -39,10 +45,24 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
-foreach line [split [string trim $setup_report] "\n"] {
-  if {[string trim $line] ne ""} {
-    fail "timing setup: $line" setup
+# check_setup counts an endpoint as unconstrained when it has no clocked check,
+# even where a set_max_delay bounds it (the first stage of a synchronizer on an
+# asynchronous input), so such an endpoint passes when that bound is timed.
+proc bounded_by_max_delay {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    return 0
   }
+  sta::redirect_string_begin
+  report_checks -to $pins -path_delay max
+  set paths [sta::redirect_string_end]
+  regexp {\smax_delay\s} $paths
+}
+foreach line [split [string trim $setup_report] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} continue
+  if {[bounded_by_max_delay $line]} continue
+  fail "timing setup: $line" setup
 }
 
 # Macros
@@ -96,6 +116,17 @@ foreach net [$block getNets] {
       fail "grid of [$net getName]: $message"
     }
   }
+}
+
+# Timing at placement, for the run records
+if {[info exists ::env(CHECK_TIMING)]} {
+  sta::redirect_file_begin $::env(CHECK_TIMING)
+  report_wns
+  report_tns
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -fields {fanout cap} -digits 1
+  sta::redirect_file_end
 }
 
 if {$failures} {

@@ -1,0 +1,75 @@
+# Node power grid
+#
+# The top's cells sit on VDD and VSS with rails on M1 and M2 and straps on M5
+# and M6, as in the partition. M8 (east to west) and M9 (north to south) carry
+# the top's grid from the bumps. Over each partition a grid of its own carries
+# VDD_SW and VSS on M7, M8 and M9, and its M7 straps land on the partition's
+# M6 straps. The top's M8 and M9 straps stop at every partition edge, so the
+# channels and the ring carry only always-on straps. VSS is joined across
+# each edge afterwards.
+
+add_global_connection -net VDD -inst_pattern {^(?!u_part[0-3]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SW -inst_pattern {^u_part[0-3]$} -pin_pattern {^VDD$} -power
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# Top grid
+# The M8 pitch is a fifteenth of the distance between the partition rows and
+# the M9 pitch an eighteenth of that between the columns, which keeps both on
+# the manufacturing grid (the partition is drawn in rows and sites). Both
+# grids put VDD or VDD_SW 2 um past every pitch from the die's origin, so a
+# strap of one grid lies on a track of the other, VSS can be joined across
+# each partition edge, and the supplies split cleanly. Both snap to the
+# routing tracks, because the partitions' grid snaps anyway and was 12 to
+# 18 nm off the top's without it.
+source [file join [file dirname [info script]] geometry.tcl]
+set core [[ord::get_db_block] getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set m8_pitch [format %.3f [expr {($part_height + $gap_y) / 15}]]
+set m9_pitch [format %.3f [expr {($part_width + $gap_x) / 18}]]
+proc grid_offset {origin pitch} {
+  set offset [expr {fmod(2.0 - $origin, $pitch)}]
+  format %.3f [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 20.0 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch \
+  -offset [grid_offset $core_y $m8_pitch] -nets {VDD VSS} -snap_to_grid
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.1 -pitch $m9_pitch \
+  -offset [grid_offset $core_x $m9_pitch] -nets {VDD VSS} -snap_to_grid
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions
+# A pair of M7 straps every 10 um, about 13% of the M7 tracks. Offsets count
+# from the partition's corner, which is on the same pitches in every copy.
+set corner [[[ord::get_db_block] findInst u_part0] getBBox]
+set part_x [expr {double([$corner xMin]) / $dbu}]
+set part_y [expr {double([$corner yMin]) / $dbu}]
+define_pdn_grid -name partitions -macro -cells steq_part -voltage_domains CORE \
+  -orient {R0 MY} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch \
+  -offset [grid_offset $part_y $m8_pitch] -nets {VDD_SW VSS} -snap_to_grid
+add_pdn_stripe -grid partitions -layer M9 -width 1.6 -spacing 3.1 -pitch $m9_pitch \
+  -offset [grid_offset $part_x $m9_pitch] -nets {VDD_SW VSS} -snap_to_grid
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Error-store SRAMs: their M4 rails join the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}

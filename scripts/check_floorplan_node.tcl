@@ -1,0 +1,214 @@
+# Floorplan targets of the placed node, sourced by check_floorplan.tcl
+
+# Partitions: places, orientations and gaps
+set partitions {}
+set memories {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "steq_part"} {
+    dict set partitions [$inst getName] $inst
+  } elseif {[$master isBlock]} {
+    lappend memories $inst
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+if {[lsort [dict keys $partitions]] ne {u_part0 u_part1 u_part2 u_part3}} {
+  fail "partitions found: [dict keys $partitions]"
+  puts "FLOORPLAN CHECK FAILED: no partition array in $design"
+  exit 1
+}
+set places {u_part0 {west south R0} u_part1 {east south MY} u_part2 {west north R0} u_part3 {east north MY}}
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set boxes {}
+dict for {name place} $places {
+  lassign $place side row orientation
+  set inst [dict get $partitions $name]
+  set box [$inst getBBox]
+  dict set boxes $name $box
+  set west [expr {[$box xMax] <= $centre_x}]
+  if {[$inst getOrient] ne $orientation || $west != ($side eq "west")} {
+    fail "$name is [$inst getOrient] on the [expr {$west ? "west" : "east"}], not $orientation on the $side"
+  }
+}
+foreach {name row} {u_part0 south u_part2 north} {
+  if {[[dict get $boxes $name] yMin] >= [[dict get $boxes u_part2] yMin] != ($row eq "north")} {
+    fail "$name is not in the $row row"
+  }
+}
+
+# Ring and channels, at most 10 um
+set sw [dict get $boxes u_part0]
+set se [dict get $boxes u_part1]
+set nw [dict get $boxes u_part2]
+set ne [dict get $boxes u_part3]
+set gaps [list \
+  "west ring" [expr {[$sw xMin] - [$die xMin]}] \
+  "south ring" [expr {[$sw yMin] - [$die yMin]}] \
+  "east ring" [expr {[$die xMax] - [$se xMax]}] \
+  "centre channel" [expr {[$se xMin] - [$sw xMax]}] \
+  "north centre channel" [expr {[$ne xMin] - [$nw xMax]}] \
+  "middle channel" [expr {[$nw yMin] - [$sw yMax]}] \
+  "middle channel, east" [expr {[$ne yMin] - [$se yMax]}]]
+foreach {gap width} $gaps {
+  if {[um $width] > 10.0 || [um $width] <= 0} {
+    fail [format "%s is %.2f um wide, not up to 10 um" $gap [um $width]]
+  } else {
+    pass [format "%s %.2f um" $gap [um $width]]
+  }
+}
+set strip_bottom [expr {max([$nw yMax], [$ne yMax])}]
+set strip [um [expr {[$die yMax] - $strip_bottom}]]
+if {$strip < 45.0 || $strip > 55.0} {
+  fail [format "the strip is %.2f um high, not about 50" $strip]
+} else {
+  pass [format "strip %.2f um, die %.2f x %.2f um" $strip [um [$die dx]] [um [$die dy]]]
+}
+
+# Error-store SRAMs upright in the strip, back to back, pins to the logic
+# The LEF has the pins on the west edge, so the west SRAM is R0 and the east one MY.
+if {[llength $memories] != 2} {
+  fail "[llength $memories] SRAMs in the top, not two"
+}
+foreach inst $memories {
+  set box [$inst getBBox]
+  set west [expr {[$box xMax] <= $centre_x}]
+  set wanted [expr {$west ? "R0" : "MY"}]
+  if {[$box yMin] < $strip_bottom} {
+    fail "SRAM [$inst getName] reaches below the strip"
+  }
+  if {[$inst getOrient] ne $wanted} {
+    fail "SRAM [$inst getName] is [$inst getOrient], and its pins face the centre line"
+  }
+}
+pass "partitions, orientations and SRAMs"
+
+# Utilization of the top's area (strip, ring and channels)
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set density [expr {100.0 * [dict get $settings PLACE_DENSITY]}]
+if {$utilization > $density} {
+  fail [format "the top's cells take %.1f%% of its area, over the placement density of %.0f%%" $utilization $density]
+} else {
+  pass [format "top utilization %.1f%% (density %.0f%%)" $utilization $density]
+}
+
+# Channels hold only the region's cells and repeaters (buffers and inverters)
+set region [$block findRegion channels]
+if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+  fail "no exclusive region keeps the channels"
+} else {
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      dict set members $inst 1
+    }
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $members $inst] || [$master getType] ne "CORE"} continue
+    if {![$inst isPlaced] || [regexp {^(BUF|INV)} [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    foreach box [$region getBoundaries] {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        incr strays
+        fail "cell [$inst getName] stands in a channel" strays
+        break
+      }
+    }
+  }
+  if {!$strays} {
+    pass "[dict size $members] clamps and boundary registers, with repeaters, alone in the channels"
+  }
+}
+
+# Pin edges
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  if {[string match psum_in* $name] || [string match err_out* $name]} {
+    set edge [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $strip_bottom}]
+  } elseif {[string match psum_out* $name] || [string match err_in* $name]} {
+    set edge [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $strip_bottom}]
+  } elseif {[string match sample_* $name]} {
+    set mouth [expr {([$sw xMax] + [$se xMin]) / 2}]
+    set edge [expr {[$box yMin] == [$die yMin] && abs([$box xMin] - $mouth) <= 20.0 * $dbu}]
+  } else {
+    set edge [expr {[$box yMax] == [$die yMax]}]
+  }
+  if {!$edge} {
+    incr misplaced
+    fail "pin $name at ([format %.2f [um [$box xMin]]], [format %.2f [um [$box yMin]]]) is off its edge" pins
+  }
+}
+if {!$misplaced} {
+  pass "signal pins on their edges"
+}
+
+# Routing layers: signals up to M7, supplies on M8 and M9 too
+if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
+  fail "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not M7"
+}
+set tech [ord::get_db_tech]
+set signal_top [[$tech findLayer M7] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $signal_top} {
+        fail "pin [$bterm getName] is on [[$box getTechLayer] getName]" layers
+      }
+    }
+  }
+}
+
+# Supplies split at the partition edges
+# No VDD strap on M7 to M9 crosses a partition, and no VDD_SW strap leaves one.
+set split 1
+foreach net_name {VDD VDD_SW} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no supply net $net_name"
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] < $signal_top} continue
+      set inside 0
+      dict for {name part} $boxes {
+        if {[$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]
+            && [$box yMin] >= [$part yMin] && [$box yMax] <= [$part yMax]} {
+          set inside 1
+        }
+        set crossing [expr {[$box xMin] < [$part xMax] && [$box xMax] > [$part xMin]
+          && [$box yMin] < [$part yMax] && [$box yMax] > [$part yMin]}]
+        if {$net_name eq "VDD" && $crossing} {
+          set split 0
+          fail "a VDD strap on [[$box getTechLayer] getName] crosses $name" split
+        }
+      }
+      if {$net_name eq "VDD_SW" && !$inside} {
+        set split 0
+        fail "a VDD_SW strap on [[$box getTechLayer] getName] leaves the partitions" split
+      }
+    }
+  }
+}
+if {$split} {
+  pass "VDD and VDD_SW split at every partition edge"
+}
+pass "routing layers: signals end at M7"
