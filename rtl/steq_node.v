@@ -139,6 +139,10 @@ module steq_node (
   reg [3:0] sample_valid_q;
   reg [3:0] sample_first_q;
   reg [95:0] sample_data_q;
+  reg [3:0] sample_valid_late;
+  reg [3:0] sample_first_late;
+  reg [95:0] sample_data_late;
+  reg recording_q;
   reg pass_issued;
   reg [3:0] edge_rst_n;
   reg [3:0] edge_sample_valid;
@@ -165,6 +169,9 @@ module steq_node (
   reg [3:0] edge_psum_valid;
   reg [39:0] edge_psum_tag;
   reg [151:0] edge_psum_data;
+  reg [3:0] strip_psum_valid;
+  reg [39:0] strip_psum_tag;
+  reg [151:0] strip_psum_data;
   reg [3:0] edge_idle;
   reg [3:0] edge_ready;
   reg [23:0] edge_bist_fail;
@@ -184,6 +191,16 @@ module steq_node (
     sample_valid_q <= sample_valid;
     sample_first_q <= sample_first;
     sample_data_q <= sample_data;
+  end
+
+  // The samples wait a cycle by the pins while the block sequencer in the
+  // strip decides whether they belong to a block, because the pins and the
+  // strip are too far apart for a round trip in one cycle.
+  always @(posedge clk) begin
+    sample_valid_late <= sample_valid_q;
+    sample_first_late <= sample_first_q;
+    sample_data_late <= sample_data_q;
+    recording_q <= recording;
   end
 
   // Registers
@@ -332,9 +349,9 @@ module steq_node (
     .chain_first(chain_first),
     .beat_valid(beat_valid),
     .beat_tag(beat_tag),
-    .part_valid(edge_psum_valid),
-    .part_tag(edge_psum_tag),
-    .part_data(edge_psum_data),
+    .part_valid(strip_psum_valid),
+    .part_tag(strip_psum_tag),
+    .part_data(strip_psum_data),
     .isolated(isolated),
     .bist_active(bist_active),
     .miss(miss),
@@ -427,9 +444,9 @@ module steq_node (
 
   always @(posedge clk) begin
     edge_rst_n <= {4{part_rst_n}};
-    edge_sample_valid <= sample_valid_q & {4{recording}};
-    edge_sample_first <= sample_first_q & {4{recording}};
-    edge_sample_data <= sample_data_q;
+    edge_sample_valid <= sample_valid_late & {4{recording_q}};
+    edge_sample_first <= sample_first_late & {4{recording_q}};
+    edge_sample_data <= sample_data_late;
     edge_pass_parity <= {4{pass_parity}};
     edge_err_ok <= {4{err_ok}};
     edge_err_data <= {4{err_data}};
@@ -462,6 +479,22 @@ module steq_node (
     edge_psum_data <= clamped_psum_data;
     edge_bist_fail <= clamped_bist_fail;
     edge_bist_done <= clamped_bist_done;
+  end
+
+  // Partials in the strip
+  // A second stage takes the partials from the channels to the strip, so
+  // that the combiner's adders do not share a cycle with that wire.
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      strip_psum_valid <= 4'd0;
+    end else begin
+      strip_psum_valid <= edge_psum_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    strip_psum_tag <= edge_psum_tag;
+    strip_psum_data <= edge_psum_data;
   end
 
   // Scan
