@@ -592,57 +592,67 @@ interface, section Test access port.
 Sizes and margins
 -----------------
 
-The cell counts are the plan's estimates and will be replaced by the first
-synthesis.
+The table gives the plan's estimates and, beside them, the counts of the
+flow's synthesis (runs ``part_resize_final`` and ``node_synth_0820`` in the
+run records, and per unit from the hierarchical synthesis of the size work,
+which does not optimize across module boundaries, so its units add up to a
+little more than the flat total).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 14 46 20 20
 
    * - level
      - unit
      - cells (estimate)
+     - cells (synthesis)
    * - partition
      - FFT
      - 9,000
+     - about 17,600
    * - partition
      - MAC lane (one)
      - 9,000
+     - about 17,600
    * - partition
      - power normalization
      - 2,500
+     - about 4,200
    * - partition
      - memory collars
      - 3,000
+     - about 1,300
    * - partition
-     - sample buffer, ring, schedule and ports
+     - sample buffer, ring, operands, tap store and control
      - 5,500
+     - about 11,300
    * - partition
      - total
      - 29,000
+     - 49,024
    * - top
      - combiner and queue
      - 5,000
+     - about 10,600
    * - top
      - BIST and TAP
      - 3,500
+     - about 900
    * - top
-     - error link and registers
-     - 2,500
-   * - top
-     - error store control
-     - 1,500
-   * - top
-     - sequencers, clamps, boundary registers
-     - 3,500
+     - the rest
+     - 7,500
+     - about 4,900
    * - top
      - total
      - 16,000
+     - 16,434
 
-The node is then 4 x 29,000 + 16,000 = 132,000 cells and 26 SRAMs. A second
-MAC lane would add about 9,000 cells per partition and bring the node to about
-168,000, so we plan one lane (``MAC_LANES`` = 1) and check that choice against
-the first synthesis.
+The plan's node is 4 x 29,000 + 16,000 = 132,000 cells and 26 SRAMs. The
+synthesized node is 4 x 49,024 + 16,434 = 212,530 cells, 61% over, mostly in
+the FFT's rotators and delay lines, the lane's sliced products and the
+combiner's queue. A second MAC lane would add about 16,000 cells per
+partition (about 278,000 in all), so one lane (``MAC_LANES`` = 1) is nearest
+the planned size. The counts and the choice are in the run records.
 
 Every port is registered next to its pin, and the period left inside the
 node is what remains after the specification's outside delay and 30 ps of
