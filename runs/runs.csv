@@ -16,3 +16,4 @@ part_resize_pipe_lanes,steq_part,resize,-59.7,-4075,7.5,,,12438,55360,tap add an
 part_resize_final,steq_part,resize,-15.7,-95,7.6,,,12273,53157,gradient in slices; outline with 3% placement growth (161.5 x 141.8 um; utilization 55.1%); 49024 cells at synthesis; SLVT 12.3%; floorplan and placed checks pass
 node_gp_first,steq_node,global_place,-743.3,-219721,16.5,,,,,views of the partition of 08:31; die 352.6 um square; first grid stopped at PDN-0179 and the first placement failed the placed-design check on VSS and VDD_SW; functional mode -199.1 ps
 node_gp,steq_node,global_place,-355.4,-165897,8.9,0.192,,2702,16918,views of the partition of 09:30 (164.5 x 144.7 um); die 358.1 x 358.0 um; functional mode -355.4 ps and -18359 ps; checks fail on VDD_SW islands and one combiner cell in a channel
+node_resize,steq_node,resize,39.6,0,8.5,,,,17251,views of part_resize_final (161.5 x 141.8 um); die 352.2 x 352.1 um; functional and mbist modes +39.6 ps at SS after repair_design; shift +3773 ps; flow SDC with scan_en free -215.7 ps; VDD_SW islands fail the placed check
