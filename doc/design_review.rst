@@ -239,3 +239,55 @@ found five more faults. Their fixes are in the Akimiski-STEQ interface.
        writes ``START_DELAY``. The first ``sample_first[0]`` after it begins
        block 0.
      - start run
+
+Found in verification
+---------------------
+
+These faults were found after the RTL was written, by the protocol models,
+the bench and the project's own simulations. Each changed the interface or the
+RTL, and each now has its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - serious
+     - The combiner flushed its queue once per silence. Sums queued after the
+       flush stayed when the partitions then stopped, and the first beat of
+       the same tag, one turn of the tags later, took a sum two blocks old.
+     - The flush repeats every 128 cycles (64 at two lanes) for as long as
+       the upstream link is silent.
+     - chain protocol model, stale run
+   * - V2
+     - moderate
+     - A block whose words came early enough finished its transform before
+       the pass over the previous block began, and that pass filtered the
+       wrong block.
+     - The interface requires the last word of block ``n+1`` to come no
+       earlier than ``T(n) - 300``, which an evenly spread stream meets.
+     - chain run, with words packed at the start of each block
+   * - V3
+     - minor
+     - After a test reset, ``REG_DATA`` read zero when an even number of
+       register reads had been made since ``rst_n``.
+     - The TAP keeps its copy of the last value read through ``trst_n``.
+     - packets run, both parities
+   * - V4
+     - minor
+     - With the switched rail off, the error store's compare flops loaded
+       the macro's undefined read data in every cycle, so a top flop held an
+       unknown.
+     - The collars load their mismatch flags only under a compare.
+     - power-down simulation
+   * - V5
+     - moderate
+     - Samples that arrived before ``start`` was set reached the partitions
+       and formed the first half of block 0's window.
+     - The top passes samples to the partitions from block 0 on.
+     - start run, with loud samples before ``start``
