@@ -48,3 +48,27 @@ export PLACE_DENSITY = 0.62
 # Scan chains are stitched by location right after global placement
 export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
+
+# Clock tree and routing
+# Read only by the targets from cts-part on (PART_AFTER_PLACE=1), so that
+# synthesis, floorplan and placement keep their settings.
+ifeq ($(PART_AFTER_PLACE),1)
+  # Both corners; the SRAMs have only a typical view, which serves in each
+  export CORNERS = slow fast
+  export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+  export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+  export HOLD_SLACK_MARGIN = 10
+
+  # Clock tree
+  # Port budgets follow the built tree, so the SDC is read again in the
+  # hook after the tree and timing is repaired there.
+  export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+  export SKIP_CTS_REPAIR_TIMING = 1
+  export PART_SDC = $(SDC_FILE)
+  export PRE_CTS_TCL = $(PART_FLOW)/cts_pre.tcl
+  export POST_CTS_TCL = $(PART_FLOW)/cts.tcl
+
+  # Routing
+  export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+  export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW)/grt.tcl
+endif
