@@ -19,3 +19,4 @@ node_gp,steq_node,global_place,-355.4,-165897,8.9,0.192,,2702,16918,views of the
 node_resize,steq_node,resize,39.6,0,8.5,,,,17251,views of part_resize_final (161.5 x 141.8 um); die 352.2 x 352.1 um; functional and mbist modes +39.6 ps at SS after repair_design; shift +3773 ps; flow SDC with scan_en free -215.7 ps; VDD_SW islands fail the placed check
 part_cts_first,steq_part,cts,-2.7,-5.1,10.0,,,12705,57121,slow and fast corners; BUFx12 tree with M5 clock wires; SRAM clocks on leaf nets; SDC read again after the tree; fast setup +137.8 ps; hold +24.3 slow and +10.0 fast; 1866 hold buffers
 part_grt_first,steq_part,global_route,-31.2,-365.3,10.0,0,,12759,57693,M2 to M6 at 17.9% use; repair on global-route parasitics from -68.6 ps; 27 endpoints left on lane logic depth; fast setup +94.9 ps; hold +29.4 slow and +10.0 fast
+part_route_first,steq_part,detailed_route,,,,0,14793,12759,57693,stopped after the first pass (23 min on 6 threads); markers mostly M2 end-of-line and shorts; no routed database
