@@ -459,7 +459,7 @@ The TAP has a 4-bit instruction register (capture value 0b0101).
    * - 0x3
      - ``REG_DATA``
      - 32
-     - captures the last value read
+     - captures the last value read, which neither reset changes
    * - 0x4
      - ``BIST``
      - 1
@@ -468,6 +468,9 @@ The TAP has a 4-bit instruction register (capture value 0b0101).
      - ``BYPASS``
      - 1
      - bypass; also every unlisted code
+
+A read whose ``REG_ADDR`` update is followed by ``trst_n`` within 3 ``tck``
+cycles may be lost, and ``REG_DATA`` then keeps the value read before it.
 
 A BIST run runs March C- at speed on every memory, one type at a time, and
 takes about 8,000 cycles. It overwrites every memory, so the partitions must

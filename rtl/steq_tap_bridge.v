@@ -34,9 +34,12 @@ module steq_tap_bridge (
   reg done_toggle;
   reg start_reg;
 
+  // The core reset leaves this synchronizer alone, because it also clears
+  // the read-done toggle. A core reset that moved the toggle would make the
+  // TAP copy a cleared word over REG_DATA.
   steq_sync u_trst_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(trst_n),
     .q(trst_ok)
   );
@@ -92,13 +95,20 @@ module steq_tap_bridge (
     end
   end
 
+  // The read-done toggle belongs to the TAP, so trst_n clears it with the
+  // TAP's own toggles. The read data has no reset, because the TAP may copy
+  // it once more as its reset begins, and that copy must be the last word.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      read_data_reg <= 32'd0;
+    if (!trst_ok) begin
       done_toggle <= 1'b0;
     end else if (read_pending) begin
-      read_data_reg <= reg_rd_data;
       done_toggle <= ~done_toggle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_pending) begin
+      read_data_reg <= reg_rd_data;
     end
   end
 

@@ -148,3 +148,33 @@
     if (value !== expected)
       fail($sformatf("REG_DATA %h after the test reset, expected the last value read, %h", value, expected));
   endtask
+
+  // A core reset leaves REG_DATA alone, and so does a test reset after it.
+  // The run is made with an even and with an odd number of reads since the
+  // last core reset, since the read-done toggle then rests low or high.
+  task automatic check_read_after_rst(input int register, input logic [31:0] expected, input int odd);
+    logic [31:0] value;
+    if ((reads_since_reset + 1) % 2 != odd)
+      read_register(register, value);
+    read_register(register, value);
+    if (value !== expected)
+      fail($sformatf("register %02h reads %h before the core reset, expected %h", register, value, expected));
+    pulse_reset(cycle + 2, 10);
+    wait_cycles(20);
+    tap_instruction(REG_DATA);
+    tap_data(32, 0, value);
+    if (value !== expected)
+      fail($sformatf("REG_DATA %h after rst_n, expected the last value read, %h", value, expected));
+    @(negedge tck);
+    trst_n = 0;
+    tms = 1;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    tap_move(0);
+    tap_instruction(REG_DATA);
+    tap_data(32, 0, value);
+    if (value !== expected)
+      fail($sformatf("REG_DATA %h after rst_n and a test reset, expected the last value read, %h", value,
+                     expected));
+  endtask

@@ -201,18 +201,28 @@
 
   // Power-down in mid-traffic, power-up with memory clear and a tap reload
   // aimed at words in flight, then a quick mute and unmute and a regulator trip.
-  task automatic aimed_reload(input int n, input int part, input int odd);
+  // The write of pair j lands about j/2 - 22 cycles after the word is read,
+  // so the later writes sweep across its flight to the write-back.
+  task automatic aimed_write(input int n, input int part, input int j);
     longint t;
-    for (int j = odd; j < reload_pairs; j += 2) begin
-      t = T(n) + C * j - 8 + j / 2;
-      write_taps(t - 4, 4 * tap_pairs + 4 * j + part, j, part);
-    end
+    t = T(n) + C * j - 8 + j / 2;
+    write_taps(t - 4, 4 * tap_pairs + 4 * j + part, j, part);
+  endtask
+
+  task automatic aimed_reload(input int n, input int part, input int odd);
+    for (int j = odd; j < reload_pairs; j += 2)
+      aimed_write(n, part, j);
   endtask
 
   task automatic plain_reload(input longint earliest, input int part);
     for (int j = 0; j < reload_pairs; j++)
       write_taps(earliest, 4 * tap_pairs + 4 * j + part, j, part);
   endtask
+
+  // Pairs of partition 1 that are reloaded only in flight, a pass late
+  function automatic bit late_reload(input int j);
+    return j >= 50 && j <= 58 && j % 4 == 2;
+  endfunction
 
   task automatic run_power();
     longint trip;
@@ -241,9 +251,19 @@
       fail("partitions not powered again before the reload");
     aimed_reload(reload_block - 2, 2, 0);
     plain_reload(T(reload_block - 2) + 400, 0);
-    plain_reload(T(reload_block - 2) + 400, 1);
+    for (int j = 0; j < reload_pairs; j++)
+      if (!late_reload(j))
+        write_taps(T(reload_block - 2) + 400, 4 * tap_pairs + 4 * j + 1, j, 1);
     at(T(reload_block - 1) - 40);
-    aimed_reload(reload_block - 1, 2, 1);
+
+    // The late pairs of partition 1 still hold the cleared taps when their
+    // reload lands in flight, so a write-back that is not dropped shows in
+    // the sums of the reload block.
+    for (int j = 0; j < reload_pairs; j++)
+      if (j % 2 == 1)
+        aimed_write(reload_block - 1, 2, j);
+      else if (late_reload(j))
+        aimed_write(reload_block - 1, 1, j);
     plain_reload(T(reload_block - 1) + 400, 3);
     at(T(reload_block - 1) + 1200);
     write_register(CTRL, START | POWER_ON | UPDATE_ENABLE);
@@ -615,6 +635,10 @@
     check_read_snapshot(START_DELAY, 32'h0c3, 32'h15a, 32'h1ff);
     check_read_after_trst(START_DELAY, 32'h15a, 1);
     check_read_after_trst(START_DELAY, 32'h15a, 0);
+    check_read_after_rst(START_DELAY, 32'h15a, 0);
+
+    // The first core reset has set STEP back to its reset value
+    check_read_after_rst(STEP, 32'h40a, 1);
   endtask
 
   // Start bit and start delay, first from power-on with loud samples before
