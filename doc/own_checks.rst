@@ -5,17 +5,16 @@ The sign-off bench judges the node with its partitions powered. Two short
 Icarus simulations of our own look at what it can't see, because Icarus keeps
 X: the node coming out of reset from unknown flops with ``tck`` stopped, and
 the node running while the switched rail ``VDD_SW`` is off. Both run on the
-RTL now and take netlists later, and both exit non-zero on any failure and
-end with a one-line verdict.
+RTL and on netlists of both levels, and both exit non-zero on any failure,
+time-out included, and end with a one-line verdict.
 
 The memories are the platform's fakeram models, copied under
-``build/ownsim/`` with two changes. The copy writes the whole word, where the
-platform's model ORs new data into it, and it has no ``specify`` block. A cell
-model loses its ``specify`` block too, and its ``delayed_`` pins are then
-driven straight from the pins. Only RVT cell models are installed, so the
-copy adds LVT and SLVT names for the same functions. A small VPI library
-walks the hierarchy, both to sample every register and to make the
-partitions' registers unknown.
+``build/ownsim/`` with three changes. The copy writes the whole word, where
+the platform's model ORs new data into it, it has no ``specify`` block, and
+its warning for an unknown write enable names the instance. On the RTL no
+cell model is needed. On a netlist the cells get the fast models described
+under "Netlist runs" below. A small VPI library walks the hierarchy, both to
+sample every register and to make the partitions' registers unknown.
 
 Four-state reset
 ----------------
@@ -105,6 +104,89 @@ sequencer states or the registers through the TAP, which the sign-off power
 run covers. On a netlist the ``steq_node`` names are gone, so the isolation
 check is left to the register walk.
 
+Netlist runs
+------------
+
+A netlist of the node holds about 217,000 cells, 31,000 of them flops, as
+3,976 flops at the top and 6,825 in each partition. With the platform's cell
+models and only the ``specify`` blocks removed, Icarus ran it at about 10
+cycles a second, so a four-state scenario took three and a half minutes and the
+power-down run would have taken over an hour. In the platform's models a
+flop is two UDPs behind a buffer on every pin, an AO or OA cell is two to
+four gates, and the scan and clock-gate cells keep a dozen gates that only fed
+their timing checks. Every gate is one more scheduled event. Given netlists,
+both scripts therefore build fast models from the platform's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - cell
+     - fast model
+   * - combinational
+     - one UDP for each output, whose table is the three-valued truth table of
+       the platform's gates, found by driving 0, 1 and X on every input. An X
+       input gives X exactly where the platform's gates give X. Where the table
+       is that of a built-in gate, the built-in gate is used.
+   * - inverter, buffer, tie
+     - ``not``, a continuous assignment, a constant
+   * - flop, latch, clock gate
+     - one sequential UDP, the platform's state table with the gates on its
+       data, set and reset pins folded in, driven straight from the pins and
+       keeping the ``notifier`` register
+   * - filler, tap, decap
+     - empty module
+
+Two differences remain, and neither can hide an X. A buffer passes Z where the
+platform's ``buf`` gives X, and every gate, UDP, memory model and bench check
+reads the two alike. The platform's flop keeps a second UDP only to tell a
+clock that went to X from 0 from one that went there from 1. Without it, a
+flop whose clock rises from X goes to X, where the platform's flop may take D
+or keep its value. No flop clock is ever unknown in either bench,
+since ``clk`` and ``tck`` are driven from time 0.
+
+Before a netlist run, a bench compares every fast cell that the netlists use
+with the platform's model, renamed. A combinational cell with up to seven
+inputs sees all combinations of 0, 1 and X, a wider one 6,000 random ones. A
+sequential cell sees 6,000 single-pin changes and notifier toggles, its clock
+known in the first 4,000, where the outputs must be equal, and unknown at times
+in the rest, where the fast output may only be more often X. The run stops
+with a fail if any cell differs.
+
+The netlists are copied into the work directory with every single-UDP or
+single-gate cell written in place of its instance. That halves the build time
+and shrinks the simulation image from 137 MB to 51 MB. Flops and latches stay
+cell instances, because the register walk finds them by their cell name and
+makes them X through their notifier. The walk reads a flop's output as a
+scalar, where it used to format every register as a string. ``vvp`` runs
+with glibc's allocator on transparent huge pages, which saves it about a
+fifth of its time on a netlist. The five four-state scenarios run as separate
+processes, at most three at a time, and the two four-state images are built
+side by side.
+
+What remains is mostly the clock. Each edge of ``clk`` reaches every one of
+the 31,000 flop UDPs, and each visit misses the cache. Measured in the
+together scenario on the synthesized netlists, in cycles a second:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - models
+     - cycles/s
+   * - platform's, ``specify`` removed
+     - 12
+   * - one UDP per cell
+     - 29
+   * - and huge pages
+     - 35
+   * - and cells written in place, built-in gates where they fit
+     - 40
+
+No part of either scenario is cut on a netlist. Each four-state scenario
+stops after 1,800 s and the power-down run after 3,600 s (600 s and 900 s on
+the RTL), and a run that reaches its limit fails with "timed out".
+
 Running them
 ------------
 
@@ -112,31 +194,114 @@ Running them
 
     scripts/four_state.sh
     scripts/power_down.sh
-    scripts/power_down.sh --netlist TOP.v --netlist PARTITION.v [--cells MODEL.v]...
+    scripts/four_state.sh --netlist TOP.v --netlist PARTITION.v
+    scripts/power_down.sh --netlist TOP.v --netlist PARTITION.v
 
-``--rtl DIR`` takes another copy of the RTL, and ``--work DIR`` another work
-directory under ``build/``. Logs are in ``build/ownsim/``. On the RTL the
-four-state run takes about 25 s and the power-down run about 65 s.
+On the routed netlists, with their work directories under ``build/``::
+
+    scripts/four_state.sh --work build/ownsim/four_state_final \
+      --netlist build/flow/steq_node/results/asap7/steq_node/base/6_final.v \
+      --netlist build/flow/steq_part/results/asap7/steq_part/base/6_final.v
+    scripts/power_down.sh --work build/ownsim/power_down_final \
+      --netlist build/flow/steq_node/results/asap7/steq_node/base/6_final.v \
+      --netlist build/flow/steq_part/results/asap7/steq_part/base/6_final.v
+
+``--cells MODEL.v`` replaces the platform's cell files, ``--rtl DIR`` takes
+another copy of the RTL, and ``--work DIR`` another work directory under
+``build/``. ``--timeout SECONDS`` changes the limit of a scenario, and
+``--jobs N`` the number of four-state scenarios at once. ``--max-errors N``
+ends the power-down run at its N-th error, as a fail. Logs are in the work
+directory, one for each scenario. On the RTL the four-state run takes about
+30 s and the power-down run about 60 s, on the synthesized netlists about
+4.5 minutes and 14 minutes.
 
 What was run
 ------------
 
-Both scripts ran on the RTL. The four-state run passes all five scenarios.
-The power-down run keeps every sum exact and every word forwarded, and no
-unknown reaches a top register or output from the partitions. It fails
-because the error store's BIST compare registers (``group_mismatch`` in both
-``steq_sram_256x64`` collars) load the macro's output in every cycle, and the
-memory model drives that output to X after any cycle without a read. Those
-registers turn unknown in cycle 10,362, right after the trip, while the rail
-is off. They are read only under a BIST compare, so no control sees them,
-but they are top flops.
+Both scripts ran on the RTL and on the synthesized netlists of both levels
+(``1_2_yosys.v`` of ``steq_node``, with ``steq_part`` as a black box, and of
+``steq_part``). The routed netlists did not exist yet. Times are wall times on
+this machine with at most three simulations at once, the netlist four-state
+runs with ``--jobs 2`` beside the power-down run.
 
-Both scripts fail on a copy of the RTL whose clamps pass the partition
-outputs through. The four-state run fails on the top's partition flags in
-cycle 23, and the power-down run on ``scan_out`` and the boundary registers.
-The four-state run also fails on a copy whose TAP has no asynchronous
-``trst_n``, with ``tdo`` unknown from cycle 6.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
 
-One four-state image was built from an early top netlist and the first
-partition netlist, but its first scenario did not finish within five minutes,
-so neither script has yet passed on a netlist.
+   * - run
+     - time
+     - verdict
+     - result
+   * - four-state, RTL
+     - 28 s
+     - pass
+     - all five scenarios
+   * - power-down, RTL
+     - 60 s
+     - pass
+     - 4,608 beats, sums exact, 5,147 words forwarded, 4 rail-off periods
+   * - four-state, netlists
+     - 270 s
+     - pass
+     - built in 16 s, traffic 193 s, together 64 s, trst_held 69 s,
+       trst_late 67 s, rst_late 60 s
+   * - power-down, netlists
+     - 829 s
+     - fail
+     - built in 15 s, 60,816 errors, about 25,000 cycles in 13.5 minutes
+
+The current RTL passes the power-down run. The failure listed here before,
+the error store's BIST compare registers (``group_mismatch``) turning
+unknown in cycle 10,362 behind a memory output that the model drives to X,
+no longer shows. We checked that with the walk library of before this change
+as well, on the same image, and it passes too.
+
+On the synthesized netlists the power-down run fails, and the failure starts
+where the rail first returns. In cycle 734, when every partition register
+and memory word has been made X, the tap memories (``fakeram_256x128``, two
+in each partition) see ``ce_in`` high with ``we_in`` unknown while they are
+cleared, 2,048 times in all, and the model then wipes the whole memory. From
+cycle 5,704 pass 0 leaves ``psum_out`` with wrong and then unknown sums. At
+the mute in cycle 7,772 the rail goes off and never returns, so the run sees
+2 rail-off periods of 4, forwards 3,861 error-link words of 5,147, and from
+then on up to about 800 top registers turn unknown with the rail off in each
+cycle. The first named are ``edge_bist_done`` and ``edge_bist_fail`` at the
+partition boundary and the combiner's ``mid_local`` and ``out_data``. The
+``group_mismatch`` registers are not among the first names reported. On the
+RTL the same clear writes with a known enable, so the difference lies in the
+netlist's handling of X on the path to the memories' write enable, which we
+have not traced yet. The memory warning now names the instance for that.
+
+The fast cell models were run against the platform's models in the same
+netlist: both ran the power-down run on the synthesized netlists to cycle
+6,294 and printed the same 780 lines, warnings and errors included.
+
+Each script was seen to fail on bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - RTL whose clamps pass the partition outputs through
+     - four-state fails on the top's partition flags in cycle 23, power-down
+       on ``scan_out`` and the boundary registers (run before this change)
+   * - RTL whose TAP has no asynchronous ``trst_n``
+     - four-state fails with ``tdo`` unknown from cycle 6 (run before this
+       change)
+   * - top netlist with the clamps of partition 0's ``psum_valid``, ``idle``
+       and ``ready`` and of ``scan_out[14]`` replaced by buffers
+     - power-down (``--max-errors 20``) fails on ``scan_out`` in cycle 31,
+       in 22 s. Four-state passes, with ``scan_out`` unknown in 2,494 cycles
+       and counted only, because on a netlist it checks only the control
+       outputs and these leaks don't reach one.
+   * - top netlist whose 68 TAP flops have ``trst_n`` tied off
+     - four-state fails in all five scenarios with ``tdo`` unknown from cycle
+       6, in 220 s
+   * - fast cell models with one row of the AO21 table or of the flop
+       table changed
+     - the cell check fails with 12 and 699 differences
+
+So on a netlist a clamp that leaks is caught by the power-down run, not by
+the four-state run.

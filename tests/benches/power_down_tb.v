@@ -97,6 +97,11 @@ module power_down_tb;
   integer cycle;
   integer failures;
   integer reported;
+  integer max_errors;
+
+  initial
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 0;
 
   task fail(input [8*120-1:0] message);
     begin
@@ -104,6 +109,10 @@ module power_down_tb;
       if (reported < 30) begin
         reported = reported + 1;
         $display("[%0d] ERROR %0s", cycle, message);
+      end
+      if (max_errors > 0 && failures >= max_errors) begin
+        $display("POWER-DOWN FAIL: stopped after %0d errors in cycle %0d", failures, cycle);
+        $finish;
       end
     end
   endtask

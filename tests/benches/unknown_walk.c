@@ -11,6 +11,7 @@
 typedef struct {
   char scope[256];
   vpiHandle *handles;
+  int *sizes;
   char *known;
   int count;
   int capacity;
@@ -38,20 +39,29 @@ static void add_handle(register_list *list, vpiHandle handle) {
   if (list->count == list->capacity) {
     list->capacity = list->capacity ? 2 * list->capacity : 1024;
     list->handles = realloc(list->handles, list->capacity * sizeof(vpiHandle));
+    list->sizes = realloc(list->sizes, list->capacity * sizeof(int));
     list->known = realloc(list->known, list->capacity);
   }
   list->handles[list->count] = handle;
+  list->sizes[list->count] = vpi_get(vpiSize, handle);
   list->known[list->count] = 0;
   list->count++;
 }
 
-static int is_unknown(vpiHandle handle) {
+// A flop's output pin reads as a scalar, and wider registers as words with
+// their bval bits set for X and Z, both far cheaper than a string.
+static int is_unknown(vpiHandle handle, int size) {
   s_vpi_value value;
-  const char *bits;
-  value.format = vpiBinStrVal;
+  int word;
+  if (size == 1) {
+    value.format = vpiScalarVal;
+    vpi_get_value(handle, &value);
+    return value.value.scalar != vpi0 && value.value.scalar != vpi1;
+  }
+  value.format = vpiVectorVal;
   vpi_get_value(handle, &value);
-  for (bits = value.value.str; *bits; bits++)
-    if (*bits == 'x' || *bits == 'X' || *bits == 'z' || *bits == 'Z')
+  for (word = 0; word < (size + 31) / 32; word++)
+    if (value.value.vector[word].bval)
       return 1;
   return 0;
 }
@@ -170,7 +180,7 @@ static PLI_INT32 unknown_registers(PLI_BYTE8 *user) {
     now.type = vpiSimTime;
     vpi_get_time(NULL, &now);
     for (index = 0; index < list->count; index++) {
-      int unknown = is_unknown(list->handles[index]);
+      int unknown = is_unknown(list->handles[index], list->sizes[index]);
       if (mode == 1) {
         list->known[index] = !unknown;
         found += unknown;
