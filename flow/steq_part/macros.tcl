@@ -21,6 +21,11 @@ set columns {
 }
 set pin_channel 8.0
 
+# A row between two SRAMs of a column. The lowest pin of the upper SRAM is
+# 48 nm above its edge, and with the two abutted a wire onto it breaks the M4
+# spacing to the lower SRAM's obstruction (run part_route).
+set stack_gap 0.27
+
 # The database escapes the brackets of generated names, which the patterns
 # leave out.
 proc find_macro {pattern} {
@@ -47,7 +52,7 @@ foreach column $columns {
     set master [$inst getMaster]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
     $inst setPlacementStatus FIRM
-    set y [expr {$y + double([$master getHeight]) / $dbu}]
+    set y [expr {$y + double([$master getHeight]) / $dbu + $stack_gap}]
     set width [expr {max($width, double([$master getWidth]) / $dbu)}]
     incr placed
   }

@@ -1,0 +1,125 @@
+# ECO on the routed partition
+# Setup, slew and capacitance are repaired on the extracted parasitics of the
+# routed database, and only the nets of new and resized cells are routed
+# again. Run by 'make eco-part' in a flow variant of its own, which starts
+# from a copy of the base variant's 6_final.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# Constraints against the built tree, on the routed parasitics
+set ::clock_tree_built 1
+source $::env(PART_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells as they are
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+
+# Scan-out port buffers
+# The chains are stitched after the flow has buffered the ports, so each
+# chain's last flop drives its scan_out port directly. Each such port gets a
+# buffer of its own beside it.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {} || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set index [regsub -all {[^0-9]} [$bterm getName] {}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 992 "[$bterm getName] buffered by [$buffer getName]"
+}
+global_connect
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# New and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 990 "[llength $changed] cells new or resized"
+
+# Only those cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Their nets are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 991 "[dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+puts "After the ECO, on estimates for the nets routed again"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
