@@ -5,6 +5,7 @@
     "rtl/steq_fft_bf2i.v",
     "rtl/steq_fft_bf2ii.v",
     "rtl/steq_fft_rotate.v",
+    "rtl/steq_fft_rotate_fixed.v",
     "rtl/steq_fft_scale.v",
     "rtl/steq_fft_twiddle.v",
     "rtl/steq_front.v",

@@ -1,5 +1,5 @@
 # Node top, the always-on domain
-include = "signoff/steq_node.limits.toml"
+include = ["signoff/steq_node.limits.toml", "signoff/steq_node_sources.toml"]
 design = "design.json"
 
 [files]
@@ -92,5 +92,9 @@ stage = "layout"
 reason = "scan flops replace the plain ones after synthesis, and the chains are stitched in placement"
 
 # Filter partition, hardened apart and placed four times
+# Its views are written from the routed partition, one corner a session.
 [[macro]]
 name = "steq_part"
+lef = "build/flow/views/steq_part.lef"
+gds = "build/flow/steq_part/results/asap7/steq_part/base/6_final.gds"
+lib = { slow = "build/flow/views/steq_part_ss.lib", typical = "build/flow/views/steq_part_tt.lib", fast = "build/flow/views/steq_part_ff.lib" }

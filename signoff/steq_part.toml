@@ -1,5 +1,5 @@
 # Filter partition, hardened once and placed four times
-include = "signoff/steq_part.limits.toml"
+include = ["signoff/steq_part.limits.toml", "signoff/steq_part_sources.toml"]
 design = "designs/steq_part.json"
 
 [files]

@@ -17,7 +17,7 @@ export SDC_FILE = $(SDC_FOLDER)/steq_node_flow.sdc
 # Memories and the partition
 # The error store has two 256x64; the partition's sources, which synthesis
 # reads too, name the other two kinds. The partition's views come from its
-# placed database (make part-views).
+# database (make part-views), one Liberty file for each corner.
 NODE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 PART_VIEWS ?= $(PROJECT)/build/node/views
 export ADDITIONAL_LEFS = $(foreach m,$(NODE_MACROS),$(PLATFORM_ASAP7)/lef/$(m).lef) \
@@ -35,7 +35,7 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export POST_SYNTH_TCL = $(PROJECT)/flow/scan_flops.tcl
 ifeq ($(filter do-yosys%,$(MAKECMDGOALS)),)
-export ADDITIONAL_LIBS += $(PART_VIEWS)/steq_part.lib
+export ADDITIONAL_LIBS += $(PART_VIEWS)/steq_part_ss.lib
 endif
 
 # Floorplan
@@ -51,4 +51,47 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Scan chains are stitched by location right after global placement
+export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(NODE_FLOW)/place_dp.tcl
+
+# Clock tree and routing
+# Read only by the targets from cts-node on (NODE_AFTER_PLACE=1), so that
+# synthesis, floorplan and placement keep their settings.
+ifeq ($(NODE_AFTER_PLACE),1)
+  # Both corners, each with the partition's view of that corner
+  NODE_MACRO_LIBS = $(foreach m,$(NODE_MACROS),$(PLATFORM_ASAP7)/lib/NLDM/$(m).lib)
+  export CORNERS = slow fast
+  export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NODE_MACRO_LIBS) $(PART_VIEWS)/steq_part_ss.lib
+  export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NODE_MACRO_LIBS) $(PART_VIEWS)/steq_part_ff.lib
+  export HOLD_SLACK_MARGIN = 10
+
+  # Clock tree
+  # The registers lie in the strip and along the channels and the ring, far
+  # apart. Kept clear of the partitions, the tree detoured round them and
+  # its registers spread over 180 ps; built across them (its buffers are
+  # then moved to the nearest channel) they spread over 60 ps in the strip.
+  export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+    -distance_between_buffers 60 -balance_levels -no_obstruction_aware
+  export SKIP_CTS_REPAIR_TIMING = 1
+  export NODE_SDC = $(SDC_FILE)
+  export PRE_CTS_TCL = $(NODE_FLOW)/cts_pre.tcl
+  export POST_CTS_TCL = $(NODE_FLOW)/cts.tcl
+
+  # Routing
+  # Repair after global routing runs in the hook, which moves its buffers
+  # off the partitions before legalizing them.
+  export SKIP_INCREMENTAL_REPAIR = 1
+  export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+  export POST_GLOBAL_ROUTE_TCL = $(NODE_FLOW)/grt.tcl
+
+  # GDS with the partition's own layout; the fakerams have none
+  export ADDITIONAL_GDS = $(PART_GDS)
+  export GDS_ALLOW_EMPTY = fakeram.*
+
+  # Drop is judged at sign-off, from the bumps. The final report's own
+  # analysis would feed VDD over every top strap.
+  export PWR_NETS_VOLTAGES =
+  export GND_NETS_VOLTAGES =
+endif

@@ -1,11 +1,17 @@
-# Partition views for the node: abstract LEF and slow-corner Liberty
-# Usage: PART_ODB=placed.odb VIEWS_DIR=folder openroad -no_init -exit flow/steq_node/partition_views.tcl
+# Partition views for the node: abstract LEF and one corner's Liberty
+# Usage: PART_ODB=db.odb [PART_SPEF=db.spef] VIEWS_CORNER=SS|TT|FF VIEWS_DIR=folder
+#   openroad -no_init -exit flow/steq_node/partition_views.tcl
 # One corner a session, since with several loaded every view gets the slow
 # clock-to-output.
 
-# Slow corner
+# Libraries of the corner
+set corner $::env(VIEWS_CORNER)
 set lib_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach lib [lsort [glob $lib_folder/asap7sc7p5t_*VT_SS_nldm_2*.lib*]] {
+set libs [lsort [glob $lib_folder/asap7sc7p5t_*VT_${corner}_nldm_2*.lib*]]
+if {[llength $libs] == 0} {
+  utl::error FLW 941 "no Liberty files for corner $corner"
+}
+foreach lib $libs {
   read_liberty $lib
 }
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
@@ -28,15 +34,31 @@ proc set_driving_cell {args} {
   set_driving_cell_of_all {*}[lrange $args 0 end-1] $ports
 }
 set ::env(SDC_FOLDER) [file normalize flow/sdc]
+set routed [info exists ::env(PART_SPEF)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc flow/sdc/steq_part_flow.sdc
 
-# Placement parasitics, ideal clock
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Parasitics
+# A routed partition is timed on its extracted parasitics with the built
+# tree, so the clock-tree arcs carry its insertion delay. A placed one gets
+# estimates and an ideal clock.
+if {$routed} {
+  read_spef $::env(PART_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # Views
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name steq_part_ss -cell_name steq_part $::env(VIEWS_DIR)/steq_part.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/steq_part.lef
-utl::info FLW 940 "views of [file tail $::env(PART_ODB)] in $::env(VIEWS_DIR)"
+set name steq_part_[string tolower $corner]
+write_timing_model -library_name $name -cell_name steq_part $::env(VIEWS_DIR)/$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/steq_part.lef
+}
+report_clock_latency -clock clk
+utl::info FLW 940 "$corner views of [file tail $::env(PART_ODB)] in $::env(VIEWS_DIR)"

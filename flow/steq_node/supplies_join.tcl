@@ -1,24 +1,28 @@
-# VSS across the partition edges, and the VDD_SW pins
+# VSS and VDD_SW across the partition edges, and the VDD_SW pins
 #
 # The top's grid and the partitions' grids share their M8 and M9 tracks, but
 # pdngen stops each grid's straps short of every partition edge. The gaps in
-# the VSS straps are filled, so that VSS is one net in metal, while VDD and
-# VDD_SW stay split. The partitions' grid gets no pins from pdngen, so every
-# VDD_SW strap on M9 becomes one, as the top grid's are for VDD and VSS.
+# the VSS straps are filled, so that VSS is one net in metal. So are the gaps
+# in the VDD_SW straps across the channels between partitions, so that the
+# switched rail is one net on the die as well as at the regulator. Those
+# bridges cross the channels on M8 and M9 above the always-on straps, which
+# run along the channels. The top grid leaves a short VDD stub across the
+# channel on each such track, which reaches no bump and no other VDD strap on
+# its own layer. The stub and its vias give way to the bridge. A bridge that
+# would meet anything else is left out. The partitions' grid gets no pins
+# from pdngen, so every VDD_SW strap on M9 becomes one, as the top grid's are
+# for VDD and VSS.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
-set longest_gap [expr {12 * $dbu}]
+# A channel and the two grids' margins inside the partitions
+set longest_gap [expr {20 * $dbu}]
 
-set ground [$block findNet VSS]
-set joins [odb::dbSWire_create $ground ROUTED]
-set joined 0
-foreach layer_name {M8 M9} {
-  set layer [$tech findLayer $layer_name]
-  set horizontal [expr {$layer_name eq "M8"}]
+# Straps of a net on one layer, keyed by their track
+proc strap_lines {net layer horizontal} {
   set lines {}
-  foreach wire [$ground getSWires] {
+  foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $layer} continue
       if {$horizontal} {
@@ -28,23 +32,108 @@ foreach layer_name {M8 M9} {
       }
     }
   }
-  dict for {track pieces} $lines {
-    lassign $track low high
-    set pieces [lsort -integer -index 0 $pieces]
-    foreach this [lrange $pieces 0 end-1] next [lrange $pieces 1 end] {
-      set from [lindex $this 1]
-      set to [lindex $next 0]
-      if {$to <= $from || $to - $from > $longest_gap} continue
-      if {$horizontal} {
-        odb::dbSBox_create $joins $layer $from $low $to $high STRIPE
-      } else {
-        odb::dbSBox_create $joins $layer $low $from $high $to STRIPE
+  return $lines
+}
+
+# Boxes of every other supply net on a layer, and its vias to that layer
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  list [$via getBottomLayer] [$via getTopLayer]
+}
+
+proc other_boxes {net layer} {
+  set found {}
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || [$other getSigType] ni {POWER GROUND}} continue
+    foreach wire [$other getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] ? ($layer in [via_layers $box]) : ([$box getTechLayer] eq $layer)} {
+          lappend found [list $box [$other getName] [$box isVia] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
-      incr joined
     }
   }
+  return $found
 }
-utl::info FLW 980 "$joined gaps in the VSS straps filled"
+
+foreach net_name {VSS VDD_SW} {
+  set net [$block findNet $net_name]
+  set joins [odb::dbSWire_create $net ROUTED]
+  set joined 0
+  set removed 0
+  set blocked 0
+  foreach layer_name {M8 M9} {
+    set layer [$tech findLayer $layer_name]
+    set horizontal [expr {$layer_name eq "M8"}]
+    set others [other_boxes $net $layer]
+    dict for {track pieces} [strap_lines $net $layer $horizontal] {
+      lassign $track low high
+      set pieces [lsort -integer -index 0 $pieces]
+      foreach this [lrange $pieces 0 end-1] next [lrange $pieces 1 end] {
+        set from [lindex $this 1]
+        set to [lindex $next 0]
+        if {$to <= $from || $to - $from > $longest_gap} continue
+        if {$horizontal} {
+          set gap [list $from $low $to $high]
+        } else {
+          set gap [list $low $from $high $to]
+        }
+        lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+
+        # What stands in the gap: only a VDD stub inside it, with its vias,
+        # may give way
+        set in_gap {}
+        set clear 1
+        foreach other $others {
+          lassign $other box other_name via x0 y0 x1 y1
+          if {$x1 <= $gap_x0 || $x0 >= $gap_x1 || $y1 <= $gap_y0 || $y0 >= $gap_y1} continue
+          if {$net_name ne "VDD_SW" || $other_name ne "VDD" ||
+              $x0 < $gap_x0 || $x1 > $gap_x1 || $y0 < $gap_y0 || $y1 > $gap_y1} {
+            set clear 0
+            break
+          }
+          lappend in_gap $box
+        }
+        if {!$clear} {
+          incr blocked
+          continue
+        }
+        foreach box $in_gap {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+        odb::dbSBox_create $joins $layer {*}$gap STRIPE
+        incr joined
+      }
+    }
+  }
+  utl::info FLW 980 "$joined gaps in the $net_name straps filled, $removed VDD shapes removed from them,\
+    $blocked left open"
+}
+
+# VDD pins
+# The top grid's M9 straps are the pins of VDD, and pdngen made them one pin
+# of many boxes, stubs included. The pin is drawn again from the straps that
+# are left.
+set supply [$block findNet VDD]
+set m9 [$tech findLayer M9]
+foreach bterm [$supply getBTerms] {
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  foreach wire [$supply getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  $pin setPlacementStatus FIRM
+  utl::info FLW 982 "[llength [$pin getBoxes]] VDD pin shapes on M9"
+}
 
 # VDD_SW pins
 set switched [$block findNet VDD_SW]
@@ -52,7 +141,6 @@ set bterm [odb::dbBTerm_create $switched VDD_SW]
 $bterm setSigType POWER
 $bterm setIoType INOUT
 set pins 0
-set m9 [$tech findLayer M9]
 foreach wire [$switched getSWires] {
   foreach box [$wire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $m9} continue

@@ -1,0 +1,23 @@
+# After global routing
+
+# Repair on global-route parasitics
+# The flow's own repair is off for the node (SKIP_INCREMENTAL_REPAIR), since
+# it legalizes its buffers where they were inserted, over the partitions.
+source [file join [file dirname [info script]] legalize.tcl]
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper
+global_route -start_incremental
+node_off_partitions
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Slack at each corner
+foreach corner $::env(CORNERS) {
+  puts "Corner $corner"
+  report_checks -path_delay max -corner $corner -format end
+  report_checks -path_delay min -corner $corner -format end
+}
+report_tns -digits 1
