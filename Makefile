@@ -3,7 +3,8 @@
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: all model check-vectors lint bench mutants ci ci-sim ci-flow signoff clean
+.PHONY: all model check-vectors lint bench mutants ci ci-sim ci-flow signoff signoff-runs own-checks \
+	power-sources clean
 
 all: place-part
 
@@ -50,6 +51,42 @@ ci:
 ci-sim: check-vectors bench mutants
 
 ci-flow: place-part check-floorplan early
+
+# Sign-off of both levels from the sources to GDS, outside CI
+# Each level's full run goes to build/signoff/NAME, where the node's run finds
+# the partition's. The project's own checks follow, and every one of them
+# runs even when an earlier one fails.
+SIGNOFF_RUNS = build/signoff
+PART_FINAL = $(PART_RESULTS)/6_final
+NODE_FINAL = $(NODE_RESULTS)/6_final
+
+signoff: final-part part-views final-node power-sources
+	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) own-checks || status=1; exit $$status
+
+signoff-runs:
+	signoff run signoff/steq_part.toml --out $(SIGNOFF_RUNS)/steq_part 2>&1 | tee build/signoff_part.log || true
+	signoff run signoff/steq_node.toml --out $(SIGNOFF_RUNS)/steq_node 2>&1 | tee build/signoff_node.log || true
+	grep -q '^SIGNOFF PASS' build/signoff_part.log && grep -q '^SIGNOFF PASS' build/signoff_node.log
+
+own-checks:
+	status=0; \
+	scripts/check_targets.sh $(PART_FINAL).odb $(NODE_FINAL).odb $(SIGNOFF_RUNS)/steq_node || status=1; \
+	scripts/flat_timing.sh $(SIGNOFF_RUNS)/steq_node $(SIGNOFF_RUNS)/steq_part || status=1; \
+	scripts/scan_shift.sh $(PART_FINAL).v $(PART_RESULTS)/chains.txt part || status=1; \
+	scripts/scan_shift.sh $(NODE_FINAL).v $(NODE_RESULTS)/chains.txt node || status=1; \
+	scripts/four_state.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
+	scripts/power_down.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
+	exit $$status
+
+# Supply sources for sign-off's drop analysis, from the node's floorplan. The
+# committed files must equal what the floorplan gives.
+power-sources: floorplan-node
+	mkdir -p build/sources
+	NODE_ODB=$(NODE_RESULTS)/2_floorplan.odb NODE_SOURCES=build/sources/steq_node_sources.toml \
+	  PART_SOURCES=build/sources/steq_part_sources.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl > build/sources/power_sources.log 2>&1
+	diff -I '^# Generated' build/sources/steq_node_sources.toml signoff/steq_node_sources.toml
+	diff -I '^# Generated' build/sources/steq_part_sources.toml signoff/steq_part_sources.toml
 
 clean:
 	rm -rf build/*

@@ -60,6 +60,8 @@ if {[dict get $settings DESIGN_NAME] eq "steq_node"} {
     if {[$master isBlock]} {
       lappend macros $inst
     }
+    # Fill and decap of a routed database are left out
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]

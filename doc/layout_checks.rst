@@ -1,0 +1,62 @@
+Akimiski-STEQ layout checks of our own
+======================================
+
+Sign-off judges each level on its own. Three scripts of ours cover what it
+leaves out: the targets of the specification that no check measures, timing
+across the hierarchy, and the supply sources for the drop analysis. The
+floorplan and placed-design checks that CI runs at placement are described
+with the floorplan in the plan.
+
+Targets
+-------
+
+``scripts/check_targets.sh`` takes the final databases of both levels and
+the node's sign-off folder. It runs the floorplan check
+(``scripts/check_floorplan.tcl``) on each level again, now with fill and decap
+left out of the utilization, and then counts the cells of each level with
+``scripts/level_figures.tcl`` (fill, decap and taps left out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - target
+     - how it is judged
+   * - partition utilization, outline, SRAM columns, pin edges, chains, layers
+     - the floorplan check, as in CI, on the routed partition
+   * - channels and ring, outline, pin edges, chains, layers of the node
+     - the floorplan check on the routed node
+   * - SLVT share
+     - SLVT cells at most 35% of each level's cells
+   * - SRAMs
+     - the node's two and six in each of four partitions, 26 in all
+   * - cells as placed
+     - the node's cells and four times the partition's, within 10% of 132,000
+   * - drop along the channel straps
+     - the worst ``VDD`` drop at a point of sign-off's voltage file that lies
+       in a channel or in the ring, at most 1.6%
+       (``scripts/channel_drop.tcl``)
+
+The script exits non-zero when any target is missed or any figure is
+missing, and prints one line for each target.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` times the node flat with its four partitions, in
+every mode at SS and FF, one session each, three at a time. Each session
+(``scripts/flat_timing.tcl``) reads the kit's Liberty of its corner, the
+final netlists that sign-off wrote for both levels, the node's parasitics
+and, for every partition copy, the partition's parasitics under its
+instance name, and then the mode's constraints against the built tree. It
+prints the worst setup and hold slack, and the run fails on a negative
+slack, a session without a result, or a warning that a name was not found.
+
+Supply sources
+--------------
+
+``scripts/power_sources.tcl`` writes ``signoff/steq_node_sources.toml`` (the
+bump landings) and ``signoff/steq_part_sources.toml`` (the landings of the
+node's M7 straps on the partition) from the node's floorplan. The bump array
+is described in the plan under the power grid. ``make power-sources`` writes
+them again and compares them with the committed copies.
