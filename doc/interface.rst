@@ -469,8 +469,8 @@ The TAP has a 4-bit instruction register (capture value 0b0101).
      - 1
      - bypass; also every unlisted code
 
-A read whose ``REG_ADDR`` update is followed by ``trst_n`` within 3 ``tck``
-cycles may be lost, and ``REG_DATA`` then keeps the value read before it.
+A read whose ``REG_ADDR`` update is followed by ``trst_n`` within one ``tck``
+period is lost, and ``REG_DATA`` keeps the value read before it.
 
 A BIST run runs March C- at speed on every memory, one type at a time, and
 takes about 8,000 cycles. It overwrites every memory, so the partitions must

@@ -178,3 +178,30 @@
       fail($sformatf("REG_DATA %h after rst_n and a test reset, expected the last value read, %h", value,
                      expected));
   endtask
+
+  // A read whose address update is followed by trst_n within one tck period
+  // is lost, and REG_DATA keeps the value read before it. A read after the
+  // test reset then returns the new value.
+  task automatic check_read_lost(input int register, input logic [31:0] last, input logic [31:0] later);
+    logic [31:0] unused;
+    logic [31:0] value;
+    write_register(register, later, BROADCAST);
+    link_idle();
+    tap_instruction(REG_ADDR);
+    tap_data(8, register, unused);
+    @(negedge tck);
+    trst_n = 0;
+    tms = 1;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    tap_move(0);
+    tap_instruction(REG_DATA);
+    tap_data(32, 0, value);
+    if (value !== last)
+      fail($sformatf("REG_DATA %h after a read cut off by a test reset, expected the value read before, %h", value,
+                     last));
+    read_register(register, value);
+    if (value !== later)
+      fail($sformatf("register %02h reads %h after the test reset, expected %h", register, value, later));
+  endtask

@@ -639,6 +639,7 @@
 
     // The first core reset has set STEP back to its reset value
     check_read_after_rst(STEP, 32'h40a, 1);
+    check_read_lost(START_DELAY, 32'h40a, 32'h0c7);
   endtask
 
   // Start bit and start delay, first from power-on with loud samples before
