@@ -67,20 +67,20 @@ if {$strip < 45.0 || $strip > 55.0} {
   pass [format "strip %.2f um, die %.2f x %.2f um" $strip [um [$die dx]] [um [$die dy]]]
 }
 
-# Error-store SRAMs upright in the strip, back to back, pins to the logic
-# The LEF has the pins on the west edge, so the west SRAM is R0 and the east one MY.
+# Error-store SRAMs upright in the strip, pins to the centre
+# The LEF has the pins on the west edge, so the west SRAM is MY and the east one R0.
 if {[llength $memories] != 2} {
   fail "[llength $memories] SRAMs in the top, not two"
 }
 foreach inst $memories {
   set box [$inst getBBox]
   set west [expr {[$box xMax] <= $centre_x}]
-  set wanted [expr {$west ? "R0" : "MY"}]
+  set wanted [expr {$west ? "MY" : "R0"}]
   if {[$box yMin] < $strip_bottom} {
     fail "SRAM [$inst getName] reaches below the strip"
   }
   if {[$inst getOrient] ne $wanted} {
-    fail "SRAM [$inst getName] is [$inst getOrient], and its pins face the centre line"
+    fail "SRAM [$inst getName] is [$inst getOrient], and its pins face away from the centre"
   }
 }
 pass "partitions, orientations and SRAMs"

@@ -2,9 +2,9 @@
 #
 # The partitions sit in a 2 x 2 array, the east copies mirrored (MY) so that
 # every copy's inner edge faces the centre channel and its north edge faces
-# the strip. The two error-store SRAMs stand back to back on the centre line
-# of the strip, the west one R0 and the east one MY, so that their pins (on
-# the west edge in the LEF) face the logic on either side.
+# the strip. The two error-store SRAMs stand upright in the strip on either
+# side of the north partitions' pins, the west one MY and the east one R0, so
+# that their pins (on the west edge in the LEF) face the centre.
 
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
@@ -41,10 +41,34 @@ if {[llength $memories] != 2} {
 set memory [[$block findInst [lindex $memories 0]] getMaster]
 set memory_width [expr {double([$memory getWidth]) / $dbu}]
 set memory_height [expr {double([$memory getHeight]) / $dbu}]
-set centre [expr {floor([$die xMax] / 2.0 / $dbu / $site_width) * $site_width}]
 set memory_y [expr {double([$die yMax]) / $dbu - $memory_height - 8 * $row_height}]
-place_macro -macro_name [lindex $memories 0] -location [list [expr {$centre - $memory_width}] $memory_y] -orientation R0
-place_macro -macro_name [lindex $memories 1] -location [list $centre $memory_y] -orientation MY
+
+# Every bus of the four partitions leaves the north partitions' pins, which
+# stand on their north edges next to the centre line, and enters the strip
+# there. Over those pins the strip is kept clear of the SRAMs, which are 42 um
+# of the strip's 49 um. Standing on the centre line, they left the pins a
+# slot of 5 um and global routing overflowed there (run node_route).
+set pins_west [$die xMax]
+set pins_east [$die xMin]
+foreach name {u_part2 u_part3} {
+  set inst [$block findInst $name]
+  set top [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[$box yMax] == $top} {
+      set pins_west [expr {min($pins_west, [$box xMin])}]
+      set pins_east [expr {max($pins_east, [$box xMax])}]
+    }
+  }
+}
+set clearance 5.0
+set west_x [expr {floor((double($pins_west) / $dbu - $clearance - $memory_width) / $site_width) * $site_width}]
+set east_x [expr {ceil((double($pins_east) / $dbu + $clearance) / $site_width) * $site_width}]
+place_macro -macro_name [lindex $memories 0] -location [list $west_x $memory_y] -orientation MY
+place_macro -macro_name [lindex $memories 1] -location [list $east_x $memory_y] -orientation R0
+utl::info FLW 973 [format "north partitions' pins from %.1f to %.1f um, SRAMs at %.1f and %.1f um" \
+  [expr {double($pins_west) / $dbu}] [expr {double($pins_east) / $dbu}] $west_x $east_x]
 foreach name $memories {
   [$block findInst $name] setPlacementStatus FIRM
 }
