@@ -57,10 +57,10 @@ ci-flow: place-part check-floorplan early
 # the partition's. The project's own checks follow, and every one of them
 # runs even when an earlier one fails.
 SIGNOFF_RUNS = build/signoff
-PART_FINAL = $(PART_RESULTS)/6_final
+PART_FINAL = $(PART_ECO)/6_final
 NODE_FINAL = $(NODE_RESULTS)/6_final
 
-signoff: final-part part-views final-node power-sources
+signoff: eco-part part-views final-node power-sources
 	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 signoff-runs:

@@ -96,5 +96,5 @@ reason = "scan flops replace the plain ones after synthesis, and the chains are 
 [[macro]]
 name = "steq_part"
 lef = "build/flow/views/steq_part.lef"
-gds = "build/flow/steq_part/results/asap7/steq_part/base/6_final.gds"
+gds = "build/flow/steq_part/results/asap7/steq_part/eco/6_final.gds"
 lib = { slow = "build/flow/views/steq_part_ss.lib", typical = "build/flow/views/steq_part_tt.lib", fast = "build/flow/views/steq_part_ff.lib" }

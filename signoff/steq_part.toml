@@ -4,8 +4,8 @@ design = "designs/steq_part.json"
 
 [files]
 synth = "build/flow/steq_part/results/asap7/steq_part/base/1_2_yosys.v"
-odb = "build/flow/steq_part/results/asap7/steq_part/base/6_final.odb"
-gds = "build/flow/steq_part/results/asap7/steq_part/base/6_final.gds"
+odb = "build/flow/steq_part/results/asap7/steq_part/eco/6_final.odb"
+gds = "build/flow/steq_part/results/asap7/steq_part/eco/6_final.gds"
 
 # The platform ships no GDS for its fakerams, and only a typical Liberty view.
 [[macro]]
