@@ -166,12 +166,15 @@ proc top_mean_arrival {} {
   }
   expr {$total / $registers}
 }
-set part_arrival 0.0
-estimate_parasitics -placement
-foreach pin $::node_part_clocks {
-  set arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
-  set part_arrival [expr {max($part_arrival, $arrival + $insertion)}]
+proc part_mean_arrival {insertion} {
+  set total 0.0
+  foreach pin $::node_part_clocks {
+    set total [expr {$total + [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]}]
+  }
+  expr {$total / [llength $::node_part_clocks] + $insertion}
 }
+estimate_parasitics -placement
+set part_arrival [part_mean_arrival $insertion]
 set root_loads {}
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $branch} {
@@ -191,9 +194,10 @@ while {$best_net eq $root && $part_arrival - $top_mean > 15.0 && $delay_buffers 
   incr delay_buffers
   estimate_parasitics -placement
   set top_mean [top_mean_arrival]
+  set part_arrival [part_mean_arrival $insertion]
 }
 global_connect
-utl::info FLW 955 [format "%d delay buffers before the register tree: top registers' mean %.1f ps, partitions' registers about %.1f ps" \
+utl::info FLW 955 [format "%d delay buffers before the register tree: top registers' mean %.1f ps, partitions' registers %.1f ps" \
   $delay_buffers $top_mean $part_arrival]
 
 # Clock arrival at the partitions
