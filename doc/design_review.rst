@@ -291,3 +291,72 @@ RTL, and each now has its test.
        and formed the first half of block 0's window.
      - The top passes samples to the partitions from block 0 on.
      - start run, with loud samples before ``start``
+   * - V6
+     - minor
+     - After a core reset with an odd number of register reads since the
+       last one, ``REG_DATA`` read zero. The core reset moved the read-done
+       toggle back, and the TAP took that for a new read and copied the
+       cleared word.
+     - The read-done toggle is cleared by the synchronized ``trst_n`` alone,
+       and the read data has no reset.
+     - packets run, both phases of the toggle, and a read cut off by
+       ``trst_n``
+   * - V7
+     - minor
+     - On the synthesized netlists the link's word counters
+       (``tap_count``, ``frame_index``) stay unknown from power-up, because
+       a header clears them through logic that keeps an unknown. The
+       unknown reaches the partitions' tap writes and the tap memories'
+       write enable, and the power-down simulation fails. Any real power-up
+       value is cleared by the first header.
+     - Not yet in the RTL: a reset on both counters, with the next build of
+       both levels.
+     - power-down simulation on netlists
+   * - V8
+     - minor
+     - On the partition's netlist the top bit of a lane accumulator stays
+       unknown when a pair's first term is negative. Its next state reduces
+       to ``a | ~a`` of the old, unknown bit, which is 1 for any real value.
+       The first partial of pass 0 then carries an unknown bit.
+     - Not yet in the RTL: a reset on both accumulators of a lane, with the
+       next build of the partition.
+     - power-down simulation on netlists
+
+Found in implementation
+-----------------------
+
+These came from the layout runs. Each changed a flow script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - With ``VDD_SW`` split at every partition edge, each partition's grid is
+       an island. The grid check of sign-off and the drop analysis take a
+       supply net as one piece, so neither could judge the switched rail.
+     - ``VDD_SW`` is joined across the channels by short M8 and M9 bridges on
+       its own tracks. The top grid's ``VDD`` stubs on those tracks, which
+       reach nothing, give way. The channels still carry ``VDD`` along them.
+     - placed-design check, sign-off grid and ir at the node
+   * - L2
+     - serious
+     - With the partitions' clock pins on the node's tree, the tree builder
+       balanced them against the registers with 515 delay buffers, and the
+       top's registers saw 6.7 to 12.7 ns of latency.
+     - The partitions take a branch of their own, hung on the point of the
+       tree that matches their insertion delay.
+     - run ``node_cts_trial``, sign-off clocks at the node
+   * - L3
+     - moderate
+     - Two SRAMs that abut in a column leave the upper one's lowest pin 48 nm
+       from the lower one's obstruction, below the M4 spacing, so the router
+       leaves a marker at each such pin.
+     - A row of space between the SRAMs of a column.
+     - run ``part_route``; the next partition build

@@ -363,10 +363,23 @@ south partitions.
 Clocks and modes
 ----------------
 
-``clk`` is the only core clock (941 ps) and enters on the north edge. The top's
-clock tree is built in the strip and reaches the four partition clock pins,
-and every partition builds its own tree from its pin. ``tck`` (40 ns) clocks
-only the TAP and is asynchronous to ``clk``.
+``clk`` is the only core clock (941 ps) and enters on the north edge. Every
+partition builds its own tree from its pin, and the top's tree reaches the
+top's registers in the strip, the channels and the ring. ``tck`` (40 ns)
+clocks only the TAP and is asynchronous to ``clk``.
+
+The partitions' clock pins stand on their north edges next to the centre
+line. They are left off the top's tree and take one BUFx12 of their own,
+placed where the channels cross. That buffer hangs on the point of the
+top's tree whose arrival, plus the buffer and its wires, plus the
+partition's insertion delay, comes nearest the mean arrival at the top's
+registers. The insertion delay is the mean of the two clock-tree arcs of the
+partition's slow view (189 and 258 ps for the routed partition of run
+``part_route``). The error store's SRAMs hang on the nearest leaf of the
+register tree, as the partition's SRAMs do on theirs. The tree is built
+across the partitions and its buffers are then moved into the channels,
+because a tree kept clear of them took long detours to the ring (run
+``node_cts_trial``).
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +508,29 @@ Grid
      - horizontal, vertical
      - the top's power grid, fed from the bumps
 
-The bumps are on a 50 um pitch, about six by six over the die. Those over the
-partitions carry ``VDD_SW`` and ``VSS``, and those over the strip carry
-``VDD`` and ``VSS``. The ``VDD_SW`` and ``VDD`` straps on M8 and M9 are split
-at every partition edge, so the channels and the ring carry only always-on
-straps. ``VSS`` runs through.
+The bumps are on a 50 um pitch, centred on the crossing of the two channels
+so that no bump stands over a channel. That gives six columns and seven rows,
+six rows over the partitions and one over the strip. Supply and ground bumps
+alternate in both directions. A supply bump over a partition carries
+``VDD_SW`` and one over the strip ``VDD``, which makes 18 ``VDD_SW``, 3
+``VDD`` and 21 ``VSS`` bumps. Each bump's 16 um pad lands on the M9 straps of
+its net that it covers, and those landings are the top's sources for the
+drop analysis. The partition's sources are the 416 points where the top's M7
+``VDD_SW`` straps cross its M6 ``VDD`` straps, and as many for ``VSS``, as
+``u_part0`` sees them. ``scripts/power_sources.tcl`` writes both lists from
+the node's floorplan, and ``make power-sources`` checks the committed copies
+against it.
+
+The ``VDD`` straps on M8 and M9 stop at every partition edge, so the strip,
+the channels and the ring form the always-on grid, and along the channels
+they carry only ``VDD`` and ``VSS``. ``VSS`` is joined across every partition
+edge. ``VDD_SW`` is joined across the channels too, by short M8 and M9
+bridges on its own tracks, so that the switched rail is one net on the die,
+as it is at the regulator. The top grid leaves a short ``VDD`` stub across
+the channel on each of those tracks, which reaches nothing else on its
+layer, and those stubs give way to the bridges. Without the bridges each
+partition's grid was an island that sign-off's grid check and drop analysis
+read as cut off (finding L1 of the review table).
 
 IR drop
 ~~~~~~~

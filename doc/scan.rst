@@ -45,38 +45,42 @@ the flops.
      - ``scan_out``
    * - partition
      - 0
-     - 1,495
-     - 2,646
-     - inverted
+     - 1,706
+     - 2,967
+     - true
    * - partition
      - 1
-     - 1,496
-     - 3,377
+     - 1,706
+     - 3,632
      - true
    * - partition
      - 2
-     - 1,496
-     - 2,796
+     - 1,706
+     - 2,970
      - true
    * - partition
      - 3
-     - 1,496
-     - 2,841
-     - true
+     - 1,707
+     - 2,972
+     - inverted
    * - node
      - 16
-     - 1,786
-     - 5,724 (rough placement)
-     - true
+     - 1,937
+     - 8,196
+     - inverted
    * - node
      - 17
-     - 1,787
-     - 6,272 (rough placement)
+     - 1,937
+     - 4,277
      - inverted
 
-Flop counts are balanced to one flop. Wire is not balanced: the partition's
-chain 1 has 28% more than chain 0. At the node, 2 scan flops on ``tck`` stay
-off the chains.
+The figures are those of the routed partition (run ``part_route``) and of
+the node's placement in run ``node_route``. Flop counts are balanced to one
+flop within each level. Across the 18 chains they are not: the top's two
+chains are 13.5% longer than the partitions' chains, against the plan's 10%,
+so the top's chains set the shift time. Wire is not balanced either: the
+partition's chain 1 has 22% more than chain 0, and the top's chain 16 runs
+along the ring. At the node, 34 scan flops on ``tck`` stay off the chains.
 
 The hook
 --------

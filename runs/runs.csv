@@ -20,3 +20,6 @@ node_resize,steq_node,resize,39.6,0,8.5,,,,17251,views of part_resize_final (161
 part_cts_first,steq_part,cts,-2.7,-5.1,10.0,,,12705,57121,slow and fast corners; BUFx12 tree with M5 clock wires; SRAM clocks on leaf nets; SDC read again after the tree; fast setup +137.8 ps; hold +24.3 slow and +10.0 fast; 1866 hold buffers
 part_grt_first,steq_part,global_route,-31.2,-365.3,10.0,0,,12759,57693,M2 to M6 at 17.9% use; repair on global-route parasitics from -68.6 ps; 27 endpoints left on lane logic depth; fast setup +94.9 ps; hold +29.4 slow and +10.0 fast
 part_route_first,steq_part,detailed_route,,,,0,14793,12759,57693,stopped after the first pass (23 min on 6 threads); markers mostly M2 end-of-line and shorts; no routed database
+node_cts_trial,steq_node,global_route,,,,,,,,views from the placed partition; DPL-0036 on 985 cells until repair buffers were moved off the partitions; tree across the partitions (strip registers within 57 ps) and the partitions on a branch of their own; global route stopped by hand in its 27th extra iteration with overflow left
+part_route,steq_part,detailed_route,-15.5,-487.1,,0,2,,,66 min on 10 threads; two M4 spacing markers where SRAMs of a column abut; flow report on one SPEF read
+part_signoff_base,steq_part,signoff,-5.7,-11.5,3.7,,2,7380,53825,full sign-off run on the routed partition: 22 checks pass; rtl structure routing slack electrical record fail; power 50.3 mW; drop 0.35%; lines 99.0% and branches 98.9%
