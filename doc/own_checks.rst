@@ -245,6 +245,11 @@ runs with ``--jobs 2`` beside the power-down run.
      - pass
      - built in 16 s, traffic 193 s, together 64 s, trst_held 69 s,
        trst_late 67 s, rst_late 60 s
+   * - four-state, the routed partition (after its ECO) under the synthesized
+       top
+     - 448 s
+     - pass
+     - all five scenarios, two at a time beside other runs
    * - power-down, netlists
      - 829 s
      - fail

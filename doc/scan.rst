@@ -144,6 +144,11 @@ partition level.
      - 11,834
      - pass, 1,024 loads
      - 4 min 54 s
+   * - partition, routed after its ECO (run ``part_eco``), chains of 1,706
+       and 1,707 flops
+     - 1,963
+     - pass
+     - under 2 min, beside other runs
 
 Not covered: capture and at-speed test, timing of the shift paths (sign-off's
 shift mode covers that), the counter's flops in every combination (they take

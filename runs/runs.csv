@@ -23,3 +23,5 @@ part_route_first,steq_part,detailed_route,,,,0,14793,12759,57693,stopped after t
 node_cts_trial,steq_node,global_route,,,,,,,,views from the placed partition; DPL-0036 on 985 cells until repair buffers were moved off the partitions; tree across the partitions (strip registers within 57 ps) and the partitions on a branch of their own; global route stopped by hand in its 27th extra iteration with overflow left
 part_route,steq_part,detailed_route,-15.5,-487.1,,0,2,,,66 min on 10 threads; two M4 spacing markers where SRAMs of a column abut; flow report on one SPEF read
 part_signoff_base,steq_part,signoff,-5.7,-11.5,3.7,,2,7380,53825,full sign-off run on the routed partition: 22 checks pass; rtl structure routing slack electrical record fail; power 50.3 mW; drop 0.35%; lines 99.0% and branches 98.9%
+part_eco,steq_part,eco,-24.6,-184.0,,0,2,,,scan_out ports buffered; 12 cells resized and 3 cloned for setup; 231 hold buffers; 479 nets routed again in 64 passes; flow report on one SPEF read
+part_signoff_eco,steq_part,signoff,-24.6,-109,9.8,,2,,54063,full sign-off run with --record after the ECO: 23 checks pass; rtl structure routing slack fail; electrical passes; power 50.3 mW; drop 0.35%
