@@ -43,3 +43,35 @@ R0). The floorplan check follows the new orientations. The error broadcast
 from the store to the partitions grows by the distance the SRAMs moved,
 which the store's register stages absorb. Not yet known: whether global
 routing then passes without overflow, which the next run shows.
+
+Second run, SRAMs moved aside
+-----------------------------
+
+With the SRAMs at 89.5 and 247.2 um, 5 um clear of the north partitions'
+pins (111.2 to 242.2 um), placement, the tree and its repair ran again.
+The tree came out with the partitions' registers 12.6 ps before the top's
+(427.7 against 440.3 ps), with one delay buffer. Global routing again went
+into its extra iterations, and the same probe gave:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              851753        119255           14.00%             0 /  0 /  0
+    M3             1094152        179632           16.42%             0 /  2 / 11999
+    M4              826130        100882           12.21%             0 /  0 /  0
+    M5              819043         57428            7.01%             0 /  1 / 4250
+    M6              541510         46751            8.63%             0 /  0 /  0
+    M7              562407         20455            3.64%             0 /  0 /  0
+    Total          4694995        524403           11.17%             0 /  3 / 16249
+
+The horizontal overflow in the strip is gone. What is left is vertical, on M3
+and M5, in columns over the north partitions, most of it between x = 100 and
+125 um and between 150 and 175 um. Every one of the 2,436 cells counted in the
+first of those columns reports a capacity of 0, and the nets in them are
+repair nets. M3 and M5 are blocked over a partition by its abstract, and M7,
+the only vertical layer left there, is 3.6% used, with its straps (a
+``VDD_SW`` and ``VSS`` pair every 10 um) covering about a tenth of its
+width. So the router puts wires on blocked layers while M7 has room. The cause is not found yet. The next things to
+look at are the layer assignment of nets whose pins are on M5 at a
+partition edge, and whether the repair of the tree's stage placed buffers
+whose nets must cross a partition north to south.

@@ -25,3 +25,5 @@ part_route,steq_part,detailed_route,-15.5,-487.1,,0,2,,,66 min on 10 threads; tw
 part_signoff_base,steq_part,signoff,-5.7,-11.5,3.7,,2,7380,53825,full sign-off run on the routed partition: 22 checks pass; rtl structure routing slack electrical record fail; power 50.3 mW; drop 0.35%; lines 99.0% and branches 98.9%
 part_eco,steq_part,eco,-24.6,-184.0,,0,2,,,scan_out ports buffered; 12 cells resized and 3 cloned for setup; 231 hold buffers; 479 nets routed again in 64 passes; flow report on one SPEF read
 part_signoff_eco,steq_part,signoff,-24.6,-109,9.8,,2,,54063,full sign-off run with --record after the ECO: 23 checks pass; rtl structure routing slack fail; electrical passes; power 50.3 mW; drop 0.35%
+node_route,steq_node,global_route,,,,32977,,,,error store on the centre line: tree balanced to 8 ps with 3 delay buffers; 1735 hold buffers; global route overflow (probe with 3 extra iterations) between x 150 and 200 um where the partitions' buses enter the strip
+node_route_2,steq_node,global_route,-41.7,-131752,,16249,,,,error-store SRAMs beside the north partitions' pins: horizontal overflow gone; vertical overflow on M3 and M5 over the north partitions with M7 3.6% used; flow SDC with scan_en free after the tree
