@@ -60,3 +60,29 @@ bump landings) and ``signoff/steq_part_sources.toml`` (the landings of the
 node's M7 straps on the partition) from the node's floorplan. The bump array
 is described in the plan under the power grid. ``make power-sources`` writes
 them again and compares them with the committed copies.
+
+What was run
+------------
+
+The node has not reached a routed database yet, so neither script has run
+on the final databases of both levels. ``scripts/check_targets.sh`` ran on
+the partition after its ECO and on the node after its clock tree (run
+``node_route``, second run), with no sign-off folder for the node:
+
+::
+
+    ok   floorplan of steq_part
+    ok   floorplan of steq_node
+    ok   SLVT share of steq_part: 6556 of 54063 cells, 12.1% (at most 35%)
+    ok   SLVT share of steq_node: 3784 of 22711 cells, 16.7% (at most 35%)
+    ok   SRAMs: 2 in the top and 6 in each of 4 partitions, 26 (26)
+    FAIL cells as placed: 22711 in the top and 54063 in each partition, 238963 (132,000 within 10%)
+    FAIL no drop figures: .../signoff/steq_node/ir/VDD.voltage.csv is missing
+    check_targets: FAIL, 2 targets missed
+
+The first try of it failed on two faults of its own, which were mended: the
+node's floorplan check still required the channel region and a ``VDD_SW``
+grid that stops at every partition edge, and an unbracketed conditional in
+``awk`` was read as a redirection. ``scripts/flat_timing.sh`` has only been
+seen to fail on the missing node folder. ``scripts/channel_drop.tcl`` has not
+run, since no voltage file exists for the node.

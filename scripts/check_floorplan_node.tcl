@@ -103,8 +103,12 @@ if {$utilization > $density} {
 }
 
 # Channels hold only the region's cells and repeaters (buffers and inverters)
+# The region serves global placement, and the flow removes it before
+# legalization, so a legalized database (CHECK_LEGALIZED=1) has none.
 set region [$block findRegion channels]
-if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+if {$region eq "NULL" && [info exists ::env(CHECK_LEGALIZED)] && [dict exists $settings PRE_DETAIL_PLACE_TCL]} {
+  pass "channel region removed for legalization, as the flow's settings say"
+} elseif {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
   fail "no exclusive region keeps the channels"
 } else {
   set members {}
@@ -177,7 +181,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # Supplies split at the partition edges
-# No VDD strap on M7 to M9 crosses a partition, and no VDD_SW strap leaves one.
+# No VDD strap on M7 to M9 crosses a partition, and VDD_SW stays within the
+# partitions and the channels between them, which its bridges cross.
+set inner_x0 [$die xMax]
+set inner_y0 [$die yMax]
+set inner_x1 [$die xMin]
+set inner_y1 [$die yMin]
+dict for {name part} $boxes {
+  set inner_x0 [expr {min($inner_x0, [$part xMin])}]
+  set inner_y0 [expr {min($inner_y0, [$part yMin])}]
+  set inner_x1 [expr {max($inner_x1, [$part xMax])}]
+  set inner_y1 [expr {max($inner_y1, [$part yMax])}]
+}
 set split 1
 foreach net_name {VDD VDD_SW} {
   set net [$block findNet $net_name]
@@ -201,14 +216,16 @@ foreach net_name {VDD VDD_SW} {
           fail "a VDD strap on [[$box getTechLayer] getName] crosses $name" split
         }
       }
-      if {$net_name eq "VDD_SW" && !$inside} {
+      set between [expr {[$box xMin] >= $inner_x0 && [$box xMax] <= $inner_x1
+        && [$box yMin] >= $inner_y0 && [$box yMax] <= $inner_y1}]
+      if {$net_name eq "VDD_SW" && !$inside && !$between} {
         set split 0
-        fail "a VDD_SW strap on [[$box getTechLayer] getName] leaves the partitions" split
+        fail "a VDD_SW strap on [[$box getTechLayer] getName] leaves the partitions and their channels" split
       }
     }
   }
 }
 if {$split} {
-  pass "VDD and VDD_SW split at every partition edge"
+  pass "VDD kept off the partitions, VDD_SW within them and their channels"
 }
 pass "routing layers: signals end at M7"

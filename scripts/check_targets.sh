@@ -22,7 +22,7 @@ failures=0
 for level in part node; do
   odb=$PART_ODB
   [ $level = node ] && odb=$NODE_ODB
-  CHECK_DESIGN=$odb CHECK_CONFIG=flow/steq_$level/config.mk \
+  CHECK_DESIGN=$odb CHECK_CONFIG=flow/steq_$level/config.mk CHECK_LEGALIZED=1 \
     openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl > "$WORK/floorplan_$level.log" 2>&1
   if grep -q '^FLOORPLAN CHECK PASSED' "$WORK/floorplan_$level.log"; then
     echo "ok   floorplan of steq_$level"
@@ -68,7 +68,7 @@ for level in part node; do
   cells=$part_cells
   slvt=$part_slvt
   [ $level = node ] && cells=$node_cells && slvt=$node_slvt
-  share=$(awk -v s="$slvt" -v c="$cells" 'BEGIN { printf "%.1f", c > 0 ? 100 * s / c : 100 }')
+  share=$(awk -v s="$slvt" -v c="$cells" 'BEGIN { printf "%.1f", (c > 0 ? 100 * s / c : 100) }')
   judge "SLVT share of steq_$level: $slvt of $cells cells, $share% (at most 35%)" "$cells > 0 && $share <= 35"
 done
 
