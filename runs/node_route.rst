@@ -71,7 +71,12 @@ first of those columns reports a capacity of 0, and the nets in them are
 repair nets. M3 and M5 are blocked over a partition by its abstract, and M7,
 the only vertical layer left there, is 3.6% used, with its straps (a
 ``VDD_SW`` and ``VSS`` pair every 10 um) covering about a tenth of its
-width. So the router puts wires on blocked layers while M7 has room. The cause is not found yet. The next things to
+width. So the router puts wires on blocked layers while M7 has room. The overflowed
+cells are not the columns under the straps: they fill whole columns from
+x = 97 to 171 um over ``u_part2``, about 150 cells high each. A third probe
+with the 66 M7 strap pieces over the north partitions taken out gave the
+same overflow to the unit (M3 11999, M5 4250), so the straps are not the
+cause. The cause is not found yet. The next things to
 look at are the layer assignment of nets whose pins are on M5 at a
 partition edge, and whether the repair of the tree's stage placed buffers
 whose nets must cross a partition north to south.
