@@ -76,7 +76,12 @@ cells are not the columns under the straps: they fill whole columns from
 x = 97 to 171 um over ``u_part2``, about 150 cells high each. A third probe
 with the 66 M7 strap pieces over the north partitions taken out gave the
 same overflow to the unit (M3 11999, M5 4250), so the straps are not the
-cause. The cause is not found yet. The next things to
+cause. The router's own resource table points elsewhere: M7's 562,407 is
+about what M7 offers outside the partitions alone (the partitions cover
+74% of the die), as M3's is. So global routing takes M7 as closed over the
+partitions although their abstract blocks only M1 to M6 and the database
+holds no obstruction on M7. The cause of that is not found yet, and it is
+the first thing to look at in the next run. The next things to
 look at are the layer assignment of nets whose pins are on M5 at a
 partition edge, and whether the repair of the tree's stage placed buffers
 whose nets must cross a partition north to south.
