@@ -168,16 +168,27 @@ module steq_link (
     end
   end
 
+  // The word counters are reset although every header clears them, so that
+  // a netlist simulation does not carry an unknown count into the first
+  // packet.
   always @(posedge clk) begin
-    if (header) begin
+    if (!rst_n) begin
       frame_index <= 9'd0;
-      register_addr <= in_data[7:0];
-      tap_part <= in_data[10:9];
-      tap_index <= in_data[8:0];
+      tap_count <= 2'd0;
+    end else if (header) begin
+      frame_index <= 9'd0;
       tap_count <= 2'd0;
     end else if (payload) begin
       frame_index <= frame_index + 9'd1;
       tap_count <= tap_count + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (header) begin
+      register_addr <= in_data[7:0];
+      tap_part <= in_data[10:9];
+      tap_index <= in_data[8:0];
     end
   end
 

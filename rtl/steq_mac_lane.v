@@ -162,8 +162,10 @@ module steq_mac_lane (
 
   // Filter terms and gradient slices
   // Only the low 34 bits of a filter term are kept, because the partial
-  // keeps bits 33:15 of the wrapped total. The gradient is formed slice by
-  // slice here and added up with the coarse shift.
+  // keeps bits 33:15 of the wrapped total. The gradient's high and middle
+  // slices are added here, each difference exact in 29 bits and their sum in
+  // 35, and the low slice joins them with the coarse shift, so that the
+  // next stage has one addition ahead of its shift.
 
   reg valid_2;
   reg first_2;
@@ -173,11 +175,9 @@ module steq_mac_lane (
   reg [31:0] tap_2;
   reg [33:0] term_i_2;
   reg [33:0] term_q_2;
-  reg signed [28:0] gradient_i_high_2;
-  reg signed [28:0] gradient_i_middle_2;
+  reg signed [34:0] gradient_i_upper_2;
   reg signed [28:0] gradient_i_low_2;
-  reg signed [28:0] gradient_q_high_2;
-  reg signed [28:0] gradient_q_middle_2;
+  reg signed [34:0] gradient_q_upper_2;
   reg signed [28:0] gradient_q_low_2;
 
   always @(posedge clk) begin
@@ -196,11 +196,9 @@ module steq_mac_lane (
     tap_2 <= tap_1;
     term_i_2 <= (filter_a_high_1 <<< 8) + filter_a_low_1 - (filter_c_high_1 <<< 8) - filter_c_low_1;
     term_q_2 <= (filter_a_high_1 <<< 8) + filter_a_low_1 + (filter_b_high_1 <<< 8) + filter_b_low_1;
-    gradient_i_high_2 <= update_a_high_1 - update_c_high_1;
-    gradient_i_middle_2 <= update_a_middle_1 - update_c_middle_1;
+    gradient_i_upper_2 <= ((update_a_high_1 - update_c_high_1) <<< 5) + (update_a_middle_1 - update_c_middle_1);
     gradient_i_low_2 <= update_a_low_1 - update_c_low_1;
-    gradient_q_high_2 <= update_a_high_1 - update_b_high_1;
-    gradient_q_middle_2 <= update_a_middle_1 - update_b_middle_1;
+    gradient_q_upper_2 <= ((update_a_high_1 - update_b_high_1) <<< 5) + (update_a_middle_1 - update_b_middle_1);
     gradient_q_low_2 <= update_a_low_1 - update_b_low_1;
   end
 
@@ -210,8 +208,13 @@ module steq_mac_lane (
   wire [33:0] base_i = first_2 ? 34'd0 : accumulator_i;
   wire [33:0] base_q = first_2 ? 34'd0 : accumulator_q;
 
+  // The accumulators are reset although the first term of a pair replaces
+  // them, so that a netlist simulation carries no unknown into a sum.
   always @(posedge clk) begin
-    if (valid_2) begin
+    if (!rst_n) begin
+      accumulator_i <= 34'd0;
+      accumulator_q <= 34'd0;
+    end else if (valid_2) begin
       accumulator_i <= base_i + term_i_2;
       accumulator_q <= base_q + term_q_2;
     end
@@ -243,8 +246,8 @@ module steq_mac_lane (
 
   // Gradient and coarse shift by whole bytes
   // The gradient fits 38 bits.
-  wire signed [37:0] gradient_i = (gradient_i_high_2 <<< 10) + (gradient_i_middle_2 <<< 5) + gradient_i_low_2;
-  wire signed [37:0] gradient_q = (gradient_q_high_2 <<< 10) + (gradient_q_middle_2 <<< 5) + gradient_q_low_2;
+  wire signed [37:0] gradient_i = (gradient_i_upper_2 <<< 5) + gradient_i_low_2;
+  wire signed [37:0] gradient_q = (gradient_q_upper_2 <<< 5) + gradient_q_low_2;
 
   reg allow_3;
   reg [2:0] shift_3;

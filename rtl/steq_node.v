@@ -505,7 +505,6 @@ module steq_node (
   steq_part u_part0 (
     .clk(clk),
     .rst_n(edge_rst_n[0]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(part_scan_out[3:0]),
@@ -610,7 +609,6 @@ module steq_node (
   steq_part u_part1 (
     .clk(clk),
     .rst_n(edge_rst_n[1]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(part_scan_out[7:4]),
@@ -715,7 +713,6 @@ module steq_node (
   steq_part u_part2 (
     .clk(clk),
     .rst_n(edge_rst_n[2]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(part_scan_out[11:8]),
@@ -820,7 +817,6 @@ module steq_node (
   steq_part u_part3 (
     .clk(clk),
     .rst_n(edge_rst_n[3]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(part_scan_out[15:12]),

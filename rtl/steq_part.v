@@ -9,7 +9,6 @@
 module steq_part (
   input clk,
   input rst_n,
-  input test_mode,
   input scan_en,
   input [3:0] scan_in,
   output [3:0] scan_out,

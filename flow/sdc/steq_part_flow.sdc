@@ -5,6 +5,6 @@ source /opt/signoff/sdc.tcl
 set clk_period 941
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# scan_en and test_mode stay free here, so that repair also sees the shift
-# paths; the sign-off modes hold them by case analysis.
+# scan_en stays free here, so that repair also sees the shift
+# paths; the sign-off modes hold it by case analysis.
 source [file join $::env(SDC_FOLDER) steq_part_io.sdc]

@@ -7,8 +7,7 @@ set clk_period 941
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Mode
-# Scan and test control are off in normal operation.
-set_case_analysis 0 [get_ports test_mode]
+# Scan is off in normal operation.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $sdc_folder steq_part_io.sdc]

@@ -7,8 +7,8 @@ set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Mode
-# The testers shift with scan_en and test_mode held high.
-set_case_analysis 1 [get_ports test_mode]
+# The testers shift with scan_en held high. The partition has no test_mode
+# input: the top forces its power request and clamps in test mode.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join $sdc_folder steq_part_io.sdc]

@@ -51,7 +51,7 @@ set north {
   bist_last bist_fail bist_done
   tap_wr_valid tap_wr_antenna tap_wr_index tap_wr_data
   cfg_mu_shift cfg_pwr_shift cfg_pwr_floor
-  rst_n test_mode scan_en clk pass_start pass_parity idle ready
+  rst_n scan_en clk pass_start pass_parity idle ready
   err_valid err_ok err_data psum_valid psum_tag psum_data
 }
 pin_row top [expr {$width - 4.0 - [row_length $north]}] $north

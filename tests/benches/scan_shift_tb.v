@@ -1,6 +1,6 @@
 // Scan shift bench of a stitched netlist
 //
-// With test_mode and scan_en high, every chain of the level takes the same
+// With test_mode (at the node) and scan_en high, every chain of the level takes the same
 // 256 bits: a walking one in zeros, a burst of 0011 repeated, ones, and a
 // walking zero in ones, then zeros. Every cycle, each scan_out bit must show
 // the bit that entered its chain exactly the chain's length earlier, inverted
@@ -74,7 +74,6 @@ module scan_shift_tb;
   steq_part dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
@@ -279,7 +278,6 @@ endmodule
 module steq_part (
   input clk,
   input rst_n,
-  input test_mode,
   input scan_en,
   input [3:0] scan_in,
   output [3:0] scan_out,
