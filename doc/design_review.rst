@@ -309,8 +309,8 @@ RTL, and each now has its test.
        unknown reaches the partitions' tap writes and the tap memories'
        write enable, and the power-down simulation fails. Any real power-up
        value is cleared by the first header.
-     - Not yet in the RTL: a reset on both counters, with the next build of
-       both levels.
+     - Both counters are reset by the synchronized ``rst_n``; in the RTL
+       from the build that took the partition's ``test_mode`` out.
      - power-down simulation on netlists
    * - V8
      - minor
@@ -318,8 +318,8 @@ RTL, and each now has its test.
        unknown when a pair's first term is negative. Its next state reduces
        to ``a | ~a`` of the old, unknown bit, which is 1 for any real value.
        The first partial of pass 0 then carries an unknown bit.
-     - Not yet in the RTL: a reset on both accumulators of a lane, with the
-       next build of the partition.
+     - Both accumulators of a lane are reset; in the RTL from the same
+       build as V7.
      - power-down simulation on netlists
 
 Found in implementation
@@ -360,3 +360,15 @@ These came from the layout runs. Each changed a flow script.
        leaves a marker at each such pin.
      - A row of space between the SRAMs of a column.
      - run ``part_route``; the next partition build
+   * - L4
+     - serious
+     - Global routing of the node overflowed on M3 and M5 over the north
+       partitions while M7 there stayed unused. OpenROAD's global router
+       extends a hardened block's obstructions to the top routing layer when
+       they end one layer below it, so with M7 as the top layer and the
+       partition's abstract blocking M1 to M6, M7 counted as closed over all
+       four partitions and nothing could cross them.
+     - Global routing runs with M8 as its top layer at zero capacity
+       (``flow/steq_node/grt_pre.tcl``), and detailed routing gets M7 back
+       as its top layer. M8 keeps no signal.
+     - run ``node_route``, third section

@@ -85,3 +85,55 @@ the first thing to look at in the next run. The next things to
 look at are the layer assignment of nets whose pins are on M5 at a
 partition edge, and whether the repair of the tree's stage placed buffers
 whose nets must cross a partition north to south.
+
+Third run: the cause, and global routing with M8 as its top layer
+-------------------------------------------------------------------
+
+The router's resource table does not show macro blockages: its figures
+follow the layers' pitches alone (M3's original 1,474,304 and M7's 830,408
+stand as 64 to 36 nm, the pitches of M7 and M3), so the second section's
+reading of M7's 562,407 as the area outside the partitions was wrong. The guides show what
+happened. Of the 59 M7 guides of the probe (no extra iterations), none lay
+over ``u_part2``, and the net ``net4145`` (a buffer in the strip to
+``tap_wr_index[8]`` of all four partitions) went down over ``u_part2`` on
+M5 from y = 151.6 to 304.4 um, where M5 has no capacity. Three probes
+changed one thing each on the same database, with the same overflow
+pattern every time: the M7 pieces of the supply nets taken out (M3 28,148,
+M5 5,357), every supply wire taken out (M3 27,875, M5 5,561), and the
+partition master's obstructions taken out (figures unchanged to the unit).
+
+OpenROAD's global router extends a hardened block's obstructions
+(``GlobalRouter::extendObstructions``): when they end one layer below the
+top routing layer, that top layer is blocked over the block too. The
+partition's abstract blocks M1 to M6 and the node routes up to M7, so M7
+counted as closed over all four partitions, and every net from the strip
+to a south partition had to cross a north one on a blocked layer.
+
+The fix (``flow/steq_node/grt_pre.tcl``) gives global routing M8 as its
+top layer with its capacity set to zero, so that M7 keeps its tracks over
+the partitions and no signal is given M8, which stays for power;
+``grt.tcl`` sets M7 back as the top layer for detailed routing. The probe
+with that setting:
+
+::
+
+    M7         Vertical      1759558       1255762          28.63%
+    M8         Horizontal    1848689             0          100.00%
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              851753        124842           14.66%             0 /  0 /  0
+    M3             1094152        166892           15.25%             0 /  0 /  0
+    M4              826130         99407           12.03%             0 /  0 /  0
+    M5              819043         54560            6.66%             0 /  0 /  0
+    M6              541510         43826            8.09%             0 /  0 /  0
+    M7             1255762         36217            2.88%             0 /  0 /  0
+    M8                   0             0            0.00%             0 /  0 /  0
+    Total          5388350        525744            9.76%             0 /  0 /  0
+
+No guide used M8, and 47 M7 guides crossed ``u_part2``. The flow's own
+global route of the same database with the hook (stage ``5_1_grt``, views
+of the partition before its RTL change) then also ended without overflow:
+
+::
+
+    Total          5388350        526346            9.77%             0 /  0 /  0

@@ -12,3 +12,11 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # scan_en and test_mode stay free here, so that repair also sees the shift
 # paths; the sign-off modes hold them by case analysis.
 source [file join $::env(SDC_FOLDER) steq_node_io.sdc]
+
+# test_mode and scan_en are static: they change only with the clock stopped
+# or at the shift rate, and the sign-off modes hold them by case analysis, so
+# no mode times them at 941 ps. Given 40% of the period as an input delay
+# here, scan_en had about 535 ps to reach every scan flop across the die, and
+# repair after global routing spent itself on 3,535 SE pins (run
+# node_route). The flow gives both the whole period instead.
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {test_mode scan_en}]

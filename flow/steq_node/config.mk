@@ -84,6 +84,7 @@ ifeq ($(NODE_AFTER_PLACE),1)
   # off the partitions before legalizing them.
   export SKIP_INCREMENTAL_REPAIR = 1
   export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+  export PRE_GLOBAL_ROUTE_TCL = $(NODE_FLOW)/grt_pre.tcl
   export POST_GLOBAL_ROUTE_TCL = $(NODE_FLOW)/grt.tcl
 
   # GDS with the partition's own layout; the fakerams have none

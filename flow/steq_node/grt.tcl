@@ -14,6 +14,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 
+# The guides use no M8 (grt_pre.tcl gave it no capacity); detailed routing
+# gets M7 back as its top layer.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Slack at each corner
 foreach corner $::env(CORNERS) {
   puts "Corner $corner"

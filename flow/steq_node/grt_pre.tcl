@@ -1,0 +1,14 @@
+# Before global routing
+# OpenROAD's global router extends a hardened block's obstructions to the
+# top routing layer when they end one layer below it (GlobalRouter's
+# extendObstructions). The partition's abstract blocks M1 to M6, so with M7
+# as the top layer the router took M7 as closed over all four partitions,
+# and nets from the strip to the south partitions overflowed on M3 and M5
+# over the north ones (run node_route). Global routing therefore runs with
+# M8 as its top layer at zero capacity: M7 keeps its tracks over the
+# partitions, and no signal is given M8, which stays for power. grt.tcl sets
+# M7 back as the top layer before detailed routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M8 1.0
