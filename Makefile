@@ -3,7 +3,8 @@
 PYTHON ?= python3
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: all model check-vectors lint bench mutants ci ci-sim ci-flow signoff signoff-runs own-checks \
+.PHONY: all model check-vectors lint bench mutants coverage coverage-part coverage-node ci ci-sim ci-flow signoff \
+	signoff-runs own-checks \
 	power-sources clean
 
 all: place-part
@@ -37,6 +38,15 @@ bench:
 mutants:
 	signoff run signoff/steq_node.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/node_mutants
 
+# Line and branch coverage of the bench, at each level (in CI from RTL freeze)
+coverage: coverage-part coverage-node
+
+coverage-part:
+	signoff run signoff/steq_part.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/part_coverage
+
+coverage-node:
+	signoff run signoff/steq_node.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/node_coverage
+
 # What CI runs on every landing: simulation and the partition's flow side by
 # side, each logging to its own file
 ci:
@@ -48,7 +58,10 @@ ci:
 	echo "CI: simulation exit $$sim, flow exit $$flow"; \
 	test $$sim -eq 0 -a $$flow -eq 0
 
-ci-sim: check-vectors bench mutants
+# The coverage runs include the bench at each level; they and the mutants
+# run side by side, each with its own folder.
+ci-sim: check-vectors
+	$(MAKE) -j 3 coverage-part coverage-node mutants
 
 ci-flow: place-part check-floorplan early
 
