@@ -820,5 +820,18 @@ survives gets a better test. Our own scripts cover the rest:
 
 The layout runs that close the remaining findings are the floorplan check and
 the global route of each level (R6), the partition IR run (R8) and the top IR
-run (R7, R8). None of the bench or layout runs has been made yet, and every
-layout figure in this plan is an estimate.
+run (R7, R8). The runs that have been made are in ``runs/``; a layout figure
+in this plan that names no run is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b0d4b5f``. That commit made the last changes
+that the first full pass of layout and sign-off called for: the partition's
+unread ``test_mode`` input went, the link's word counters and the lane
+accumulators got resets (review findings V7 and V8), and the lane sums the
+high and middle slices of its gradient a stage earlier, with the same
+function and latency, for the setup miss on the gradient register (run
+``part_signoff_eco``). From the freeze on, CI runs line and branch coverage
+with the bench at both levels, and an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
