@@ -27,3 +27,8 @@ part_eco,steq_part,eco,-24.6,-184.0,,0,2,,,scan_out ports buffered; 12 cells res
 part_signoff_eco,steq_part,signoff,-24.6,-109,9.8,,2,,54063,full sign-off run with --record after the ECO: 23 checks pass; rtl structure routing slack fail; electrical passes; power 50.3 mW; drop 0.35%
 node_route,steq_node,global_route,,,,32977,,,,error store on the centre line: tree balanced to 8 ps with 3 delay buffers; 1735 hold buffers; global route overflow (probe with 3 extra iterations) between x 150 and 200 um where the partitions' buses enter the strip
 node_route_2,steq_node,global_route,-41.7,-131752,,16249,,,,error-store SRAMs beside the north partitions' pins: horizontal overflow gone; vertical overflow on M3 and M5 over the north partitions with M7 3.6% used; flow SDC with scan_en free after the tree
+node_route_3,steq_node,global_route,2.5,0,9.8,0,,,,views of part_eco; M8 at zero capacity as the router's top layer so that M7 stays open over the partitions; flow SDC gives test_mode and scan_en the whole period; 538 hold buffers; hold +21.9 slow and +9.8 fast
+part_freeze_grt,steq_part,global_route,-16.2,-46.6,10.0,0,,,,RTL of b0d4b5f (frozen) with the SRAM spacing of L3; 1856 hold buffers after the tree; 924 endpoints repaired from -41.4 ps; fast setup +119.0 ps
+part_freeze_route,steq_part,detailed_route,3.5,0,,0,0,,,53 min on 10 threads; no marker; five slew misses up to 2.5 ps over 320 ps; flow report on one SPEF read
+part_freeze_eco,steq_part,eco,2.6,0,,0,0,,,scan_out ports buffered; 1 cell pin-swapped for setup; 197 hold buffers; 400 nets routed again clean in 4 passes; flow report on one SPEF read
+part_signoff_freeze,steq_part,signoff,2.6,0,9.3,,0,,,full sign-off run on part_freeze after its ECO: 23 checks pass; structure routing slack fail only on pending rows with nothing left under them (rows taken out); rtl open; power 50.2 mW; drop 0.34% VDD and 0.38% VSS; 49092 cells at synthesis
