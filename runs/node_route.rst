@@ -137,3 +137,49 @@ of the partition before its RTL change) then also ended without overflow:
 ::
 
     Total          5388350        526346            9.77%             0 /  0 /  0
+
+Fourth run: the node from the frozen RTL
+----------------------------------------
+
+The node built again from its synthesis on the views of ``part_freeze``.
+The tree left the partitions' registers and the top's within a picosecond:
+
+::
+
+    [INFO FLW-0952] partition branch on clk (arrival 35.8 ps, branch 218.3 ps), insertion 236.5 ps, top registers' mean 444.8 ps over 3880
+    [INFO FLW-0955] 1 delay buffers before the register tree: top registers' mean 444.4 ps, partitions' registers 443.7 ps
+
+Global routing, with M8 as its top layer, ended its 30 extra iterations
+with 17 overflows, all on M6 and horizontal, and the stage stopped:
+
+::
+
+    M6              539169         43185            8.01%             1 /  0 / 17
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every overflowed cell had no capacity: short horizontal steps from the
+centre channel into ``u_part3`` (x = 180.7 to 187 um, y = 188 and 204 um)
+and into ``u_part2``, on nets from buffers in the strip to the pins of both
+south partitions (``bist_last``, ``bist_data``, ``tap_wr_index[3]``,
+``cfg_pwr_floor[9]``). Those pins stand beside the centre line on the south
+partitions' north edges, so each net runs down over a north partition on
+M7 or down the centre channel, and crosses to the other partition's pin
+in the middle channel. A probe with 100 extra iterations went down only
+slowly (32, 30 and 28 overflowed cells after 10, 20 and 30). With the
+layer adjustment on M2 to M7 at 0.15 in place of 0.25 (and 0.10), a probe
+ended without overflow after two extra iterations, using at most 12.8% of
+any layer:
+
+::
+
+    M2              984025        115175           11.70%             0 /  0 /  0
+    M3             1192517        152789           12.81%             0 /  0 /  0
+    M4              923965         98070           10.61%             0 /  0 /  0
+    M5              912853         52348            5.73%             0 /  0 /  0
+    M6              610710         40018            6.55%             0 /  0 /  0
+    M7             1334232         38255            2.87%             0 /  0 /  0
+    Total          5958302        496655            8.34%             0 /  0 /  0
+
+``grt_pre.tcl`` now sets 0.15. The narrow middle and centre channels carry
+every bus of the south partitions, which is the floorplan's weak point: the
+pins of all four partitions are on their north edges beside the centre.

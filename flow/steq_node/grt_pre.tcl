@@ -10,5 +10,12 @@
 # M7 back as the top layer before detailed routing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# With the platform's 0.25 on M2 to M7, the router ended its 30 extra
+# iterations with 17 overflows on M6 (run node_route, fourth section): nets
+# from the strip to the south partitions' pins beside the centre channel
+# stepped sideways into a north partition, where no horizontal layer is
+# open. With 0.15 a probe ended without overflow after two, with at most
+# 12.8% of any layer used.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 set_global_routing_layer_adjustment M8 1.0
