@@ -51,3 +51,9 @@ the run was repeated for the record. The figures:
 The rtl check stays open under its pending row: three ``bist_done``
 outputs differ, which synthesis serves from merged registers, and 596
 netlist registers are unmatched; its points are listed in the row.
+
+The repeat with the three rows taken out (same database, ``--record``):
+
+::
+
+    SIGNOFF OPEN steq_part (not signed off): 26 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
