@@ -254,6 +254,16 @@ runs with ``--jobs 2`` beside the power-down run.
      - 829 s
      - fail
      - built in 15 s, 60,816 errors, about 25,000 cycles in 13.5 minutes
+   * - four-state, synthesized netlists of the frozen RTL (``b0d4b5f``)
+     - 259 s
+     - pass
+     - all five scenarios
+   * - power-down, synthesized netlists of the frozen RTL
+     - 1,295 s
+     - pass
+     - 4,608 beats checked (1,536 against the model, 3,072 with zero
+       added), 5,147 words forwarded, 4 rail-off periods, no unknown at a
+       top register or output while the rail was off
 
 The current RTL passes the power-down run. The failure listed here before,
 the error store's BIST compare registers (``group_mismatch``) turning
@@ -261,7 +271,12 @@ unknown in cycle 10,362 behind a memory output that the model drives to X,
 no longer shows. We checked that with the walk library of before this change
 as well, on the same image, and it passes too.
 
-On the synthesized netlists the power-down run fails, and the failure starts
+The failure below is that of the netlists before the RTL freeze. Its
+causes were the link's unreset word counters and the top bit of the lane
+accumulators (findings V7 and V8 of the review table); both have resets
+from the frozen RTL on, and the power-down run passes on its netlists.
+
+On the synthesized netlists the power-down run failed, and the failure started
 where the rail first returns. In cycle 734, when every partition register
 and memory word has been made X, the tap memories (``fakeram_256x128``, two
 in each partition) see ``ce_in`` high with ``we_in`` unknown while they are

@@ -75,7 +75,11 @@ the flops.
      - inverted
 
 The figures are those of the routed partition (run ``part_route``) and of
-the node's placement in run ``node_route``. Flop counts are balanced to one
+the node's placement in run ``node_route``. The build from the frozen RTL
+(run ``part_freeze`` and the fourth section of ``node_route``) has 1,694,
+1,694, 1,694 and 1,695 flops on the partition's chains and 1,937 on each of
+the top's, so the top's chains are 14.3% longer there; its wire was not
+measured. Flop counts are balanced to one
 flop within each level. Across the 18 chains they are not: the top's two
 chains are 13.5% longer than the partitions' chains, against the plan's 10%,
 so the top's chains set the shift time. Wire is not balanced either: the
@@ -102,7 +106,7 @@ Shift simulation
 ``scripts/scan_shift.sh NETLIST CHAINS LEVEL`` simulates a netlist written
 from the stitched database in Icarus with the platform's cell models,
 copies without their specify blocks, and memories that write whole words.
-``test_mode`` and ``scan_en`` stay high. Each chain takes 256 bits: a walking
+``test_mode`` (at the node) and ``scan_en`` stay high. Each chain takes 256 bits: a walking
 one in zeros, a burst of 0011 repeated, ones, and a walking zero in ones. The
 bench checks in every cycle that:
 
@@ -149,6 +153,11 @@ partition level.
      - 1,963
      - pass
      - under 2 min, beside other runs
+   * - partition from the frozen RTL, after its ECO (run ``part_freeze``),
+       chains of 1,694 and 1,695 flops
+     - 1,951
+     - pass
+     - 1 min 57 s
 
 Not covered: capture and at-speed test, timing of the shift paths (sign-off's
 shift mode covers that), the counter's flops in every combination (they take
