@@ -183,3 +183,32 @@ any layer:
 ``grt_pre.tcl`` now sets 0.15. The narrow middle and centre channels carry
 every bus of the south partitions, which is the floorplan's weak point: the
 pins of all four partitions are on their north edges beside the centre.
+
+With 0.15 the flow's global route of the node ended without overflow
+(8.41% used, M3 the fullest at 13.2%). Repair on its parasitics took 67
+setup endpoints to positive slack and put in 415 hold buffers; the flow's
+report after it gave setup +14.9 ps (the ``path delay`` group of the TAP
+read copy) and +53.7 ps on ``clk`` at the slow corner, and hold +10.0 ps at
+the fast one.
+
+Detailed routing on 12 threads brought the markers down in four passes
+and then held one to the end of its 64:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 6666.
+    [INFO DRT-0199]   Number of violations = 790.
+    [INFO DRT-0199]   Number of violations = 423.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 1.
+
+    violation type: Short
+        srcs: net:edge_err_valid\[0\] inst:u_part2
+        bbox = (171.0610, 195.0720) - (171.3120, 195.1040) on Layer M6
+
+The last marker is an M6 wire of the net ``edge_err_valid[0]`` that
+reaches 0.25 um into ``u_part2``'s obstruction at its east edge, beside
+the centre channel. Its fix is an ECO on the routed database (the net's
+wire destroyed and routed again with the partition's edge kept clear), not
+done in this run.

@@ -36,13 +36,10 @@ name = "mbist"
 sdc = ["flow/sdc/steq_node_mbist.sdc"]
 
 # Asynchronous inputs
-# In shift mode the reset synchronizer is a stretch of a scan chain.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan shift loads the reset synchronizer's flops through their scan inputs"
-
+# Sign-off searches no crossing in shift mode, which only shifts the
+# chains, so the reset synchronizer's stretch of a scan chain needs no entry
+# of its own there (a shift-mode entry matched nothing and failed, run
+# node_signoff_freeze).
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -78,7 +75,8 @@ reason = "held on the tck side until the read toggle has crossed, and sampled on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.u_bridge.done_toggle"]
-reason = "read-done toggle back into tck"
+gated_by = ["u_tap.state"]
+reason = "read-done toggle back into tck; its synchronizer is cleared while the TAP is in Test-Logic-Reset (u_tap.state), since tck may not run while trst_n is low"
 
 [[crossing]]
 scheme = "qualified"
