@@ -19,6 +19,27 @@ these are the checks that had reported by then, in the tool's words:
          fail output_setup/func/SS: -0.030198 ns (at least 0), u_part0/scan_out[2] to scan_out[2]; 2 of 103 endpoints miss
          fail hold/func/FF: -0.005545 ns (at least 0), err_in_data[0] to u_link.in_data[0]$_DFF_P_/D; 5 of 8699 endpoints miss
 
+Checks that reported later in the same run:
+
+::
+
+    PASS constrained, clocks, exceptions, sdc, coverage, macros, power, rtl, mutants, lvs
+    FAIL gatesim     22 of 23 items passed
+         fail pending/*: nothing fails under the pending row steq_node:gatesim: remove the row
+    FAIL routing     5 of 6 items passed
+         fail rules/Short/M6: 1 in .../routing/violations.txt: edge_err_valid[0] and inst:u_part2 at 171.187 218.384 um
+    FAIL ir          0 of 3 items passed
+         fail drop/VDD: 6.3973 % (at most 1.6), 44.8 mV at clkbuf_leaf_352_clk (178.254, 42.39)
+         fail drop/VSS: 5.759 % (at most 1.6), 40.3 mV at u_part1 (261.816, 78.837)
+         fail drop/VDD_SW: 3.5314 % (at most 1.6), 24.7 mV at u_part3 (261.816, 230.709)
+
+gatesim's failure is the pending row of the first pass, taken out after
+this run had read it: the bench passes on the routed node's netlist. rtl
+passes with one compare point (``u_comb.drop_high[1]``) resting on random
+cycles. The top's drop (review finding R7) is four times its limit: VDD is
+fed only by the bumps over the strip, and the always-on cells at the south
+end of the centre channel draw through about 300 um of channel straps.
+
 The crossings entries are corrected in ``signoff/steq_node.toml`` (no
 shift-mode entry for ``rst_n``, since sign-off searches no crossing in
 shift mode; ``u_tap.state`` under ``gated_by`` of the read-done
@@ -42,13 +63,17 @@ The project's own checks on the same databases:
     ok   SRAMs: 2 in the top and 6 in each of 4 partitions, 26 (26)
     FAIL cells as placed: 21641 in the top and 53940 in each partition, 237401 (132,000 within 10%)
     FAIL the top's cells take 90.4% of its area, over the placement density of 50%
+    FAIL drop along the channel straps: 5.827% of 0.7 V (at most 1.6%)
+    FLAT shift FF setup 3897.1 ps tns 0.0 ps hold -6.5 ps tns -26.7 ps
+    FLAT mbist SS setup -75.7 ps tns -109.4 ps hold 23.5 ps tns 0.0 ps
+    FLAT mbist FF setup 136.8 ps tns 0.0 ps hold -6.5 ps tns -26.7 ps
+    flat_timing: FAIL, 5 of 6 sessions
 
 Flat timing's setup miss lies on scan paths across the boundary in
 functional mode: ``scan_in[0]`` through the node's buffers into
 ``u_part0``, whose first cells behind the pin are hold buffers, where the
 slew reaches 1.1 ns; the partition's views bound no slew at their inputs,
-so the node's repair did not see it. The power-down run on the final
-netlists and the other flat sessions had not ended either.
+so the node's repair did not see it. The power-down run on the final netlists had not ended.
 
 .. image:: steq_node_routed.png
    :width: 320

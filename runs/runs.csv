@@ -34,4 +34,4 @@ part_freeze_eco,steq_part,eco,2.6,0,,0,0,,,scan_out ports buffered; 1 cell pin-s
 part_signoff_freeze,steq_part,signoff,2.6,0,9.3,,0,,,full sign-off run on part_freeze after its ECO: 23 checks pass; structure routing slack fail only on pending rows with nothing left under them; repeated without those rows: 26 pass and rtl open; power 50.2 mW; drop 0.34% VDD and 0.38% VSS; 49092 cells at synthesis
 node_freeze_grt,steq_node,global_route,14.9,0,10.0,0,,,,views of part_freeze; layer adjustment 0.15 on M2-M7 with M8 at zero capacity (0.25 left 17 overflows on M6 after 30 extra iterations); 67 setup endpoints repaired and 415 hold buffers; clk group +53.7 ps slow; tree 0.7 ps between the partitions' registers and the top's
 node_freeze_route,steq_node,detailed_route,,,,0,1,,,12 threads; markers 6666 790 423 10 5 then 1 to the end of 64 passes: an M6 short of edge_err_valid[0] 0.25 um into u_part2's edge
-node_signoff_freeze,steq_node,signoff,-30.2,-49.2,-5.5,,1,,21641,first full sign-off run on a routed node (had not ended when recorded): 10 checks pass; crossings electrical slack fail; slew 55 pins over at SS; flat timing func SS -75.7 ps on scan paths
+node_signoff_freeze,steq_node,signoff,-30.2,-49.2,-5.5,,1,,21641,first full sign-off run on a routed node (drc had not reported when recorded): 20 checks pass; crossings electrical slack routing ir fail (gatesim only on a stale pending row); top drop 6.40% VDD; slew 55 pins over at SS; flat timing func SS -75.7 ps on scan paths
