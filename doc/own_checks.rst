@@ -258,6 +258,17 @@ runs with ``--jobs 2`` beside the power-down run.
      - 259 s
      - pass
      - all five scenarios
+   * - four-state, final netlists of both levels (node routed, partition
+       after its ECO)
+     - 346 s
+     - pass
+     - all five scenarios
+   * - power-down, final netlists of both levels
+     - about 30 min, beside a sign-off run
+     - fail
+     - 2,838 errors, all ``scan_out`` unknown with the rail off, from cycle
+       31; sums exact over 4,608 beats, 5,147 words forwarded; the cause is
+       not analysed (``signoff/pending``, row ``power_down_netlist``)
    * - power-down, synthesized netlists of the frozen RTL
      - 1,295 s
      - pass

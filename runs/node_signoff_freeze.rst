@@ -73,7 +73,9 @@ Flat timing's setup miss lies on scan paths across the boundary in
 functional mode: ``scan_in[0]`` through the node's buffers into
 ``u_part0``, whose first cells behind the pin are hold buffers, where the
 slew reaches 1.1 ns; the partition's views bound no slew at their inputs,
-so the node's repair did not see it. The power-down run on the final netlists had not ended.
+so the node's repair did not see it. The power-down run on the final netlists of both levels failed with 2,838
+errors, every one ``scan_out unknown with the rail off`` from cycle 31, while
+the sums stayed exact over 4,608 beats; its cause is not analysed.
 
 .. image:: steq_node_routed.png
    :width: 320
