@@ -504,9 +504,16 @@ Grid
      - over the partitions, ``VDD_SW`` and ``VSS`` straps 0.544 um wide, a
        pair every 10 um, landing on the partition's M6 straps (about 13% of
        the M7 tracks)
-   * - M8, M9
-     - horizontal, vertical
-     - the top's power grid, fed from the bumps
+   * - M8
+     - horizontal
+     - the top's power grid, 1.6 um straps, a ``VDD`` or ``VDD_SW`` and a
+       ``VSS`` strap every 10.1 um
+   * - M9
+     - vertical
+     - the top's power grid, fed from the bumps: 2 um straps, the layer's
+       widest, three every 9.5 um (``VDD`` or ``VDD_SW``, ``VSS``, and
+       ``VDD``), with the third ``VDD`` strap running over the partitions
+       from the strip to the ring
 
 The bumps are on a 50 um pitch, centred on the crossing of the two channels
 so that no bump stands over a channel. That gives six columns and seven rows,
@@ -515,15 +522,25 @@ alternate in both directions. A supply bump over a partition carries
 ``VDD_SW`` and one over the strip ``VDD``, which makes 18 ``VDD_SW``, 3
 ``VDD`` and 21 ``VSS`` bumps. Each bump's 16 um pad lands on the M9 straps of
 its net that it covers, and those landings are the top's sources for the
-drop analysis. The partition's sources are the 416 points where the top's M7
+drop analysis. Sign-off takes a source point as one strap width of its
+strap, so each landing is a row of points a strap width apart over the
+16 um that the pad covers. One point at the pad's centre read 6.4% on
+``VDD`` where the rows read 5.5% on the same layout (run ``node_grid``). The partition's sources are the 416 points where the top's M7
 ``VDD_SW`` straps cross its M6 ``VDD`` straps, and as many for ``VSS``, as
 ``u_part0`` sees them. ``scripts/power_sources.tcl`` writes both lists from
 the node's floorplan, and ``make power-sources`` checks the committed copies
 against it.
 
-The ``VDD`` straps on M8 and M9 stop at every partition edge, so the strip,
-the channels and the ring form the always-on grid, and along the channels
-they carry only ``VDD`` and ``VSS``. ``VSS`` is joined across every partition
+The top grid's ``VDD`` straps on M8 and M9 stop at every partition edge, so
+the strip, the channels and the ring form the always-on grid, and along the
+channels they carry only ``VDD`` and ``VSS``. A 10 um channel holds only one
+``VDD`` strap on M9, so every third M9 track carries ``VDD`` across the
+partitions as well, from the strip down to the middle channel and the ring,
+where it joins the channel straps. Those straps have no via below M9 over a
+partition, so ``VDD`` reaches no partition pin, and the partitions keep the
+other two tracks for ``VDD_SW`` and ``VSS``. pdngen puts no net on a block's
+grid that the block has no pin of, so ``flow/steq_node/supplies_join.tcl``
+draws them. ``VSS`` is joined across every partition
 edge. ``VDD_SW`` is joined across the channels too, by short M8 and M9
 bridges on its own tracks, so that the switched rail is one net on the die,
 as it is at the regulator. The top grid leaves a short ``VDD`` stub across
@@ -545,36 +562,27 @@ the partition's sources. The SRAMs are taken at the specification's power,
 8.4 mW per partition and 2.4 mW for the error store, and the workload run gives
 the activity of the logic.
 
-The channels are fed only through their straps, from the strip and through
-the ring. We estimate their drop as in finding R7 of the Akimiski-STEQ design
-review. The
-loads are the clamps, about 400 boundary registers of the south partitions in
-the middle channel (130 um from the strip), about 100 sample registers at the
-south edge (260 um away), and repeaters. At about 5 uA a flop (2.5 uA for its
-clock, as in R7, and as much again for data, clamps and repeaters) they draw
-2.0 mA and 0.5 mA. The straps have about 0.022 ohm per um (3 ohm over 136 um,
-from R7), so each half of the centre channel is about 2.9 ohm.
+The channels and the ring have no bump, so their cells are fed from the
+strip. In the routed node the always-on cells below the strip draw 1.9 mW
+at the sign-off power, about 2.7 mA, most of it in the clock buffers and
+boundary registers of the centre and middle channels (run
+``node_signoff_freeze``, ``VDD`` power by instance). A 10 um channel holds
+one ``VDD`` strap on M9 and one 0.544 um strap on M7. At 0.4 ohm a square
+that is about 0.19 ohm a um, so the 260 um from the strip to the south end
+of the centre channel come to about 50 ohm, and the three paths down the
+centre channel and the west and east ring to about 20 ohm in parallel.
+With the current spread along them that is about 25 mV, 3.6% of 0.7 V, and
+the first sign-off run read 6.4% at the south end of the centre channel,
+with the strip itself at 2.4%.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - feed (estimate)
-     - drop
-     - share of 0.7 V
-   * - centre channel alone
-     - 8.7 mV
-     - 1.25%
-   * - centre channel and ring
-     - 4.5 mV
-     - 0.65%
-
-The ring path from the strip down the west or east edge and along the middle
-channel is about 280 um, and the two in parallel with the centre channel bring
-the feed to about 1.5 ohm. That leaves about 6.7 mV of the top's 11.2 mV for
-the path from the bumps into the strip. If the top IR run shows more, the
-south partitions' boundary registers move into the strip, which they reach in
-one cycle over 130 um of M7, and the channels keep only clamps and repeaters.
+The grid therefore gives ``VDD`` every third M9 track across the partitions
+as well (layer table above). Thirty-four straps of 2 um run from the strip to
+the middle channel and the ring, about 60 ohm each over 300 um, and with the
+three channel straps they come to about 1.6 ohm. The 2.7 mA then drop about
+2 mV, 0.3%, before the channel's own M8, M7 and lower straps. The strip's
+three ``VDD`` bumps carry the rest, about 26 mA, and each bump's pad feeds
+every strap that it covers over its whole 16 um. Sign-off's figures for this
+grid are in the README's table of targets.
 
 Test
 ----

@@ -6,7 +6,10 @@
 # of the two channels so that no bump stands over a channel. Bumps alternate
 # between supply and ground. A supply bump over a partition carries VDD_SW,
 # one over the strip VDD. Each bump's 16 um pad lands on every M9 strap of
-# its net that it covers, and each landing is one source point.
+# its net that it covers. Sign-off takes a source point as one strap width of
+# its strap, so a landing is a row of points a strap width apart along the
+# strap, over the whole length that the pad covers. A single point at the
+# pad's centre would feed the strap over 1.6 um of its length instead of 16.
 #
 # The partition is fed where the node's M7 VDD_SW straps cross its M6 VDD
 # straps. The points are taken from u_part0 (R0) in the partition's own
@@ -99,8 +102,16 @@ for {set y $first_y} {$y + $half_pad <= $die_y} {set y [expr {$y + $bump_pitch}]
       lassign $box x0 y0 x1 y1
       if {$x1 < $x - $half_pad || $x0 > $x + $half_pad} continue
       if {$y1 < $y - $half_pad || $y0 > $y + $half_pad} continue
-      set point_y [expr {min(max($y, $y0), $y1)}]
-      dict lappend points $net_name [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $point_y]
+      set strap_width [expr {$x1 - $x0}]
+      set from_y [expr {max($y - $half_pad, $y0) + $strap_width / 2}]
+      set to_y [expr {min($y + $half_pad, $y1) - $strap_width / 2}]
+      if {$to_y < $from_y} {
+        set from_y [expr {(max($y - $half_pad, $y0) + min($y + $half_pad, $y1)) / 2}]
+        set to_y $from_y
+      }
+      for {set point_y $from_y} {$point_y <= $to_y + 1e-6} {set point_y [expr {$point_y + $strap_width}]} {
+        dict lappend points $net_name [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $point_y]
+      }
       incr landed
     }
     if {$landed == 0} {

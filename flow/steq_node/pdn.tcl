@@ -4,9 +4,10 @@
 # and M6, as in the partition. M8 (east to west) and M9 (north to south) carry
 # the top's grid from the bumps. Over each partition a grid of its own carries
 # VDD_SW and VSS on M7, M8 and M9, and its M7 straps land on the partition's
-# M6 straps. The top's M8 and M9 straps stop at every partition edge, so the
-# channels and the ring carry only always-on straps. VSS is joined across
-# each edge afterwards.
+# M6 straps. Its M8 and M9 also carry VDD across the partition, which reaches
+# no partition pin. The top's M8 and M9 straps stop at every partition edge,
+# so the channels and the ring carry only always-on straps. VSS and VDD are
+# joined across each edge afterwards.
 
 add_global_connection -net VDD -inst_pattern {^(?!u_part[0-3]$).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -35,16 +36,31 @@ proc grid_offset {origin pitch} {
   format %.3f [expr {$offset < 0 ? $offset + $pitch : $offset}]
 }
 
+# M8 and M9 straps of one grid
+# Each M9 pitch holds three tracks of 2 um straps, the layer's widest, a
+# third of a pitch apart: the grid's own supply, VSS, and VDD. Over the
+# partitions the third track is left to supplies_join.tcl, since pdngen puts
+# no net on a block's grid that the block has no pin of. It carries VDD over
+# the partitions from the strip down to the ring there, because the 10 um
+# channels hold only one always-on strap each and the cells at their south
+# ends dropped 6.4% through them (run node_signoff_freeze).
+proc top_straps {grid origin_x origin_y nets m8_pitch m9_pitch} {
+  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch \
+    -offset [grid_offset $origin_y $m8_pitch] -nets [lrange $nets 0 1] -snap_to_grid
+  # The spacing is rounded down to the M9 track pitch, since pdngen snaps it
+  # to the tracks and widens the pitch of three straps if it was rounded up.
+  set spacing [format %.3f [expr {floor(($m9_pitch / 3 - 2.0) / 0.08) * 0.08}]]
+  add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing $spacing \
+    -pitch $m9_pitch -offset [grid_offset $origin_x $m9_pitch] -nets $nets -snap_to_grid
+}
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 20.0 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch \
-  -offset [grid_offset $core_y $m8_pitch] -nets {VDD VSS} -snap_to_grid
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.1 -pitch $m9_pitch \
-  -offset [grid_offset $core_x $m9_pitch] -nets {VDD VSS} -snap_to_grid
+top_straps top $core_x $core_y {VDD VSS VDD} $m8_pitch $m9_pitch
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -61,10 +77,7 @@ set part_y [expr {double([$corner yMin]) / $dbu}]
 define_pdn_grid -name partitions -macro -cells steq_part -voltage_domains CORE \
   -orient {R0 MY} -grid_over_boundary
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch \
-  -offset [grid_offset $part_y $m8_pitch] -nets {VDD_SW VSS} -snap_to_grid
-add_pdn_stripe -grid partitions -layer M9 -width 1.6 -spacing 3.1 -pitch $m9_pitch \
-  -offset [grid_offset $part_x $m9_pitch] -nets {VDD_SW VSS} -snap_to_grid
+top_straps partitions $part_x $part_y {VDD_SW VSS} $m8_pitch $m9_pitch
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -1,8 +1,10 @@
-# VSS and VDD_SW across the partition edges, and the VDD_SW pins
+# VSS, VDD_SW and VDD across the partition edges, and the supply pins
 #
 # The top's grid and the partitions' grids share their M8 and M9 tracks, but
 # pdngen stops each grid's straps short of every partition edge. The gaps in
-# the VSS straps are filled, so that VSS is one net in metal. So are the gaps
+# the VSS straps are filled, so that VSS is one net in metal, and those in
+# the VDD straps that cross the partitions, so that they join the strip to
+# the channels and the ring. So are the gaps
 # in the VDD_SW straps across the channels between partitions, so that the
 # switched rail is one net on the die as well as at the regulator. Those
 # bridges cross the channels on M8 and M9 above the always-on straps, which
@@ -59,7 +61,45 @@ proc other_boxes {net layer} {
   return $found
 }
 
-foreach net_name {VSS VDD_SW} {
+# VDD across the partitions
+# pdngen leaves the third track of each M9 pitch empty over the partitions.
+# Each such track gets a VDD strap over the whole partition, so that the
+# top's VDD straps in the strip continue down to the channels and the ring.
+# The gaps at the edges are filled below. A track is taken as empty where no
+# strap of another net on M9 comes within the layer's wide spacing of it.
+set supply [$block findNet VDD]
+set m9 [$tech findLayer M9]
+set clearance [expr {$dbu * 1.0}]
+set across [odb::dbSWire_create $supply ROUTED]
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "steq_part"} continue
+  set part [$inst getBBox]
+  set others {}
+  foreach other [other_boxes $supply $m9] {
+    lassign $other box other_name via x0 y0 x1 y1
+    if {$y1 <= [$part yMin] || $y0 >= [$part yMax] || $x1 <= [$part xMin] || $x0 >= [$part xMax]} continue
+    lappend others [list $x0 $x1]
+  }
+  foreach track [dict keys [strap_lines $supply $m9 0]] {
+    lassign $track low high
+    if {$low < [$part xMin] || $high > [$part xMax]} continue
+    set free 1
+    foreach other $others {
+      lassign $other x0 x1
+      if {$x1 + $clearance > $low && $x0 - $clearance < $high} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    odb::dbSBox_create $across $m9 $low [$part yMin] $high [$part yMax] STRIPE
+    incr added
+  }
+}
+utl::info FLW 984 "$added VDD straps on M9 across the partitions"
+
+foreach net_name {VSS VDD_SW VDD} {
   set net [$block findNet $net_name]
   set joins [odb::dbSWire_create $net ROUTED]
   set joined 0
