@@ -372,3 +372,26 @@ These came from the layout runs. Each changed a flow script.
        (``flow/steq_node/grt_pre.tcl``), and detailed routing gets M7 back
        as its top layer. M8 keeps no signal.
      - run ``node_route``, third section
+   * - L5
+     - serious
+     - The node's first sign-off read 6.4% drop on ``VDD`` against the top's
+       1.6%. Each 10 um channel holds one 1.6 um ``VDD`` strap on M9 and one
+       0.544 um strap on M7. At 0.4 ohm a square that is about 0.19 ohm a um,
+       eight times the plan's estimate, and the always-on cells at the south
+       end of the centre channel drew through 260 um of it. The
+       strip itself read 2.4%, with each bump taken as one point of its
+       strap.
+     - M9 carries three 2 um straps every 9.5 um, and the third carries
+       ``VDD`` over the partitions from the strip to the middle channel and
+       the ring. The bumps' sources are points along every strap that a
+       pad covers.
+     - run ``node_grid``, sign-off ir at the node
+   * - L6
+     - serious
+     - The partition's timing views give each input one setup and one hold
+       value and no slew limit, so the node drove some partition inputs with
+       slews of 1.1 ns. Flat timing then found hold buffers behind those
+       pins 325 ps slow and a setup miss of 75.7 ps that neither level saw.
+     - The views limit every data input to 150 ps of slew, which the node's
+       repair keeps.
+     - run ``node_grid``, flat timing

@@ -15,7 +15,11 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 # iterations with 17 overflows on M6 (run node_route, fourth section): nets
 # from the strip to the south partitions' pins beside the centre channel
 # stepped sideways into a north partition, where no horizontal layer is
-# open. With 0.15 a probe ended without overflow after two, with at most
-# 12.8% of any layer used.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# open. 0.15 served until the partitions' inputs got a slew limit of 150 ps
+# and placement about 1,400 more buffers, many in the centre channel. It
+# then ended with 63 overflows in GCells on the north partitions' inner
+# edges, 0.10 with two, and 0.05 with none after two iterations, at 7.9% of
+# the resources used (run node_grid).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 set_global_routing_layer_adjustment M8 1.0
+

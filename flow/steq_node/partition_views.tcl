@@ -56,7 +56,35 @@ if {$routed} {
 # Views
 file mkdir $::env(VIEWS_DIR)
 set name steq_part_[string tolower $corner]
-write_timing_model -library_name $name -cell_name steq_part $::env(VIEWS_DIR)/$name.lib
+set lib_file $::env(VIEWS_DIR)/$name.lib
+write_timing_model -library_name $name -cell_name steq_part $lib_file
+
+# Input slew limit
+# The model gives each input a single setup and hold value, whatever its
+# slew, and behind some inputs the first cells are hold buffers on wires
+# inside the partition. Flat timing found slews of 1.1 ns there and a setup
+# miss of 75.7 ps behind a pin that the node drove within its own limit (run
+# node_signoff_freeze). Every data input therefore gets a limit of 150 ps,
+# about half the library's, which the node's repair then keeps.
+set stream [open $lib_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set limited {}
+set previous {}
+set inputs 0
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^\s*direction : input;} $line] && [regexp {^\s*pin\("([^"]+)"\)} $previous -> pin_name]
+      && $pin_name ne "clk"} {
+    lappend limited "      max_transition : 150;"
+    incr inputs
+  }
+  set previous $line
+}
+set stream [open $lib_file w]
+puts -nonewline $stream [join $limited "\n"]
+close $stream
+utl::info FLW 939 "$inputs inputs limited to 150 ps of slew"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/steq_part.lef
 }

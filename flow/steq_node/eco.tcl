@@ -1,0 +1,134 @@
+# ECO on the routed node
+# Slew, capacitance, setup and hold are repaired on the extracted parasitics
+# of the routed database, and only the nets of new and resized cells, and
+# those that detailed routing left with a violation, are routed again. Run
+# by 'make eco-node' in a flow variant of its own, which starts from a copy
+# of the base variant's 6_final.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] legalize.tcl]
+set block [ord::get_db_block]
+
+# Constraints against the built tree, on the routed parasitics
+set ::clock_tree_built 1
+source $::env(NODE_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# Nets that detailed routing left with a violation
+proc violating_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string map {\\ {}} [string range $source 4 end]]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+set base_report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
+set marked [violating_nets $base_report]
+utl::info FLW 993 "[dict size $marked] nets with violations after detailed routing"
+
+# Cells as they are
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Global routing gets the layers and adjustments of the base run, with M8 as
+# its top layer at no capacity, and detailed routing M7 back (grt_pre.tcl).
+remove_fillers
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# New and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 990 "[llength $changed] cells new or resized"
+
+# Only those cells move in legalization, after leaving the partitions
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+node_off_partitions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Their nets, and the marked ones, are routed again
+set nets $marked
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $nets
+utl::info FLW 991 "[dict size $nets] nets routed again"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set eco_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+detailed_route -output_drc $eco_report -verbose 1
+
+# A second pass for nets that still have a violation
+set marked [violating_nets $eco_report]
+if {[dict size $marked] > 0} {
+  utl::info FLW 994 "[dict size $marked] nets with violations after the ECO's routing, routed again"
+  destroy_wires $marked
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_again.rpt -verbose 1
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Slack after the ECO is read from the final report's extraction.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
