@@ -32,3 +32,20 @@ Before the bad runs, the floorplan check also failed on the good database for
 reasons of its own, now mended: it counted the supply straps as pins, it
 expected scan_en by name on every scan enable although placement buffers that
 port, and it held unlegalized cells to the SRAM halos.
+
+Node supply split (``scripts/check_floorplan_node.tcl``, run ``node_grid``)
+---------------------------------------------------------------------------
+
+With ``VDD`` carried across the partitions on M9, the rule became: no
+``VDD`` strap below M9 over a partition, and no ``VDD`` via over one. On the
+routed node it passes (68 M9 shapes across the partitions). A copy of that
+database with one ``VDD`` via added at the centre of ``u_part0`` fails:
+
+::
+
+    FAIL a VDD via at (90.47, 80.60) stands over u_part0
+    FLOORPLAN CHECK FAILED: 1 faults in build/bad/node_vdd_via.odb
+
+The node's utilization check now leaves filler and decap cells out, as the
+partition's does. Counting them, it read 90.4% on the routed node of
+``node_signoff_freeze``; without them, 11.9% there and 12.5% on this run's.

@@ -86,9 +86,12 @@ foreach inst $memories {
 pass "partitions, orientations and SRAMs"
 
 # Utilization of the top's area (strip, ring and channels)
+# Filler and decap cells are left out, as in the partition's check, so that
+# a routed database reads as its placement did.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
   if {![$master isBlock]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
@@ -181,8 +184,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Supplies split at the partition edges
-# No VDD strap on M7 to M9 crosses a partition, and VDD_SW stays within the
-# partitions and the channels between them, which its bridges cross.
+# No VDD strap on M7 or M8 crosses a partition. VDD straps on M9 may cross
+# one, but no VDD via stands over a partition, so that VDD reaches no
+# partition pin. VDD_SW stays within the partitions and the channels between
+# them, which its bridges cross.
 set inner_x0 [$die xMax]
 set inner_y0 [$die yMax]
 set inner_x1 [$die xMin]
@@ -194,6 +199,7 @@ dict for {name part} $boxes {
   set inner_y1 [expr {max($inner_y1, [$part yMax])}]
 }
 set split 1
+set across 0
 foreach net_name {VDD VDD_SW} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -202,7 +208,18 @@ foreach net_name {VDD VDD_SW} {
   }
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
+      if {$net_name eq "VDD" && [$box isVia]} {
+        dict for {name part} $boxes {
+          if {[$box xMin] < [$part xMax] && [$box xMax] > [$part xMin]
+              && [$box yMin] < [$part yMax] && [$box yMax] > [$part yMin]} {
+            set split 0
+            fail "a VDD via at ([format %.2f [um [$box xMin]]], [format %.2f [um [$box yMin]]]) stands over $name" split
+          }
+        }
+        continue
+      }
       if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] < $signal_top} continue
+      set layer_name [[$box getTechLayer] getName]
       set inside 0
       dict for {name part} $boxes {
         if {[$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]
@@ -212,20 +229,24 @@ foreach net_name {VDD VDD_SW} {
         set crossing [expr {[$box xMin] < [$part xMax] && [$box xMax] > [$part xMin]
           && [$box yMin] < [$part yMax] && [$box yMax] > [$part yMin]}]
         if {$net_name eq "VDD" && $crossing} {
-          set split 0
-          fail "a VDD strap on [[$box getTechLayer] getName] crosses $name" split
+          if {$layer_name eq "M9"} {
+            incr across
+          } else {
+            set split 0
+            fail "a VDD strap on $layer_name crosses $name" split
+          }
         }
       }
       set between [expr {[$box xMin] >= $inner_x0 && [$box xMax] <= $inner_x1
         && [$box yMin] >= $inner_y0 && [$box yMax] <= $inner_y1}]
       if {$net_name eq "VDD_SW" && !$inside && !$between} {
         set split 0
-        fail "a VDD_SW strap on [[$box getTechLayer] getName] leaves the partitions and their channels" split
+        fail "a VDD_SW strap on $layer_name leaves the partitions and their channels" split
       }
     }
   }
 }
 if {$split} {
-  pass "VDD kept off the partitions, VDD_SW within them and their channels"
+  pass "VDD off the partitions below M9 and without a via over them ($across M9 shapes across them), VDD_SW within them and their channels"
 }
 pass "routing layers: signals end at M7"

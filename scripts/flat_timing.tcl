@@ -36,6 +36,9 @@ report_parasitic_annotation
 # Constraints of the mode, against the built tree
 set ::clock_tree_built 1
 read_sdc flow/sdc/steq_node_$mode.sdc
+if {$mode ne "shift"} {
+  read_sdc flow/sdc/node_scan_ports.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Checks

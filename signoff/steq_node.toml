@@ -25,7 +25,7 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/steq_node_func.sdc"]
+sdc = ["flow/sdc/steq_node_func.sdc", "flow/sdc/node_scan_ports.sdc"]
 
 [[mode]]
 name = "shift"
@@ -33,7 +33,7 @@ sdc = ["flow/sdc/steq_node_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/steq_node_mbist.sdc"]
+sdc = ["flow/sdc/steq_node_mbist.sdc", "flow/sdc/node_scan_ports.sdc"]
 
 # Asynchronous inputs
 # Sign-off searches no crossing in shift mode, which only shifts the
