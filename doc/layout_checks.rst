@@ -64,9 +64,36 @@ them again and compares them with the committed copies.
 What was run
 ------------
 
-The node has not reached a routed database yet, so neither script has run
-on the final databases of both levels. ``scripts/check_targets.sh`` ran on
-the partition after its ECO and on the node after its clock tree (run
+Both scripts ran on the final databases of run ``node_grid`` (the node
+without its ECO) and of the partition after its ECO, with the two sign-off
+folders of ``node_grid`` and ``part_signoff_freeze``:
+
+::
+
+    ok   floorplan of steq_part
+    ok   floorplan of steq_node
+    ok   SLVT share of steq_part: 7292 of 53940 cells, 13.5% (at most 35%)
+    ok   SLVT share of steq_node: 3746 of 22334 cells, 16.8% (at most 35%)
+    ok   SRAMs: 2 in the top and 6 in each of 4 partitions, 26 (26)
+    FAIL cells as placed: 22334 in the top and 53940 in each partition, 238094 (132,000 within 10%)
+    FAIL drop along the channel straps: 1.601% of 0.7 V (at most 1.6%)
+    check_targets: FAIL, 2 targets missed
+
+    FLAT func SS setup -6.5 ps tns -34.3 ps hold 17.0 ps tns 0.0 ps
+    FLAT func FF setup 198.6 ps tns 0.0 ps hold -11.2 ps tns -105.0 ps
+    FLAT shift SS setup 3820.1 ps tns 0.0 ps hold 17.0 ps tns 0.0 ps
+    FLAT shift FF setup 3899.3 ps tns 0.0 ps hold -11.2 ps tns -105.0 ps
+    FLAT mbist SS setup -6.5 ps tns -34.3 ps hold 17.0 ps tns 0.0 ps
+    FLAT mbist FF setup 198.6 ps tns 0.0 ps hold -11.2 ps tns -105.0 ps
+    flat_timing: FAIL, 5 of 6 sessions
+
+The six flat sessions took 10.5 minutes side by side. The hold misses at FF
+run from the node's sample boundary registers into the partitions' sample
+registers (``edge_sample_data[95]`` to ``u_part3/sample_data_q[23]``), which
+the node's timing views see as met, and from ``tms`` into the TAP.
+
+Earlier, before the node was routed, ``scripts/check_targets.sh`` ran on the
+partition after its ECO and on the node after its clock tree (run
 ``node_route``, second run), with no sign-off folder for the node:
 
 ::
@@ -83,6 +110,8 @@ the partition after its ECO and on the node after its clock tree (run
 The first try of it failed on two faults of its own, which were mended: the
 node's floorplan check still required the channel region and a ``VDD_SW``
 grid that stops at every partition edge, and an unbracketed conditional in
-``awk`` was read as a redirection. ``scripts/flat_timing.sh`` has only been
-seen to fail on the missing node folder. ``scripts/channel_drop.tcl`` has not
-run, since no voltage file exists for the node.
+``awk`` was read as a redirection. The node's floorplan check also counted
+filler and decap cells in the top's utilization, and read 90.4% on the
+routed node of ``node_signoff_freeze``. It now leaves them out, as the
+partition's check does, and its supply rule allows ``VDD`` on M9 across the
+partitions with no via over them (``runs/checks_bad_inputs.rst``).

@@ -267,8 +267,20 @@ runs with ``--jobs 2`` beside the power-down run.
      - about 30 min, beside a sign-off run
      - fail
      - 2,838 errors, all ``scan_out`` unknown with the rail off, from cycle
-       31; sums exact over 4,608 beats, 5,147 words forwarded; the cause is
-       not analysed (``signoff/pending``, row ``power_down_netlist``)
+       31; sums exact over 4,608 beats, 5,147 words forwarded. A probe run
+       of about 38 minutes on the same netlists put every error on
+       ``scan_out[17:16]``, the ends of the top's own chains, and none on
+       the 16 clamped partition chains (``signoff/pending``, row
+       ``power_down_netlist``)
+   * - four-state, final netlists of ``node_grid`` and the partition
+     - about 6 min, beside a sign-off run
+     - pass
+     - all five scenarios
+   * - power-down, final netlists of ``node_grid`` and the partition
+     - about 35 min, beside a sign-off run
+     - fail
+     - 2,838 errors, ``scan_out`` unknown with the rail off from cycle 31;
+       sums exact over 4,608 beats, 5,147 words forwarded
    * - power-down, synthesized netlists of the frozen RTL
      - 1,295 s
      - pass
@@ -281,6 +293,18 @@ the error store's BIST compare registers (``group_mismatch``) turning
 unknown in cycle 10,362 behind a memory output that the model drives to X,
 no longer shows. We checked that with the walk library of before this change
 as well, on the same image, and it passes too.
+
+On the final netlists the stitched top chains end on the ``QN`` of two
+registers of the error store that have no reset:
+``u_store.g_store[0].u_sram.group_mismatch[3]``, which only a BIST compare
+loads, and ``u_store.buffer_parity``, first known in cycle 5,765. Both
+``scan_out[17:16]`` are therefore unknown from power-up, whatever the rail
+does, and the check, which asks for no unknown at any output with the rail
+off, fails. In the RTL and the synthesized netlists those two ports are tied
+low. The unknown is not the switched rail's, but the check stays as it is and
+the run is listed as failed. Gating the top chains' outputs with
+``test_mode`` at stitching would make them 0 outside test, as the RTL has
+them.
 
 The failure below is that of the netlists before the RTL freeze. Its
 causes were the link's unreset word counters and the top bit of the lane

@@ -35,3 +35,7 @@ part_signoff_freeze,steq_part,signoff,2.6,0,9.3,,0,,,full sign-off run on part_f
 node_freeze_grt,steq_node,global_route,14.9,0,10.0,0,,,,views of part_freeze; layer adjustment 0.15 on M2-M7 with M8 at zero capacity (0.25 left 17 overflows on M6 after 30 extra iterations); 67 setup endpoints repaired and 415 hold buffers; clk group +53.7 ps slow; tree 0.7 ps between the partitions' registers and the top's
 node_freeze_route,steq_node,detailed_route,,,,0,1,,,12 threads; markers 6666 790 423 10 5 then 1 to the end of 64 passes: an M6 short of edge_err_valid[0] 0.25 um into u_part2's edge
 node_signoff_freeze,steq_node,signoff,-30.2,-49.2,-5.5,,1,,21641,first full sign-off run on a routed node (drc had not reported when recorded): 20 checks pass; crossings electrical slack routing ir fail (gatesim only on a stale pending row); top drop 6.40% VDD; slew 55 pins over at SS; flat timing func SS -75.7 ps on scan paths
+ir_pad,steq_node,signoff,,,,,,,,signoff --only ir on node_signoff_freeze's layout with each bump as rows of points along the straps under its pad: drop 5.49% VDD 3.43% VSS 2.71% VDD_SW (6.40 5.76 3.53 with one point a pad)
+node_grid_grt,steq_node,global_route,0.2,0,10.0,0,,,22334,third M9 track carries VDD across the partitions; partition inputs limited to 150 ps in the views (1377 placement buffers); layer adjustment 0.05 (0.15 left 63 overflows at the north partitions' inner edges and 0.10 two); 334 hold buffers
+node_grid_route,steq_node,detailed_route,-67.1,-161.9,,0,11,,,14 threads 50 min; route stopped after 6 passes (7154 894 588 36 13 13 11); 11 shorts with u_part2's obstruction at its east edge from repair buffers' nets; setup from the flow's extraction on u_part0 scan_out[3] to the port in func
+node_grid_signoff,steq_node,signoff,-6.5,-32.8,-3.9,,11,,22334,full sign-off run on node_grid without ECO (42 min): 23 pass incl. drc lvs gatesim rtl mutants; open crossings (scan-in setup false path; fixed and re-run clean) electrical (84 slew pins) slack routing (11 shorts) ir (1.64% VDD 3.16% VSS 2.56% VDD_SW); power 221.2 mW; flat timing setup -6.5 hold -11.2 ps
