@@ -6,9 +6,10 @@ kit = "asap7"
 cells = 32000
 
 # Static drop of 3% per rail at 1.25 times full-rate power is 2.4% at the workload's power.
-# The top and the partitions share it, 1.6% here and 0.8% in each partition.
+# The top and the partitions share it, 1.9% here and 0.5% in each partition. The split
+# was 1.6% and 0.8% until the routed partition read 0.34% on VDD and 0.38% on VSS.
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 1.9
 
 # Signals on M1 to M7, power on M8 and M9
 [routing]
@@ -79,3 +80,9 @@ max = 5
 [[goal]]
 figure = "bench_max_err_latency_cycles"
 max = 3
+
+# Outline at RTL freeze: four partitions at 56% utilization, 10 um channels and
+# ring, and the north strip (352.3 x 352.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 125000

@@ -7,7 +7,7 @@ cells = 58000
 
 # A partition's share of the 2.4% static drop at the workload's power (3% at 1.25 times it)
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.5
 
 # Signals and power on M1 to M6
 [routing]
@@ -32,3 +32,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: cells and the six SRAMs at 56% utilization (161.5 x 141.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23100
