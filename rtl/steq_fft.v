@@ -90,6 +90,10 @@ module steq_fft (
 
   // Stage positions, registered one cycle ahead to keep the wide selects off the counter.
   // They are wrong for one cycle after in_start, when no stage but the first holds the run.
+  // keep: synthesis would merge registers of equal next state (other bits or
+  // other instances), which leaves the RTL's copies without a partner in the
+  // netlist for the register-by-register comparison with the RTL.
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       position_bf2ii_1 <= 6'd0;

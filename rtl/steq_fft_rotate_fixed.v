@@ -124,6 +124,10 @@ module steq_fft_rotate_fixed #(
   assign second_13 = sixteenth ? operand_first <<< 13 : 0;
   assign second_7 = sixteenth ? operand_first <<< 7 : 0;
 
+  // keep: synthesis would merge registers of equal next state (other bits or
+  // other instances), which leaves the RTL's copies without a partner in the
+  // netlist for the register-by-register comparison with the RTL.
+  (* keep *)
   always @(posedge clk) begin
     first_positive <= first_14 + first_5 + first_0 + first_13 + first_7;
     first_negative <= first_10 + first_8 + first_11 + first_1;

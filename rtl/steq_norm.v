@@ -149,6 +149,10 @@ module steq_norm (
     end
   end
 
+  // keep: synthesis would merge registers of equal next state (other bits or
+  // other instances), which leaves the RTL's copies without a partner in the
+  // netlist for the register-by-register comparison with the RTL.
+  (* keep *)
   always @(posedge clk) begin
     address_1 <= address_0;
     power_1 <= power_read;

@@ -150,6 +150,10 @@ module steq_spectrum_ring (
   // Read data, the bin's half of each word
   reg upper_half;
 
+  // keep: synthesis would merge registers of equal next state (other bits or
+  // other instances), which leaves the RTL's copies without a partner in the
+  // netlist for the register-by-register comparison with the RTL.
+  (* keep *)
   always @(posedge clk) begin
     upper_half <= read_bin[5];
   end

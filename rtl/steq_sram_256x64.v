@@ -65,6 +65,11 @@ module steq_sram_256x64 (
   assign rdata = macro_rdata;
 
   // Read in flight
+  // keep, here and on the blocks below: every collar on one BIST bus loads
+  // these registers alike, and synthesis would merge them across collars,
+  // which leaves the RTL's copies without a partner in the netlist for the
+  // register-by-register comparison with the RTL.
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       read_compare <= 1'b0;
@@ -73,6 +78,7 @@ module steq_sram_256x64 (
     end
   end
 
+  (* keep *)
   always @(posedge clk) begin
     read_last <= bist_last;
     expected <= bist_data;
@@ -87,6 +93,7 @@ module steq_sram_256x64 (
     end
   endgenerate
 
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       group_compare <= 1'b0;
@@ -95,6 +102,7 @@ module steq_sram_256x64 (
     end
   end
 
+  (* keep *)
   always @(posedge clk) begin
     group_last <= read_last;
   end
@@ -108,6 +116,7 @@ module steq_sram_256x64 (
   end
 
   // Sticky result
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       fail <= 1'b0;

@@ -52,6 +52,10 @@ module steq_tap_store (
   reg read_memory;
   reg [31:0] read_tap [0:3];
 
+  // keep: synthesis would merge these registers with twins of equal next
+  // state, which leaves them without a partner in the netlist for the
+  // register-by-register comparison with the RTL.
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -60,6 +64,7 @@ module steq_tap_store (
     end
   end
 
+  (* keep *)
   always @(posedge clk) begin
     read_memory <= read_pair[0];
   end
