@@ -250,3 +250,96 @@ if {$split} {
   pass "VDD off the partitions below M9 and without a via over them ($across M9 shapes across them), VDD_SW within them and their channels"
 }
 pass "routing layers: signals end at M7"
+
+# Partition pin access
+# Rows and cells stay a routing halo of 2 um away from every partition edge,
+# so that the router can step down from each pin before it meets a cell. The
+# halo is also the depth of each pin's exit in the channel, which no supply
+# shape on the pin's layer may enter.
+set halo [expr {int(2.0 * $dbu)}]
+foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {![dict exists $settings $key] || [dict get $settings $key] < 2.0} {
+    fail "$key is [expr {[dict exists $settings $key] ? [dict get $settings $key] : {unset}}], under the 2 um halo"
+  }
+}
+proc near_partition {box boxes margin} {
+  dict for {name part} $boxes {
+    if {[$box xMin] < [$part xMax] + $margin && [$box xMax] > [$part xMin] - $margin
+        && [$box yMin] < [$part yMax] + $margin && [$box yMax] > [$part yMin] - $margin} {
+      return $name
+    }
+  }
+  return {}
+}
+set crowded 0
+foreach row [$block getRows] {
+  set name [near_partition [$row getBBox] $boxes [expr {$halo - 1}]]
+  if {$name ne {}} {
+    incr crowded
+    fail "row [$row getName] lies within 2 um of $name" halo
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set name [near_partition [$inst getBBox] $boxes [expr {$halo - 1}]]
+  if {$name ne {}} {
+    incr crowded
+    fail "cell [$inst getName] stands within 2 um of $name" halo
+  }
+}
+set supply_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      dict lappend supply_shapes [[$box getTechLayer] getName] $box
+    }
+  }
+}
+set blocked 0
+set pins 0
+dict for {name part} $boxes {
+  foreach iterm [[dict get $partitions $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set mpins [[$iterm getMTerm] getMPins]
+    if {![llength $mpins]} continue
+    set layer [[[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer] getName]
+    set pin [$iterm getBBox]
+    incr pins
+    # The exit runs from the edge that the pin lies on out into the channel,
+    # as wide as the pin and an M5 spacing of 80 nm on each side
+    set clearance [expr {int(0.08 * $dbu)}]
+    set x0 [expr {[$pin xMin] - $clearance}]
+    set y0 [expr {[$pin yMin] - $clearance}]
+    set x1 [expr {[$pin xMax] + $clearance}]
+    set y1 [expr {[$pin yMax] + $clearance}]
+    set edges [list \
+      [expr {abs([$pin yMax] - [$part yMax])}] north \
+      [expr {abs([$pin yMin] - [$part yMin])}] south \
+      [expr {abs([$pin xMax] - [$part xMax])}] east \
+      [expr {abs([$pin xMin] - [$part xMin])}] west]
+    set edge [lindex [lsort -stride 2 -integer -index 0 $edges] 1]
+    switch $edge {
+      north { set y0 [$part yMax]; set y1 [expr {[$part yMax] + $halo}] }
+      south { set y1 [$part yMin]; set y0 [expr {[$part yMin] - $halo}] }
+      east { set x0 [$part xMax]; set x1 [expr {[$part xMax] + $halo}] }
+      west { set x1 [$part xMin]; set x0 [expr {[$part xMin] - $halo}] }
+    }
+    if {![dict exists $supply_shapes $layer]} continue
+    foreach box [dict get $supply_shapes $layer] {
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        incr blocked
+        fail "a supply strap on $layer blocks the exit of $name/[[$iterm getMTerm] getName]" exits
+        break
+      }
+    }
+  }
+}
+if {!$pins} {
+  fail "no partition pins found"
+} elseif {$crowded || $blocked} {
+  puts "     $crowded rows and cells within the halo, $blocked of $pins pin exits blocked"
+} else {
+  pass "$pins partition pins, each with a clear exit, and no row or cell within 2 um of a partition"
+}

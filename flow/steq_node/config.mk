@@ -44,13 +44,21 @@ export FOOTPRINT_TCL = $(NODE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(NODE_FLOW)/macros.tcl
 export PDN_TCL = $(NODE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(NODE_FLOW)/supplies_join.tcl
-export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+# No rows within 2 um of a partition or SRAM. At 1 um, repair buffers stood
+# against u_part2's east edge, and their via stacks to its scan pins left 11
+# shorts with its obstruction (run node_grid).
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Repair aims at 70% of each slew limit and 80% of each capacitance limit.
+# Repair on estimated parasitics left partition inputs at up to 510 ps
+# against their 150 ps once extracted (run node_grid).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 # Scan chains are stitched by location right after global placement
 export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
@@ -66,6 +74,7 @@ ifeq ($(NODE_AFTER_PLACE),1)
   export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(NODE_MACRO_LIBS) $(PART_VIEWS)/steq_part_ss.lib
   export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(NODE_MACRO_LIBS) $(PART_VIEWS)/steq_part_ff.lib
   export HOLD_SLACK_MARGIN = 10
+  export SETUP_SLACK_MARGIN = 10
 
   # Clock tree
   # The registers lie in the strip and along the channels and the ring, far

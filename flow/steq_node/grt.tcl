@@ -10,8 +10,29 @@ repair_timing_helper
 global_route -start_incremental
 node_off_partitions
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Further rounds
+# Buffers that repair put over a partition were moved to its edge, as far
+# as half a partition from where they were planned, so their nets are
+# repaired again on the new routes, until no buffer lands on a partition or
+# after three rounds.
+set moved 1
+set round 0
+while {$moved > 0 && $round < 3} {
+  incr round
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design_helper
+  repair_timing_helper
+  global_route -start_incremental
+  set moved [node_off_partitions]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  estimate_parasitics -global_routing
+}
+utl::info FLW 986 "$round further repair rounds, $moved cells moved off the partitions in the last"
+report_check_types -max_slew -max_capacitance -violators
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # The guides use no M8 (grt_pre.tcl gave it no capacity); detailed routing

@@ -1,11 +1,11 @@
 # Cells over the partitions
 # Repair and the clock tree put buffers on the straight line between their
 # pins, which often crosses a partition. Each such cell moves to the nearest
-# place just outside the partition, so that legalization has only a short
-# move left.
+# place just outside the partition and its 2 um halo without rows, so that
+# legalization has only a short move left.
 proc ::node_off_partitions {} {
   set block [ord::get_db_block]
-  set margin [expr {[$block getDbUnitsPerMicron] / 10}]
+  set margin [expr {[$block getDbUnitsPerMicron] * 21 / 10}]
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "steq_part"} {
@@ -34,4 +34,5 @@ proc ::node_off_partitions {} {
     }
   }
   utl::info FLW 985 "$moved cells moved off the partitions"
+  return $moved
 }

@@ -191,3 +191,121 @@ foreach wire [$switched getSWires] {
   }
 }
 utl::info FLW 981 "$pins VDD_SW pins on M9"
+
+# Partition pin exits
+# A top strap on a partition pin's layer in front of the pin leaves the router
+# no straight way out of it (34 of 948 pins on M5 in run node_grid). Such a
+# strap is cut back out of the band of 2 um along the partition's edge, the
+# routing halo in which no row stands, with its vias there.
+set halo [expr {2 * $dbu}]
+set clearance [expr {$dbu * 2 / 25}]
+set strap_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        dict lappend strap_boxes [[$box getTechLayer] getName] $box
+      }
+    }
+  }
+}
+set cuts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "steq_part"} continue
+  set part [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || ![llength [$mterm getMPins]]} continue
+    set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    if {![dict exists $strap_boxes $layer]} continue
+    set pin [$iterm getBBox]
+    set edges [list \
+      [expr {abs([$pin yMax] - [$part yMax])}] north \
+      [expr {abs([$pin yMin] - [$part yMin])}] south \
+      [expr {abs([$pin xMax] - [$part xMax])}] east \
+      [expr {abs([$pin xMin] - [$part xMin])}] west]
+    set edge [lindex [lsort -stride 2 -integer -index 0 $edges] 1]
+    set x0 [expr {[$pin xMin] - $clearance}]
+    set x1 [expr {[$pin xMax] + $clearance}]
+    set y0 [expr {[$pin yMin] - $clearance}]
+    set y1 [expr {[$pin yMax] + $clearance}]
+    switch $edge {
+      north { set band [list y [$part yMax] [expr {[$part yMax] + $halo}]] }
+      south { set band [list y [expr {[$part yMin] - $halo}] [$part yMin]] }
+      east { set band [list x [$part xMax] [expr {[$part xMax] + $halo}]] }
+      west { set band [list x [expr {[$part xMin] - $halo}] [$part xMin]] }
+    }
+    lassign $band axis low high
+    if {$axis eq "y"} {
+      set y0 $low; set y1 $high
+    } else {
+      set x0 $low; set x1 $high
+    }
+    foreach box [dict get $strap_boxes $layer] {
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        if {!([dict exists $cuts $box] && $band in [dict get $cuts $box])} {
+          dict lappend cuts $box $band
+        }
+      }
+    }
+  }
+}
+set vias 0
+dict for {box bands} $cuts {
+  set wire [$box getSWire]
+  set layer [$box getTechLayer]
+  set type [$box getWireShapeType]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+  set axis [lindex $bands 0 0]
+  if {[llength [lsort -unique [lmap band $bands {lindex $band 0}]]] > 1} {
+    utl::error FLW 978 "a strap on [$layer getName] at ([expr {$bx0 / $dbu}], [expr {$by0 / $dbu}]) lies in front of pins on two kinds of edge"
+  }
+  if {$axis eq "y"} {
+    set start $by0; set end $by1
+  } else {
+    set start $bx0; set end $bx1
+  }
+
+  # Vias in the bands
+  foreach band $bands {
+    lassign $band axis low high
+    if {$axis eq "y"} {
+      set gone [list $bx0 [expr {max($by0, $low)}] $bx1 [expr {min($by1, $high)}]]
+    } else {
+      set gone [list [expr {max($bx0, $low)}] $by0 [expr {min($bx1, $high)}] $by1]
+    }
+    lassign $gone gx0 gy0 gx1 gy1
+    foreach via [$wire getWires] {
+      if {![$via isVia] || $layer ni [via_layers $via]} continue
+      if {[$via xMin] < $gx1 && [$via xMax] > $gx0 && [$via yMin] < $gy1 && [$via yMax] > $gy0} {
+        odb::dbSBox_destroy $via
+        incr vias
+      }
+    }
+  }
+
+  # The strap again, without the bands
+  odb::dbSBox_destroy $box
+  set kept {}
+  set from $start
+  foreach band [lsort -integer -index 1 $bands] {
+    lassign $band axis low high
+    if {$low > $from} {
+      lappend kept [list $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$end > $from} {
+    lappend kept [list $from $end]
+  }
+  foreach piece $kept {
+    lassign $piece low high
+    if {$axis eq "y"} {
+      odb::dbSBox_create $wire $layer $bx0 $low $bx1 $high $type
+    } else {
+      odb::dbSBox_create $wire $layer $low $by0 $high $by1 $type
+    }
+  }
+}
+utl::info FLW 979 "[dict size $cuts] straps cut back from partition pins, $vias vias with them"
