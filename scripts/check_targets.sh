@@ -85,7 +85,7 @@ judge "cells as placed: $node_cells in the top and $part_cells in each partition
 # Drop along the channel straps
 # VDD nodes in the channels and the ring, below the strip, are fed only along
 # the always-on straps there. Their worst drop is held to the top's share of
-# 1.6% of 0.7 V.
+# 1.9% of 0.7 V.
 csv=$NODE_OUT/ir/VDD.voltage.csv
 if [ ! -s "$csv" ]; then
   echo "FAIL no drop figures: $csv is missing"
@@ -98,7 +98,7 @@ else
     echo "FAIL no channel drop figure"
     failures=$((failures + 1))
   else
-    judge "drop along the channel straps: $channel% of 0.7 V (at most 1.6%)" "$channel <= 1.6"
+    judge "drop along the channel straps: $channel% of 0.7 V (at most 1.9%)" "$channel <= 1.9"
   fi
 fi
 

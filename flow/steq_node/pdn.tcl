@@ -45,8 +45,15 @@ proc grid_offset {origin pitch} {
 # channels hold only one always-on strap each and the cells at their south
 # ends dropped 6.4% through them (run node_signoff_freeze).
 proc top_straps {grid origin_x origin_y nets m8_pitch m9_pitch} {
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 3.4 -pitch $m8_pitch \
-    -offset [grid_offset $origin_y $m8_pitch] -nets [lrange $nets 0 1] -snap_to_grid
+  # Two pairs of M8 straps a pitch, since M8 carries no signals. With one
+  # pair of 1.6 um, M8 and M9 between the bumps and the partitions took 11.5
+  # of the 17.9 mV of VDD_SW drop at u_part0 and 11.6 of the 22.1 mV of VSS
+  # at u_part1 (run node_grid). pdngen keeps one stripe set a layer in a
+  # grid, so the pitch is halved. Wider straps make pdngen widen that pitch
+  # once snapped, and the two grids then drift apart.
+  set m8_half [format %.3f [expr {$m8_pitch / 2}]]
+  add_pdn_stripe -grid $grid -layer M8 -width 1.36 -spacing 1.12 -pitch $m8_half \
+    -offset [grid_offset $origin_y $m8_half] -nets [lrange $nets 0 1] -snap_to_grid
   # The spacing is rounded down to the M9 track pitch, since pdngen snaps it
   # to the tracks and widens the pitch of three straps if it was rounded up.
   set spacing [format %.3f [expr {floor(($m9_pitch / 3 - 2.0) / 0.08) * 0.08}]]
@@ -69,18 +76,28 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# A pair of M7 straps every 10 um, about 13% of the M7 tracks. Offsets count
-# from the partition's corner, which is on the same pitches in every copy.
+# A pair of M7 straps every 10 um, about 13% of the M7 tracks, with the
+# first VDD_SW strap 2 um from the partition's west edge. pdngen counts
+# offsets from an instance's lower left corner whatever its orientation, so
+# the MY copies get a grid of their own whose straps land on the same points
+# of the partition's M6 as in the R0 copies. The partition's own drop
+# analysis takes those points as its sources, so it holds for every copy.
+# With one grid the MY copies landed 2.4 um away from them.
 set corner [[[ord::get_db_block] findInst u_part0] getBBox]
 set part_x [expr {double([$corner xMin]) / $dbu}]
 set part_y [expr {double([$corner yMin]) / $dbu}]
-define_pdn_grid -name partitions -macro -cells steq_part -voltage_domains CORE \
-  -orient {R0 MY} -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0 -nets {VDD_SW VSS}
-top_straps partitions $part_x $part_y {VDD_SW VSS} $m8_pitch $m9_pitch
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
-add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
+set mirrored_offset [format %.3f [expr {fmod($part_width - 2.0 - 5.0, 10.0)}]]
+foreach {grid orientation offset nets} [list \
+    partitions R0 2.0 {VDD_SW VSS} \
+    partitions_mirrored MY $mirrored_offset {VSS VDD_SW}] {
+  define_pdn_grid -name $grid -macro -cells steq_part -voltage_domains CORE \
+    -orient $orientation -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset $offset -nets $nets
+  top_straps $grid $part_x $part_y {VDD_SW VSS} $m8_pitch $m9_pitch
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
 
 # Error-store SRAMs: their M4 rails join the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
