@@ -40,6 +40,13 @@ if {$routed} {
 }
 read_sdc flow/sdc/steq_part_flow.sdc
 
+# Clock slew at the pin
+# With the port undriven, its slew would be zero and every clock-tree arc
+# about 4 ps short at FF. The node's partition branch gives each clock pin
+# 70 ps at SS, 56 ps at TT and 50 ps at FF (run node_grid).
+set clock_slew [dict get {SS 70 TT 56 FF 50} $corner]
+set_input_transition $clock_slew [get_ports clk]
+
 # Parasitics
 # A routed partition is timed on its extracted parasitics with the built
 # tree, so the clock-tree arcs carry its insertion delay. A placed one gets
