@@ -23,6 +23,14 @@ first stage. Flops on another clock, the test access port's, stay off the
 chains. The reset synchronizer stays on a chain, as sign-off's crossing
 entries for shift mode expect.
 
+At the node, which has ``test_mode``, the last flop of each of the top's
+chains drives its ``scan_out`` through an ``AND2`` with ``test_mode``, so the
+port reads 0 outside test mode, as the RTL's tie cell did. Without it the
+ports followed two error-store registers that have no reset, and the
+power-down simulation found both unknown in functional mode (run
+``node_grid``). The partition has no ``test_mode``, and its chains reach the
+node's ports through the clamps.
+
 ``SDFHx1`` has only ``QN``, so every flop inverts. The flop at place p of a
 chain (from 0) holds the complement of the bit that entered at ``scan_in``
 when p is even, and ``scan_out`` is inverted when the chain's length is odd.

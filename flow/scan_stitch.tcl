@@ -159,6 +159,11 @@ foreach chain $chains {
 }
 
 # Stitching
+set test_mode [$block findBTerm test_mode]
+if {$test_mode ne "NULL"} {
+  set test_mode [$test_mode getNet]
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+}
 set chains_file [file join $::env(RESULTS_DIR) chains.txt]
 set chains_text [open $chains_file w]
 puts $chains_text "# chain position instance inverted"
@@ -204,6 +209,21 @@ dict for {chain members} $order {
   }
   set box [$port getBBox]
   incr length [expr {abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+
+  # Gate on test_mode
+  # A chain's last flop may have no reset, and the port would then be unknown
+  # in functional mode. Where the level has test_mode, the port is held low
+  # outside test mode, as the RTL's tie-low was.
+  if {$test_mode ne "NULL"} {
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    lassign [[lindex $members end] getLocation] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $net
+  }
   if {$buffer_input eq "NULL"} {
     $port disconnect
     $port connect $net

@@ -48,7 +48,8 @@ module steq_node (
   wire [15:0] pwr_off_min;
 
   // Supply and BIST
-  wire isolated;
+  // keep: the power intent names this net as the clamps' isolation signal
+  (* keep *) wire isolated;
   wire part_rst_n;
   wire pass_enable;
   wire part_on;
