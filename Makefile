@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_OUT = build/signoff_runs
 
 .PHONY: all model check-vectors lint bench mutants coverage coverage-part coverage-node ci ci-sim ci-flow signoff \
-	signoff-runs own-checks \
+	signoff-runs own-checks views \
 	power-sources clean
 
 all: place-part
@@ -71,10 +71,11 @@ ci-flow: place-part check-floorplan early
 # runs even when an earlier one fails.
 SIGNOFF_RUNS = build/signoff
 PART_FINAL = $(PART_ECO)/6_final
-NODE_FINAL = $(NODE_RESULTS)/6_final
+NODE_FINAL = $(NODE_ECO)/6_final
 
-signoff: eco-part part-views final-node power-sources
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) own-checks || status=1; exit $$status
+signoff: eco-part part-views eco-node power-sources
+	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) own-checks || status=1; \
+	  $(MAKE) views || status=1; exit $$status
 
 signoff-runs:
 	signoff run signoff/steq_part.toml --out $(SIGNOFF_RUNS)/steq_part 2>&1 | tee build/signoff_part.log || true
@@ -89,7 +90,15 @@ own-checks:
 	scripts/scan_shift.sh $(NODE_FINAL).v $(NODE_RESULTS)/chains.txt node || status=1; \
 	scripts/four_state.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
 	scripts/power_down.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
+	scripts/check_upf.sh flow/steq_node.upf $(NODE_FINAL).v $(PART_FINAL).v || status=1; \
+	scripts/top_drop.sh || status=1; \
 	exit $$status
+
+# Hand-off views and reports of both levels, from the final databases and
+# their sign-off runs
+views:
+	scripts/handoff_views.sh build/handoff $(NODE_ECO)/6_final $(PART_ECO)/6_final \
+	  $(SIGNOFF_RUNS)/steq_node $(SIGNOFF_RUNS)/steq_part $(PART_VIEWS)
 
 # Supply sources for sign-off's drop analysis, from the node's floorplan. The
 # committed files must equal what the floorplan gives.

@@ -14,6 +14,153 @@ We number the nodes by position ``p`` from the upstream end, so node 0 is the
 chain-first node and node 7 is next to the head. The host sends packets into
 the chain through the head and reads each node's registers through its TAP.
 
+Pin map
+-------
+
+The node's pins stand on all four edges (``flow/steq_node/pins.tcl``; the
+plan, section Pins). Each bus is kept together as an ordered group, the groups
+follow each other in the order given below with one pin's space between
+them, and ``place_pins`` puts the west and east pins on M4 and the north and
+south pins on M5, at least 4 um from the corners. The script reserves
+0.24 um a pin for its groups; the pins' final positions are those of the
+node's LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - edge
+     - ports, in order
+     - pins
+     - place
+   * - west
+     - ``psum_in_valid``, ``psum_in_data[47:0]``, ``err_out_valid``,
+       ``err_out_sop``, ``err_out_data[31:0]``, from south to north
+     - 83
+     - beside the strip, from 2 um above its south side; upstream links
+   * - east
+     - ``psum_out_valid``, ``psum_out_data[47:0]``, ``err_in_valid``,
+       ``err_in_sop``, ``err_in_data[31:0]``, from south to north
+     - 83
+     - beside the strip, from the same height as the west pins;
+       downstream links
+   * - south
+     - the sample streams in the order 0, 2, 3, 1 from west to east, each as
+       ``sample_valid[p]``, ``sample_first[p]``, ``sample_data[24p+23:24p]``
+     - 104
+     - centred on the mouth of the centre channel; streams 0 and 1 go
+       straight into the south partitions, 2 and 3 up the channel
+   * - north, west of the error-store SRAMs
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``test_mode``,
+       ``scan_en``, ``scan_in[17:0]``, from west to east
+     - 25
+     - ending 4 um west of the SRAMs on the centre line
+   * - north, east of the error-store SRAMs
+     - ``clk``, ``rst_n``, ``pwr_req``, ``pwr_good``, ``scan_out[17:0]``,
+       from west to east
+     - 22
+     - starting 4 um east of the SRAMs
+
+That is 317 signal pins. The supplies are not on the edges: ``VDD``,
+``VDD_SW`` and ``VSS`` come from the bumps on a 50 um pitch, 3 ``VDD``, 18
+``VDD_SW`` and 21 ``VSS`` (the plan, section Grid).
+
+Clocks and resets
+-----------------
+
+``clk`` is the only core clock, 941 ps (1.0625 GHz), and enters on the north
+edge. Every node's ``clk`` must come from one reference, because each node
+times its passes from its own samples and the beats of its neighbours must
+arrive at the same rate. ``tck`` clocks only the TAP, at up to 25 MHz (40 ns),
+asynchronously to ``clk``. In scan shift ``clk`` runs at up to 100 MHz (10 ns).
+
+The port budgets below are counted from the clock at the node's registers:
+sign-off's constraints take as reference the register nearest the mean clock
+arrival (``flow/sdc/steq_node_io.sdc``). The chip's clock tree must therefore
+give the registers on the other side of each link the clock at the time the
+node's registers get it, which is the node's insertion delay after ``clk``
+reaches its pin. When the tree was built for the node from the frozen RTL,
+the top's registers met the clock on average 444.4 ps after the pin and the
+partitions' registers 443.7 ps after it (run ``node_route``, fourth section).
+The insertion delay of the routed node at the sign-off corners is not yet
+measured; the node's Liberty view is to carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - alone, it does this
+   * - ``rst_n``
+     - Asynchronous input, active low. Two plain flops synchronize it, with
+       no reset of their own, so ``clk`` must run while ``rst_n`` is low, and
+       assertion and release each take two cycles to reach the registers. It
+       sets every register of the node to its reset value: ``CTRL`` clear
+       (so ``chain_first``, ``update_enable``, ``start`` and ``power_on`` are
+       off), the node address back to 62, the counters to 0, and the supply
+       sequencer to off, so the partitions are isolated and reset and
+       ``pwr_req`` falls. The TAP, and the last value read into
+       ``REG_DATA``, are not affected. The node takes no sample, beat or
+       link word while ``rst_n`` is low or in the cycle it rises, and after
+       it forwards and decodes nothing on the error link until the next word
+       with ``sop``. The documents give no minimum width; the bench's pulses
+       are 10 cycles in mid-traffic and 20 at power-up, and no shorter pulse
+       has been simulated. After a node's ``rst_n`` the host enumerates the
+       chain again (every node takes its old address again) and rewrites that
+       node's registers, and its taps once the partitions are ready.
+   * - ``trst_n``
+     - Asynchronous, active low. It puts the TAP in Test-Logic-Reset at once
+       and leaves the core alone; TAP requests are refused while it is low.
+       It must stay low for at least 4 ``clk`` cycles. A read whose
+       ``REG_ADDR`` update is followed by ``trst_n`` within one ``tck``
+       period is lost. Hold ``trst_n`` low at power-up, whether ``tck`` runs
+       or not.
+   * - partition reset
+     - Not a pin: the supply sequencer drives it (see Regulator). It resets
+       the partitions' registers; they then clear their memories in 256
+       cycles, report ready, and hold zero taps and power estimates at
+       ``PWR_FLOOR``. While ``test_mode`` is high it follows the synchronized
+       ``rst_n`` alone.
+
+Port budgets
+------------
+
+Every port is registered next to its pin and every output comes from a
+register. The specification's outside delays, and what they leave inside the
+node after 30 ps of uncertainty, are (the plan, section Sizes and margins):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - delay outside
+     - left inside
+   * - ``sample_*``
+     - 376 ps
+     - 535 ps
+   * - ``psum_in_*``, ``psum_out_*``
+     - 471 ps
+     - 440 ps
+   * - ``err_in_*``, ``err_out_*``
+     - 423 ps
+     - 488 ps
+
+For the other ports sign-off's constraints (``flow/sdc/steq_node_io.sdc``)
+give 40% of the period outside: ``test_mode``, ``scan_en``, ``scan_in``,
+``pwr_req`` and ``scan_out`` 376.4 ps of ``clk`` in the functional and mbist
+modes (``scan_out`` carries data only in shift, so its setup is checked only
+there), every port 4 ns in scan shift, and ``tms``, ``tdi`` and ``tdo`` 16 ns of
+``tck``. Hold is checked with no delay outside (a minimum of 0). ``rst_n``,
+``pwr_good`` and ``trst_n`` have no clock; inside the node each reaches its
+synchronizer within one ``clk`` period. Inputs are timed as driven by a
+``BUFx4_ASAP7_75t_R`` and outputs with a load of 10 fF.
+
+These budgets are not yet met everywhere. The last routed node (run
+``node_grid``) misses setup by 6.5 ps inside the combiner and hold by 3.9 ps
+at FF on ``psum_in_data``, and flat timing misses hold by 11.2 ps at FF into
+the partitions' sample registers (README, Status; ``signoff/pending``).
+
 Chain wiring
 ------------
 
@@ -43,9 +190,7 @@ Chain wiring
      - unused
      -
 
-Every node's ``clk`` must come from one reference, because each node times its
-passes from its own samples and the beats of its neighbours must arrive at the
-same rate. Each link must deliver every word, in order, with a fixed latency.
+Each link must deliver every word, in order, with a fixed latency.
 We write ``h`` for the cycles from a beat at ``psum_out`` of one node to the
 same beat at ``psum_in`` of the next, and ``g`` for the same on the error link.
 The examples below take ``h = g = 1``, a link with one register stage, and the
@@ -56,10 +201,6 @@ the same cycle. If it comes ``s`` cycles later at one node than at node 0, that
 node's start delay below is ``s`` smaller (every delay can be raised by the
 same amount to keep them all positive), and the sync window of the chain head
 shrinks by ``s`` at each end.
-
-``rst_n`` is synchronized inside the node by flops without a reset, so ``clk``
-must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 4
-cycles. ``trst_n`` must be low at power-up, whether ``tck`` runs or not.
 
 Bringing up a chain
 -------------------
@@ -88,6 +229,50 @@ first header, so the host's first packet passes through the whole chain.
 
 A register write replaces the whole register, so every write of ``CTRL`` must
 repeat the bits that are to stay set.
+
+Configuration packets and enumeration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host's packets enter the error link at the head and pass every node on
+their way up the chain, two cycles a node plus the link between nodes. Each
+starts with a header word (``err_in_sop`` high): type in bits 31:28, address
+in 27:22, argument in 21:0 (the Akimiski-STEQ interface, section Error
+link).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - type
+     - words after header
+     - use
+   * - 2 register write
+     - 1
+     - argument bits 7:0 the register address; an address not in the
+       register table is ignored
+   * - 3 tap write
+     - 4
+     - argument bits 10:9 partition, 8:3 bin, 2:0 user; word ``a`` is the tap
+       of antenna ``4p+a``. Tap writes may follow each other in every cycle
+   * - 4 enumeration
+     - 0
+     - each node takes the address field as its own and forwards the header
+       with the address plus one (modulo 64)
+   * - 5 sync
+     - 0
+     - argument bit 0 the parity of the node's next block (see Syncs)
+   * - 1 error frame
+     - 512
+     - taken by every node whatever the address (see Error frames)
+
+Register writes, tap writes and syncs act in the node whose address is in the
+header, and in every node for address 63 (broadcast). Every node has address
+62 after ``rst_n``, so before enumeration a packet to 62 or 63 reaches every
+node. An enumeration packet with address 0 reaches node 7 first, which takes
+address 0, and node ``p`` takes address ``7 - p``. A header ends any packet
+still in progress, whose missing words are then never received, and headers
+of other types are one-word packets that the nodes forward and ignore.
+Registers are read only through each node's TAP.
 
 Start delay
 -----------
@@ -151,6 +336,17 @@ A node whose delay is wrong adds nothing to the sums, and its counters in
 
 Chain head
 ----------
+
+The chain head, with the host behind it, must:
+
+* set ``chain_first`` in node 0 alone, and tie node 0's ``psum_in_*`` low;
+* enumerate the chain and write every node's ``START_DELAY`` before its
+  ``start`` bit (Bringing up a chain, Start delay);
+* send syncs only in the window below, relative to the block boundaries, with
+  the parity the blocks would have anyway;
+* deliver the frame of pass ``m`` with its header in the window and word
+  ``j`` by its deadline below, and drop a frame that can't make it;
+* keep ``update_enable`` clear in every node until the taps are loaded.
 
 The head sees the chain's timing only through the beats it receives. We write
 ``R(n)`` for the cycle in which beat 0 (bin 0, user 0) of pass ``n`` reaches
@@ -239,6 +435,31 @@ the rail at once.
 * While ``test_mode`` is high ``pwr_req`` is held high, so the regulator must
   keep ``VDD_SW`` up throughout scan and BIST.
 
+The sequence, with the state codes of ``STATUS`` bits 7:4 (the Akimiski-STEQ
+interface, section Supply sequencing): off (0) until ``power_on`` is set and
+the synchronized ``pwr_good`` has been low for the minimum time; request (1),
+``pwr_req`` high; settle (2), from the synchronized ``pwr_good`` high for the
+settling cycles; release (3), isolation released with the partition reset
+held 16 cycles more; on (4), the partitions clear their memories in 256
+cycles and report ready. Clearing ``power_on`` goes through stopping (5),
+which starts no new pass and waits until the partitions' idle flag has been
+high for 16 cycles, and isolate (6): isolation, then the partition reset,
+then ``pwr_req`` low, a cycle apart.
+
+If ``pwr_good`` falls while the node runs, in any state but off, the node
+asserts isolation and the partition reset in the cycle after the synchronized
+fall, goes to off and drops ``pwr_req``. Beats pass on from then with zero
+added, errors are forwarded, and a ``chain_first`` node keeps sending its
+paced beats. The partitions' taps are lost. With ``power_on`` still set, the
+node requests the supply again once the synchronized ``pwr_good`` has been
+low for the minimum off time, and the partitions come back with zero taps.
+The node keeps no record of the trip once it is on again, so the host learns
+of it from the regulator or by reading ``STATUS``, then clears
+``update_enable``, reloads the taps and sets ``update_enable`` again, as in a
+power-up. The interface says that ``update_enable`` is cleared whenever the
+partition reset is asserted, but the frozen RTL clears it only on ``rst_n``
+and on a write (``rtl/steq_regs.v``), so the host must clear it itself.
+
 Powering the partitions down and up
 -----------------------------------
 
@@ -284,6 +505,14 @@ partitions are reported untested and failed.
    ``BIST_FAIL`` and ``BIST_UNTESTED``.
 #. Power the partitions down and up as above, and reload the taps.
 
+With the partitions on (``power_on`` set and ready, or ``test_mode`` high)
+all 26 memories are tested. With them off or isolated, the error store's two
+memories (24 and 25) are still tested, and the partitions' 24 are reported
+untested in ``BIST_UNTESTED`` and failed in ``BIST_FAIL``, so ``BIST_STATUS``
+bit 2 reads fail. A ``chain_first`` node keeps sending its paced beats during
+the run, with zero added, and error frames that arrive during the run are
+discarded.
+
 Test access port
 ----------------
 
@@ -302,40 +531,141 @@ wait is needed.
 Scan and test mode
 ------------------
 
-``test_mode`` is static. While it is high the clamps stay open, ``pwr_req``
-stays high and the partition reset follows ``rst_n`` alone, so the tester
-resets the node by ``rst_n`` with ``clk`` running. The node has 18 chains,
-``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` for partition ``p`` and bits
-16 and 17 for the top. ``scan_en`` high shifts them at up to 100 MHz, and
+``test_mode`` is static: tie it low in the chip's functional mode. While it
+is high the clamps stay open, ``pwr_req`` stays high and the partition reset
+follows ``rst_n`` alone, so the tester resets the node by ``rst_n`` with
+``clk`` running. The node has 18 chains, ``scan_in[4p+3:4p]`` and
+``scan_out[4p+3:4p]`` for partition ``p`` and bits 16 and 17 for the top, so
+no chain crosses a supply. ``scan_en`` high shifts them at up to 100 MHz, and
 capture uses ``clk`` with ``scan_en`` low at no more than the shift rate.
-At-speed scan capture is not planned. The TAP's flops are on no chain.
+At-speed scan capture is not planned. The TAP's flops (34, on ``tck``) are on
+no chain.
+
+Lengths in flops (``doc/scan.rst``), from the build of the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - flops
+     - ``scan_out``
+   * - ``4p``, ``4p+1``, ``4p+2`` (partition chains 0 to 2)
+     - 1,694 each
+     - as shifted in
+   * - ``4p+3`` (partition chain 3)
+     - 1,695
+     - inverted
+   * - 16, 17 (top)
+     - 1,937 each
+     - inverted
+
+Every scan flop inverts, so a chain of odd length shows the complement of
+what entered. The top's chains are 14.3% longer than the partitions' and set
+the shift time: 1,937 shift cycles a load, 19.4 us at 100 MHz. Their wire in
+this build is not measured.
+
+Outside test mode ``scan_out`` is no test data. Bits 17 and 16 end in an AND
+gate with ``test_mode`` and read 0, as in the RTL, which ties them low. Bits
+15 to 0 come through the clamps: 0 while the partitions are isolated, and
+otherwise the last flop of each partition chain, whose value means nothing
+outside test mode.
+Leave them unconnected in the chip's functional mode, or gate them with
+``test_mode`` on the chip's side.
+
+Power intent
+------------
+
+``flow/steq_node.upf`` gives the node's power intent in standard UPF 2.1
+(IEEE 1801-2013) commands, with every name relative to ``steq_node``. Load it
+at the node instance's scope in the chip's UPF (``load_upf -scope``) and
+connect its three supply ports to the chip's nets.
+
+* Supplies: ports and nets ``VDD``, ``VDD_SW`` and ``VSS``, and the supply
+  sets ``always_on`` (``VDD``, ``VSS``) and ``switched`` (``VDD_SW``,
+  ``VSS``). There is no power switch: the board regulator switches
+  ``VDD_SW``.
+* Domains: ``TOP``, the node itself on ``always_on``, and ``PARTITIONS``,
+  ``u_part0`` to ``u_part3`` on ``switched``.
+* Isolation: one strategy on every output of ``PARTITIONS``, clamp value 0,
+  on the parent's side, supplied by ``always_on``, enabled by the supply
+  sequencer's signal ``isolated`` (active high). It names the RTL's 32 clamp
+  instances (``u_clamp_<p>_<port>``, one for each output port of each
+  partition) and asks for no new cells.
+* No retention and no level shifters: the taps are reloaded after power-up,
+  and both rails run at 0.70 V.
+* Supply states: ``VDD`` and ``VSS`` always on, ``VDD_SW`` on or off; the
+  power state table allows the node running with the partitions on and with
+  them off. It has no state with ``VDD`` off: every node port is on ``VDD``,
+  and a chip that turns ``VDD`` off must isolate the node's outputs on its
+  own side.
+
+``scripts/check_upf.sh UPF NODE_NETLIST PART_NETLIST`` reads every line of the
+UPF and looks for each name it gives in the final netlists: the domain
+elements as instances, the isolation signal as a net, each clamp as a cell or
+net under its name (synthesis flattens the clamps), and each isolated port as
+a pin of the partition instance, on its clamp's nets, and as an output of
+module ``steq_part``. It also checks that every partition output has a clamp.
+The supplies exist only in the UPF and the layout, so the script checks them
+against the UPF's own declarations. On the final netlists of the last
+routed node and partition every name is found but the isolation signal: synthesis merged ``isolated`` into the clamps' inverted enables, and
+no net of that name is left. Until the flow keeps it, a netlist-level
+power-aware tool can't bind the strategy's control.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None has been
-built yet.
+``make views`` (also part of ``make signoff``) writes the views into
+``build/handoff`` from the final databases of both levels and their sign-off
+runs, through ``scripts/handoff_views.sh``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 40 46
 
    * - view
-     - content
+     - files, corners and modes
+     - what it leaves out
    * - GDS
-     - the routed node with the four partitions merged in
+     - ``steq_node.gds``, the routed node with the partition's layout
+       merged in, and ``steq_part.gds``, the partition alone
+     - the fakerams' layouts, which the platform does not ship (their
+       cells are empty)
    * - LEF
-     - the node's abstract: the 310 x 312 um outline, signal pins on the
-       edges of the floorplan, M1 to M7 blocked, and the ``VDD``, ``VDD_SW`` and
-       ``VSS`` grid on M8 and M9
+     - ``steq_node.lef``, the node's abstract: M1 to M9 blocked, ``VDD``,
+       ``VDD_SW`` and ``VSS`` pins on M9. ``steq_part.lef``, the partition's
+       abstract, blocking M1 to M6
+     - The node routes its ``VDD_SW`` and ``VSS`` straps and signal wires on
+       M7 over the partitions, so the partition's abstract is valid only
+       inside the node. Use the node's abstract at chip level.
    * - Liberty
-     - a timing model of the node at the SS and FF corners, from the routed
-       database with its parasitics
-   * - netlist
-     - the scanned, routed gate-level Verilog of the node and the partition
+     - timing models of the node and of the partition at SS (0.63 V,
+       100 C) and FF (0.77 V, 0 C), one corner a session, from the
+       implementation SDC with the clock ports undriven. The partition's
+       models are the node's own views, with a 150 ps slew limit on every
+       data input.
+     - Boundary arcs only, without the 5% derates (``write_timing_model``
+       leaves them out). Arcs through an SRAM rest on the fakerams'
+       typical-only views and are estimates.
+   * - netlists
+     - the final Verilog of both levels, with the scan ports
+     - supply pins; the SRAMs (and, in the node's, the partitions) are
+       black boxes
    * - SPEF
-     - the parasitics of the top and of the partition at each corner
+     - each level at SS, TT and FF, as sign-off extracts them
+     - nothing beyond that the three files are one extraction
    * - SDC
-     - the node's constraints for the func, shift and mbist modes
+     - each level in func, shift and mbist at each corner, as sign-off read
+       them
+     - Times are in ns without a ``set_units`` line. Port delays count from
+       the clock at a register of this layout, chosen for each corner.
    * - UPF
-     - the supplies, power domains and isolation strategy of the node
+     - ``flow/steq_node.upf``, in the repository
+     - no power switch, since ``VDD_SW`` is switched off the die
+
+The same target writes the hand-off reports into ``build/handoff/reports``:
+the timing summary of each level in every mode at SS and FF (worst setup
+and hold, the five worst paths and the port budgets as applied), flat
+timing across the hierarchy, and the static drop of every rail with its
+worst instance, split between the top and the partition, at the workload's
+power and scaled to 1.25 times it against the specification's 3%.

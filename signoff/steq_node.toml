@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/steq_node/results/asap7/steq_node/base/1_2_yosys.v"
-odb = "build/flow/steq_node/results/asap7/steq_node/base/6_final.odb"
-gds = "build/flow/steq_node/results/asap7/steq_node/base/6_final.gds"
+odb = "build/flow/steq_node/results/asap7/steq_node/eco/6_final.odb"
+gds = "build/flow/steq_node/results/asap7/steq_node/eco/6_final.gds"
 
 # The platform ships no GDS for its fakerams, and only a typical Liberty view.
 [[macro]]
