@@ -395,3 +395,116 @@ These came from the layout runs. Each changed a flow script.
      - The views limit every data input to 150 ps of slew, which the node's
        repair keeps.
      - run ``node_grid``, flat timing
+
+Review of the closure changes
+-----------------------------
+
+The changes for the node's closure (a 2 um halo and clear pin exits round
+the partitions, two pairs of M8 straps, a hold margin at the partitions'
+inputs, the clock slew in the partition views, further repair rounds after
+global routing, and ``scan_out`` gated with ``test_mode``) were reviewed
+apart from their making, by cases worked on the routed node of run
+``node_grid``, the floorplan of the trial build with the 2 um halo, and
+that floorplan's grid built again with the new scripts. No route, DRC deck
+or drop analysis was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L7
+     - serious
+     - A clock uncertainty given on a pin for hold only takes the place of
+       the clock's for setup as well, so setup at every partition input
+       lost its 30 ps. At SS, ``u_part3/sample_data[12]`` read 760.2 ps of
+       setup slack with the line and 730.2 ps without it, and
+       ``u_part0/scan_in[0]`` 118.6 against 88.6 ps, while hold at
+       ``sample_data[12]`` moved from 49.0 to 34.0 ps as intended.
+     - The implementation SDC gives the partitions' clock pins 30 ps for
+       setup as well as 25 ps for hold.
+     - node build of run ``node_closure``
+   * - L8
+     - serious
+     - Two pairs of 1.36 um straps cover 54% of M8 against 32% before, so
+       M8's share of the drop falls by a factor of about 1.7 at most. Even
+       if all 11.6 mV that M8 and M9 took on ``VSS`` were in M8, ``VSS``
+       would come down only to about 17.3 mV, over the top's 13.3 mV.
+     - None in the grid. Most of what is left on ``VSS`` is the partition's
+       own M6 between the analysis's single load point and the nearest
+       strap (``runs/ir_layers.rst``), which ``scripts/top_drop.sh``
+       measures without.
+     - sign-off ir at the node, ``scripts/top_drop.sh``
+   * - L9
+     - minor
+     - On 12 of the 151 M8 tracks, over the north partitions, pdngen puts
+       the top grid's straps 80 nm off the partition grid's. Six
+       ``VDD_SW`` bridges across the centre channel stay open (three with
+       one pair), and on six ``VSS`` tracks the ring's pieces are never
+       joined to the partition's straps, which the join does not count as
+       open because it matches straps by exact track. The old grid had six
+       such tracks.
+     - None yet. ``VSS`` and ``VDD_SW`` stay joined over the other tracks.
+       A join that takes a strap within one track as its own would close
+       them.
+     - floorplan log (``FLW-0980``), sign-off grid at the node
+   * - L10
+     - minor
+     - The smallest gap between the new M8 straps is 1.04 um against the
+       1.0 um that the LEF and the deck require above 1 um of width. The
+       smallest V7 space is 46 nm (46 nm in the LEF) and V8 74 nm (57 nm).
+     - None needed. Wider straps at this pitch would break the M8 rule.
+     - sign-off drc at the node
+   * - L11
+     - minor
+     - The exit cut kept straps 50 nm to the side of a pin and the check
+       looked only at the pin's width, but a 0.12 um M5 strap needs 72 nm.
+     - Both now keep 80 nm to each side. The check then found two exits
+       (``tap_wr_data[31]`` of ``u_part0`` and ``u_part2``) on the trial
+       grid that the 50 nm cut had left, which the new cut clears.
+     - node floorplan check
+   * - L12
+     - minor
+     - The partitions' 32 scan pins are on M4, where the top has no supply
+       shape, so neither the cut nor the exit check covers them, and the
+       11 shorts of ``node_grid`` were there.
+     - None in the floorplan. The halo keeps cells 2 um away; the route
+       shows whether that is enough.
+     - detailed route of ``node_closure``
+   * - L13
+     - minor
+     - The second repair round can itself put buffers over a partition,
+       which are then moved to its edge with no further repair.
+     - Repair repeats, up to three rounds, while a round moves cells off a
+       partition.
+     - ``5_1_grt`` log of ``node_closure``
+   * - L14
+     - minor
+     - One clock slew a corner does not fit every partition clock pin.
+       ``u_part2``'s reads 86.8 ps at SS and 68.0 ps at FF against about
+       70 and 50 ps at the others, worth about 1.5 ps on its clock-tree
+       arcs.
+     - None needed: well inside the 15 ps of hold margin at the
+       partitions' inputs.
+     - node clock tree of ``node_closure``
+   * - L15
+     - minor
+     - With the 2 um halo the centre channel's rows shrink from 7.67 to
+       5.67 um and the middle channel keeps 20 of its 28 rows. In
+       ``node_grid`` 2,037 cells stood within 2 um of a partition, 130
+       boundary registers and 79 clamps among them.
+     - None needed. They move at most 2 um further out, and no channel
+       goes over 12% utilization.
+     - node floorplan check
+   * - L16
+     - minor
+     - The ``scan_out`` gate reaches only the node, since the partition has
+       no ``test_mode``, but the plan's pins table still listed one on the
+       partition.
+     - The plan's table is corrected. The gate does not invert, so
+       ``chains.txt`` and the shift bench are unchanged.
+     - scan shift at the node

@@ -305,9 +305,9 @@ Pins
      - ports
      - pins
    * - north, near the centre line
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``pass_*``, ``err_*``,
+     - ``clk``, ``rst_n``, ``scan_en``, ``pass_*``, ``err_*``,
        ``cfg_*``, ``tap_wr_*``, ``bist_*``, ``psum_*``, ``idle``, ``ready``
-     - 204
+     - 203
    * - south, near the centre line
      - ``sample_valid``, ``sample_first``, ``sample_data``
      - 26
@@ -315,8 +315,10 @@ Pins
      - ``scan_in``, ``scan_out``
      - 8
 
-At a pitch of 0.288 um (six M5 tracks) the 204 north pins take 59 um, so they
-fit in the 70 um of the north edge nearest the centre line.
+Each bus gets a stretch of the edge of 0.24 um a pin, one pin's space apart
+from the next, and ``place_pins`` puts its pins on adjacent M5 tracks
+(0.096 um) inside it. The 203 north pins in 31 buses take about 56 um, so
+they fit in the 70 um of the north edge nearest the centre line.
 
 .. list-table:: Node pins
    :header-rows: 1
@@ -506,8 +508,8 @@ Grid
        the M7 tracks)
    * - M8
      - horizontal
-     - the top's power grid, 1.6 um straps, a ``VDD`` or ``VDD_SW`` and a
-       ``VSS`` strap every 10.1 um
+     - the top's power grid, 1.36 um straps, a ``VDD`` or ``VDD_SW`` and a
+       ``VSS`` strap every 5.05 um (two pairs every 10.1 um)
    * - M9
      - vertical
      - the top's power grid, fed from the bumps: 2 um straps, the layer's
@@ -530,6 +532,15 @@ strap, so each landing is a row of points a strap width apart over the
 ``u_part0`` sees them. ``scripts/power_sources.tcl`` writes both lists from
 the node's floorplan, and ``make power-sources`` checks the committed copies
 against it.
+
+Over the partitions the drop is taken mostly on M8 and M9 between the bumps
+and the partitions. In run ``node_grid``, with one pair of 1.6 um straps on
+M8 every 10.1 um, those two layers took about 11.5 mV of the 17.9 mV of
+``VDD_SW`` drop at ``u_part0`` and 11.6 of the 22.1 mV of ``VSS`` drop at
+``u_part1``, found by setting each layer's resistance to zero in turn in
+OpenROAD's own drop analysis with sign-off's loads and sources. The vias
+took under 2 mV. M8 carries no signals, so it now holds two pairs every
+pitch, 54% of the layer in place of 32%.
 
 The top grid's ``VDD`` straps on M8 and M9 stop at every partition edge, so
 the strip, the channels and the ring form the always-on grid, and along the
@@ -555,12 +566,20 @@ IR drop
 The specification allows 3% static drop per rail at 1.25 times the full-rate
 workload's power. Drop scales with current, so at the workload's own power the
 limit is 2.4%, and the levels share it because their drops add. The top gets
-1.6% (11.2 mV at 0.7 V) from the bumps to the points where its straps land on
-a partition's M6. Each partition gets 0.8% (5.6 mV) from those points to its
-cells. Sign-off takes the bumps as the top's sources and the landing points as
-the partition's sources. The SRAMs are taken at the specification's power,
-8.4 mW per partition and 2.4 mW for the error store, and the workload run gives
-the activity of the logic.
+1.9% (13.3 mV at 0.7 V) from the bumps to the points where its straps land on
+a partition's M6. Each partition gets 0.5% (3.5 mV) from those points to its
+cells. The split was 1.6% and 0.8% until the routed partition read 0.34% on
+``VDD`` and 0.38% on ``VSS`` (run ``part_signoff_freeze``). Sign-off takes the
+bumps as the top's sources and the landing points as the partition's sources.
+The SRAMs are taken at the specification's power, 8.4 mW per partition and
+2.4 mW for the error store, and the workload run gives the activity of the
+logic.
+
+Note that sign-off adds the specification's SRAM power (2.0, 1.2 and 0.8 mW
+for the three sizes) on top of the energy that the fakeram views give their
+own clock pins, about 2.9 mW an instance at the full clock. Every drop figure
+therefore counts the SRAMs about twice and is pessimistic, and the views are
+left as the platform ships them.
 
 The channels and the ring have no bump, so their cells are fed from the
 strip. In the routed node the always-on cells below the strip draw 1.9 mW
@@ -739,7 +758,7 @@ uncertainty.
      - 10 um
    * - static IR drop at the workload's power
      - 2.4%
-     - 1.6% top, 0.8% partition
+     - 1.9% top, 0.5% partition
    * - SLVT cells
      - at most 35% per level
      - LVT preferred in synthesis
