@@ -39,3 +39,7 @@ ir_pad,steq_node,signoff,,,,,,,,signoff --only ir on node_signoff_freeze's layou
 node_grid_grt,steq_node,global_route,0.2,0,10.0,0,,,22334,third M9 track carries VDD across the partitions; partition inputs limited to 150 ps in the views (1377 placement buffers); layer adjustment 0.05 (0.15 left 63 overflows at the north partitions' inner edges and 0.10 two); 334 hold buffers
 node_grid_route,steq_node,detailed_route,-67.1,-161.9,,0,11,,,14 threads 50 min; route stopped after 6 passes (7154 894 588 36 13 13 11); 11 shorts with u_part2's obstruction at its east edge from repair buffers' nets; setup from the flow's extraction on u_part0 scan_out[3] to the port in func
 node_grid_signoff,steq_node,signoff,-6.5,-32.8,-3.9,,11,,22334,full sign-off run on node_grid without ECO (42 min): 23 pass incl. drc lvs gatesim rtl mutants; open crossings (scan-in setup false path; fixed and re-run clean) electrical (84 slew pins) slack routing (11 shorts) ir (1.64% VDD 3.16% VSS 2.56% VDD_SW); power 221.2 mW; flat timing setup -6.5 hold -11.2 ps
+part_keep_route,steq_part,detailed_route,,,,0,0,,,RTL with keep attributes on the merged registers; 59 min; no marker
+part_keep_eco,steq_part,eco,,,,0,0,,,345 cells new or resized; 675 nets routed again; no marker
+part_keep_signoff,steq_part,signoff,0.7,,9.1,,0,22925,49199,full sign-off run: 28 pass incl. rtl (7 of 7); clocks fail: 70.2 ps clock slew at TT on 3 of 6814 pins (limit 60) behind a leaf that carried two SRAMs; power 50.29 mW; build folder lost with its machine
+part_sram_leaf,steq_part,global_route,-27.3,-129.7,,0,,,,each SRAM on a leaf buffer of its own at its clock pin; SRAM clock pins 20.8 to 22.6 ps and register clock pins at most 17.8 ps at TT on global-route estimates (82.9 ps at the ring SRAM with the buffer beside the leaf); fast setup +125.9 ps
