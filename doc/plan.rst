@@ -362,6 +362,18 @@ signals) run up the lower half of the centre channel from the south pins to
 the north partitions' south edges, and streams 0 and 1 go straight into the
 south partitions.
 
+Every partition keeps a routing halo of 2 um (``MACRO_ROWS_HALO_X`` and
+``_Y``): no row, and so no cell, stands within 2 um of a partition edge, and
+clock and repair buffers that a later step places there are moved out before
+each legalization (``flow/steq_node/legalize.tcl``, with 2.1 um for the
+rounding to sites). The halo is also the depth of each partition pin's exit
+into the channel, where no supply strap may lie; the node's M5 and M6 straps
+are cut across each exit. Before the halo, repair buffers placed against
+``u_part2``'s east edge had via stacks that could not reach their pins
+without entering the obstruction, and detailed routing left 11 shorts there
+(run ``node_grid``). The node's floorplan check fails on a row or cell in the
+halo and on a strap across an exit (``scripts/check_floorplan_node.tcl``).
+
 Clocks and modes
 ----------------
 

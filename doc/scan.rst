@@ -82,17 +82,32 @@ the flops.
      - 4,277
      - inverted
 
-The figures are those of the routed partition (run ``part_route``) and of
-the node's placement in run ``node_route``. The build from the frozen RTL
-(run ``part_freeze`` and the fourth section of ``node_route``) has 1,694,
-1,694, 1,694 and 1,695 flops on the partition's chains and 1,937 on each of
-the top's, so the top's chains are 14.3% longer there; its wire was not
-measured. Flop counts are balanced to one
-flop within each level. Across the 18 chains they are not: the top's two
-chains are 13.5% longer than the partitions' chains, against the plan's 10%,
-so the top's chains set the shift time. Wire is not balanced either: the
-partition's chain 1 has 22% more than chain 0, and the top's chain 16 runs
-along the ring. At the node, 34 scan flops on ``tck`` stay off the chains.
+The figures in the table are those of the routed partition (run
+``part_route``) and of the node's placement in run ``node_route``. The build
+from the RTL with the keep attributes (runs ``part_sram_leaf`` and
+``node_closure``) has 1,703, 1,704, 1,703 and 1,704 flops on the
+partition's chains and 1,940 and 1,941 on the top's, so the top's chains are
+13.9% longer than the partitions', against the plan's 10% across all 18
+chains, and set the shift time. Flop counts are balanced to one flop within
+each level. Wire is
+not balanced: the partition's chain 1 has 22% more than chain 0, and the
+top's chain 16 runs along the ring. At the node, 34 scan flops on ``tck``
+stay off the chains.
+
+The top's chains are not rebalanced, for these reasons:
+
+* The plan fixes 18 chains, four in each partition and two in the top, with
+  one ``scan_in`` and ``scan_out`` bit each. A third top chain, which would
+  bring the top to about 1,294 flops a chain, needs a 19th port pair on the
+  node.
+* Moving top flops onto the partitions' chains, as a segment ahead of each
+  partition's ``scan_in`` at stitching, would balance the counts to within
+  a few flops (about 1,730 a chain), but those chains would then run from
+  the always-on domain into the switched one, and the specification allows
+  no scan chain to cross supplies.
+* The cost is shift time only: 1,941 shift cycles a pattern against 1,704,
+  14% more tester time for the scan patterns, with no effect on function or
+  timing.
 
 The hook
 --------

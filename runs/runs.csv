@@ -43,3 +43,4 @@ part_keep_route,steq_part,detailed_route,,,,0,0,,,RTL with keep attributes on th
 part_keep_eco,steq_part,eco,,,,0,0,,,345 cells new or resized; 675 nets routed again; no marker
 part_keep_signoff,steq_part,signoff,0.7,,9.1,,0,22925,49199,full sign-off run: 28 pass incl. rtl (7 of 7); clocks fail: 70.2 ps clock slew at TT on 3 of 6814 pins (limit 60) behind a leaf that carried two SRAMs; power 50.29 mW; build folder lost with its machine
 part_sram_leaf,steq_part,global_route,-27.3,-129.7,,0,,,,each SRAM on a leaf buffer of its own at its clock pin; SRAM clock pins 20.8 to 22.6 ps and register clock pins at most 17.8 ps at TT on global-route estimates (82.9 ps at the ring SRAM with the buffer beside the leaf); fast setup +125.9 ps
+part_sram_leaf_signoff,steq_part,signoff,-27.4,-34.3,8.7,,0,22925,49199,full sign-off: 26 pass incl. clocks and rtl; slack fails after an ECO clone (-3.35 ps before the ECO); ir 0.55% VDD and 0.52% VSS at an SRAM clock buffer at the end of a rail between SRAM columns; power 50.31 mW
