@@ -1,9 +1,10 @@
 Akimiski-STEQ layout checks of our own
 ======================================
 
-Sign-off judges each level on its own. Three scripts of ours cover what it
+Sign-off judges each level on its own. Scripts of our own cover what it
 leaves out: the targets of the specification that no check measures, timing
-across the hierarchy, and the supply sources for the drop analysis. The
+across the hierarchy, the top's drop to the partition landings, the UPF's
+names and the supply sources for the drop analysis. The
 floorplan and placed-design checks that CI runs at placement are described
 with the floorplan in the plan.
 
@@ -34,8 +35,8 @@ left out of the utilization, and then counts the cells of each level with
      - the node's cells and four times the partition's, within 10% of 132,000
    * - drop along the channel straps
      - the worst ``VDD`` drop at a point of sign-off's voltage file that lies
-       in a channel or in the ring, at most 1.6%
-       (``scripts/channel_drop.tcl``)
+       in a channel or in the ring, at most 1.9%, the top's share of the
+       drop (``scripts/channel_drop.tcl``)
 
 The script exits non-zero when any target is missed or any figure is
 missing, and prints one line for each target.
@@ -51,6 +52,31 @@ and, for every partition copy, the partition's parasitics under its
 instance name, and then the mode's constraints against the built tree. It
 prints the worst setup and hold slack, and the run fails on a negative
 slack, a session without a result, or a warning that a name was not found.
+
+Top drop to the partition landings
+----------------------------------
+
+Sign-off's drop analysis of the node draws each partition's current from
+one point in the middle of its M6 pins, so its figure for the top also
+holds the partition's own M6 from that point to the nearest landing
+(``runs/ir_layers.rst``). ``scripts/top_drop.sh`` runs OpenROAD's drop
+analysis on the node's final database with each partition's power, from
+the partition's sign-off run, spread evenly over its landings of each net
+(``signoff/steq_part_sources.toml``) by a one-pin load cell at each, and
+the bumps of ``signoff/steq_node_sources.toml`` as sources. It reports the
+worst drop of ``VDD``, ``VSS`` and ``VDD_SW`` against the top's 1.9% and
+fails on a higher drop, on a landing that misses every strap of its net, on
+a missing file, an unparsed line, an empty rail, a solver error or a
+time-out. ``--lumped`` puts each partition's current at one point, as
+sign-off does, for comparison.
+
+UPF names
+---------
+
+``scripts/check_upf.sh`` reads ``flow/steq_node.upf`` and looks up every
+instance, port, pin and signal that it names in the final netlists of both
+levels. How it maps each name is described with the UPF in the
+integration notes.
 
 Supply sources
 --------------

@@ -23,3 +23,24 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 set_global_routing_layer_adjustment M8 1.0
 
+
+# M7 beside the partitions' east and west edges
+# Global routing took a GCell column that straddles a partition's east or
+# west edge as open on M7, and stepped nets from the centre channel up to M7
+# there. Only a sliver of such a GCell lies outside the partition, too narrow
+# for the via stack from M6, so detailed routing left shorts with the
+# partition's obstruction at those stacks (33 markers after six passes in a
+# trial of run node_closure, most at u_part2's east edge). With M7 closed
+# within 1 um of those edges the same trial routed without a marker.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "steq_part"} continue
+  set box [$inst getBBox]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  foreach edge [list [$box xMin] [$box xMax]] {
+    set x [expr {double($edge) / $dbu}]
+    set_global_routing_region_adjustment [list [expr {$x - 1.0}] $y0 [expr {$x + 1.0}] $y1] -layer M7 -adjustment 1.0
+  }
+  utl::info FLW 987 "M7 closed within 1 um of [$inst getName]'s east and west edges"
+}
