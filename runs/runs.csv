@@ -44,3 +44,6 @@ part_keep_eco,steq_part,eco,,,,0,0,,,345 cells new or resized; 675 nets routed a
 part_keep_signoff,steq_part,signoff,0.7,,9.1,,0,22925,49199,full sign-off run: 28 pass incl. rtl (7 of 7); clocks fail: 70.2 ps clock slew at TT on 3 of 6814 pins (limit 60) behind a leaf that carried two SRAMs; power 50.29 mW; build folder lost with its machine
 part_sram_leaf,steq_part,global_route,-27.3,-129.7,,0,,,,each SRAM on a leaf buffer of its own at its clock pin; SRAM clock pins 20.8 to 22.6 ps and register clock pins at most 17.8 ps at TT on global-route estimates (82.9 ps at the ring SRAM with the buffer beside the leaf); fast setup +125.9 ps
 part_sram_leaf_signoff,steq_part,signoff,-27.4,-34.3,8.7,,0,22925,49199,full sign-off: 26 pass incl. clocks and rtl; slack fails after an ECO clone (-3.35 ps before the ECO); ir 0.55% VDD and 0.52% VSS at an SRAM clock buffer at the end of a rail between SRAM columns; power 50.31 mW
+part_closure,steq_part,eco,-1.5,-1.5,8.3,0,0,22925,49199,SRAM clock buffers on their row's M5 strap; ECO without clones: 390 cells and 756 nets; sign-off 28 pass incl. clocks ir rtl; slack -1.5 ps on one endpoint; drop 0.33% VDD and 0.37% VSS; 50.31 mW
+node_closure_trial,steq_node,detailed_route,,,,0,33,,,partition views from a globally routed partition; 33 shorts at u_part2's east edge after six passes from via stacks in GCells straddling the edge; with M7 closed within 1 um of the east and west edges: 0
+node_closure,steq_node,signoff,2.4,,0.9,0,0,124340,16728,after its ECO: 23 pass incl. routing slack drc lvs rtl gatesim mutants; clocks fail (port skew 62 ps; one clock pin 102 ps at TT); electrical 2 slew pins and 2 scan_out ports unbuffered; ir VDD 2.14% VSS 1.20%; levels and record fail
