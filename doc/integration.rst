@@ -607,10 +607,9 @@ net under its name (synthesis flattens the clamps), and each isolated port as
 a pin of the partition instance, on its clamp's nets, and as an output of
 module ``steq_part``. It also checks that every partition output has a clamp.
 The supplies exist only in the UPF and the layout, so the script checks them
-against the UPF's own declarations. On the final netlists of the last
-routed node and partition every name is found but the isolation signal: synthesis merged ``isolated`` into the clamps' inverted enables, and
-no net of that name is left. Until the flow keeps it, a netlist-level
-power-aware tool can't bind the strategy's control.
+against the UPF's own declarations. On the final netlists of run
+``node_closure`` every name is found, the isolation signal ``isolated``
+among them, which a ``keep`` attribute holds in the node's RTL.
 
 Hand-off views
 --------------

@@ -110,5 +110,18 @@ Own checks on the final netlists
 
 The UPF check now finds the isolation signal, which the ``keep`` wire holds,
 and power-down passes with ``scan_out[17:16]`` gated by ``test_mode``
-(2,838 errors before). Flat timing, scan shift, four-state, the targets
-and the top drop were not run on this build when this record was written.
+(2,838 errors before). Flat timing and the node's scan shift ran after the
+sign-off runs::
+
+    FLAT func SS setup -43.7 ps tns -60.0 ps hold 27.4 ps tns 0.0 ps
+    FLAT func FF setup 149.4 ps tns 0.0 ps hold -10.0 ps tns -31.4 ps
+    flat_timing: FAIL, 5 of 6 sessions
+    scan_shift: node PASS, 2 chains, 1940 to 1941 flops, 11832 cycles, ...
+
+Both flat misses start at ``scan_in[0]`` and end at ``u_part0``'s first
+chain flop (``sample_data_q[7]``). The flat sessions don't read
+``flow/sdc/node_scan_ports.sdc``, which takes the scan ports out of func
+and mbist in sign-off, so the setup figure is on a path that sign-off does
+not time. The hold miss shows in shift mode too. The partition's scan
+shift, four-state, the targets and the top drop were not run on this
+build.
