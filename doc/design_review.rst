@@ -508,3 +508,205 @@ or drop analysis was run for the review.
      - The plan's table is corrected. The gate does not invert, so
        ``chains.txt`` and the shift bench are unchanged.
      - scan shift at the node
+
+Review of the M7 edge closure and the SRAM clock buffers
+--------------------------------------------------------
+
+We worked cases through two changes: the M7 closure beside the partitions'
+east and west edges (``flow/steq_node/grt_pre.tcl``) and
+the SRAM clock buffers on VDD straps (``flow/steq_part/cts.tcl``, commit
+``7d1df90``). For the closure we read the node trial
+(``build/ntrial/steq_node``, routed by ``build/ntrial_m7.log``), its GCell
+grid in ``5_1_grt.odb`` and its wires in ``5_route.odb``, the node build in
+``build/flow/steq_node`` with its ECO log, and OpenROAD's public source of
+``GlobalRouter::computeRegionAdjustments``. For the buffers we read the
+partition build in ``build/flow/steq_part``: ``4_1_cts.log``,
+``4_1_cts.odb``, ``base/6_final.odb`` and ``eco/6_final.odb`` with their
+SPEF. Timing was run in our own OpenSTA sessions with the NLDM Liberty of one
+corner, ``flow/sdc/steq_part_flow.sdc`` and no derates. It is not sign-off
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 51 22
+
+   * - id
+     - case
+     - finding
+     - fix
+   * - L17
+     - How ``set_global_routing_region_adjustment`` treats GCells that are
+       only partly inside the rectangle
+     - In OpenROAD's source, GCells wholly inside the rectangle get
+       ``cap * (1 - adjustment)``. The first and last column and row get
+       ``cap - reduce * (1 - adjustment)``. At 1.0 the part-covered GCells
+       therefore keep their full capacity. The trial's GCell grid on M7
+       (9 tracks a GCell) confirms this at ``u_part2``'s east edge, row 200.
+       Columns 300 (171.00 to 171.57 um) and 301 are fully blocked, and
+       columns 299 and 302 read the same as their neighbours. M7 resources
+       fell from 1,428,617 (``ntrial.log``) to 1,397,927. The band that is
+       really closed is about 1.14 um an edge, not 2 um: 171.00 to 172.14 um
+       at ``u_part2``'s east edge and 180.69 to 181.83 um at ``u_part3``'s
+       west edge. Because 0.57 um is less than 1 um, the column that
+       straddles an edge is always closed.
+     - Say in the comment that the whole GCell columns within 1 um are
+       closed. No change to the code.
+   * - L18
+     - The partitions' corners
+     - The rectangle's first and last rows straddle the partition's south
+       and north edges, so by L17 they stay open. In the trial, row 282 at
+       columns 300 and 301 reads 2 and 1 of 9, and row 531 reads 1, against
+       9 of 9 in rows 283 and 530. Two nets placed M6 to M7 vias there,
+       0.126 um east of ``u_part2``'s east edge: ``net6430`` at
+       (171.600, 302.928) by the north-east corner, and ``net7815`` at
+       (171.600, 161.040) and (171.600, 161.360) by the south-east corner.
+       Both routed with no marker.
+     - Minor. Extend the rectangle 1 um past the partition's south and
+       north edges (``y0 - 1``, ``y1 + 1``) so that the corner rows are
+       closed too.
+   * - L19
+     - The M7 routes that the plan needs: the buses over the north
+       partitions, and the crossings of the north and south edges
+     - Trial ``5_route.odb`` has 1,842.8 um of M7 on 13 nets over
+       ``u_part2`` (x 108.2 to 144.7 um) and 425.3 um on 3 nets over
+       ``u_part3`` (x 182.16 to 226.38 um). Every one crosses both the
+       partition's south and north edges. Global routing ended with no
+       overflow and used 1.75% of M7. Inside the north partitions the
+       closure takes 0.47 and 0.62 um, about 7 and 10 of the roughly 1,900
+       free tracks of each. In the 9.73 um centre channel it takes 1.18 um
+       (about 18 of 152 tracks). At y 232 um the channel carries 75 M7
+       wires on the remaining 8.55 um, about 60% of its open tracks, from
+       x 172.176 to 180.688 um.
+     - None needed. The centre channel's M7 is the limited resource if the
+       buses grow.
+   * - L20
+     - Partition pin access on the east and west edges (LEF in
+       ``build/flow/views``, the same as the trial's apart from comments)
+     - 202 signal pins and ``clk`` are on M5 at the north edge, and 26 are
+       on M5 at the south edge. The 8 scan pins are on M4 at the master's
+       east (inner) edge, y 69.79 to 70.01 um. ``VDD_SW`` and ``VSS`` are 26
+       M6 straps each, from x 1.08 to 160.65 um. No pin is on the west edge.
+       The closure acts on M7 only. The scan pins leave the partition on M4,
+       and the M7 landings on the M6 straps lie at least 1.08 um inside the
+       edge, beyond the closed band. The trial has 40 M4 to M5 vias within
+       1 um of ``u_part2``'s east edge and 146 within 1 um of ``u_part3``'s
+       west edge, with no marker.
+     - None needed.
+   * - L21
+     - Whether the north and south edges are exposed to the same fault
+     - M7 is open over the partitions, so these rows keep M7 open where they
+       straddle an edge. The sliver outside the partition is 0.126 um at the
+       south partitions' north edge (row 265), 0.492 um at the north
+       partitions' south edge, 0.258 um at their north edge and 0.054 um at
+       the south ring. The 0.126 um sliver is close to the 0.096 um sliver
+       that failed at ``u_part2``'s east edge. In the trial no M6 to M7 via
+       within a partition's x range lies in a straddling row. The nearest
+       are 0.266 um north of ``u_part2``'s north edge (``net6117``,
+       ``net6055``) and 0.512 um south of its south edge. M7 over the south
+       partitions carries one net, and there is no marker. The exposure is
+       real but has not been seen. A band like Change 1's at y 161.232 or
+       302.982 um would cut the buses of L19.
+     - None now. If markers appear, close M7 only along the south
+       partitions' north edges, which no bus crosses on M7.
+   * - L22
+     - Whether the node's ECO sees the setting
+     - ``eco.tcl`` sources ``grt_pre.tcl`` after ``load_design`` and before
+       ``global_route -start_incremental``. In the source, the incremental
+       router applies region adjustments when it builds its grid. The node
+       build's ECO log (``logs/asap7/steq_node/eco/6_eco.log``) prints
+       FLW-0987 for all four partitions, reroutes 587 nets and ends detailed
+       routing with no violation (827, 75, 69, then 0). That build's base
+       route also ended with no marker, after 7 passes. The trial's own ECO
+       (``ntrial_eco.log``) was terminated and gives no evidence.
+     - None needed.
+   * - L23
+     - The MY copies
+     - The script closes both ``xMin`` and ``xMax`` of each instance's box,
+       so orientation does not matter. ``u_part1`` and ``u_part3`` have
+       their inner edge at x 181.206 um, where GCell columns 317 and 318
+       read 8 of 8 and 9 of 9.
+     - None needed.
+   * - L24
+     - SRAM clock depth, and the long wire on the parent net
+     - Each buffer is at the leaves' depth. From FLW-0931 in ``4_1_cts.log``,
+       the sample buffer (18.0 um) and ring 0 (42.8 um) both take the input
+       net of ``clkbuf_leaf_603_clk``. That net's driver,
+       ``clkbuf_6_0__f_clk``, now has 9 loads. On the routed base at TT,
+       ``clkbuf_sram_2/A`` reads 47.0 ps of slew, and that net's six
+       register leaves read 24.3 to 39.6 ps at their inputs, against 19.2 to
+       22.0 ps on ``clkbuf_6_1__f_clk``. A what-if on ``eco/6_final.odb``
+       (placement estimates, TT) took the two SRAM buffers off that net. The
+       six leaves' input slews then fell from 26.0 to 42.1 ps to 19.4 to
+       23.9 ps, and they were clocked 1.5 to 6.8 ps earlier. 54 registers
+       sit under those leaves, and none has a net to a partition port. At FF
+       ``clkbuf_sram_2/A`` has the worst input slew of any clock buffer,
+       45.6 ps.
+     - Minor. The tree can stand as it is. A cleaner fix would give ring 0 a
+       branch from the level above, or choose the parent net by its driver's
+       place rather than the leaf's.
+   * - L25
+     - SRAM clock latency against the registers
+     - On the routed base at TT, the 6,814 register clock pins read 177.7 to
+       203.1 ps (mean 186.1). The SRAM clock pins read 191.1 to 215.0 ps:
+       the sample buffer 214.8, ring 0 214.9, power 200.3, ring 1 199.1 and
+       the tap memories 196.8 and 191.1. The first two run 29 ps after the
+       register mean. Two things add up: the wire on the parent net (13 to
+       14 ps) and the buffer driving the SRAM's 25 fF clock pin (32 to 38 ps
+       from A to the pin, against about 18 ps for a leaf). At SS the SRAMs
+       read 258.3 to 285.7 ps (ECO).
+     - None needed. See L26 for the slack.
+   * - L26
+     - Hold and setup at the SRAM pins (ECO database)
+     - Hold into the SRAMs is worst at FF: 9.73 ps at
+       ``u_norm.u_power.u_macro/addr_in[0]`` from ``bist_addr_q[0]``, whose
+       clock is 32 ps ahead of the SRAM's. Hold is 33.7 ps at TT and 74.0 ps
+       at SS. Setup into the SRAMs is at least 137.0 ps at SS. From the
+       SRAMs, setup is at least 133.3 ps (ring 0 to
+       ``u_feed.spectrum_next[3][15]``) and hold at least 181.9 ps. The
+       partition's worst setup at SS, -1.54 ps at
+       ``u_rotate_2.first_positive[31]``, is launched under
+       ``clkbuf_6_23__f_clk`` and has nothing to do with this change.
+     - None needed. Sign-off's derated hold at FF into the SRAMs is the
+       figure to watch.
+   * - L27
+     - Where the buffers stand after legalization
+     - All six BUFx12 are PLACED across their strap, centred within 6 nm of
+       x 23.172, 12.372, 44.772 (twice), 71.772 and 93.372 um. Four stand on
+       their pin's row. ``clkbuf_sram_4`` and ``clkbuf_sram_5`` (the tap
+       memories, pin y 84.672 to 84.696 um in the row from 84.51 um) stand
+       one row higher, at 84.78 um. The script sets the pin's centre y
+       rather than a row origin, and legalization took the next row.
+     - Minor. Snap y to the origin of the pin's row. Either way the buffer
+       stays on its strap.
+   * - L28
+     - Whether an SRAM could find no strap (FLW-0932)
+     - In ``4_1_cts.odb``, 30 ``VDD`` M5 straps run the full core height at
+       a 5.4 um pitch (x 1.572 to 158.172 um). Each clock pin has 16 to 18
+       qualifying straps, the nearest 1.4 to 5.4 um away. Each pin channel
+       has 6 um clear of halos, more than the pitch, so every channel holds
+       a strap. The test looks only at a strap's centre and allows a strap
+       beyond a macro, so a nearer strap across an SRAM could be chosen.
+       That does not happen in this floorplan.
+     - None needed.
+   * - L29
+     - What sign-off's clocks check can see
+     - On the ECO database at TT, the worst clock-pin slew is 22.0 ps (tap
+       memory 0's SRAM). The worst clock-buffer input is 52.7 ps at
+       ``clkbuf_0_clk/A``, the root behind the SDC's BUFx4 driver, and
+       ``clkbuf_sram_2/A`` reads 47.0 ps. All are under 60 ps. No port
+       register is under the leaves whose clock moved (L24).
+     - None needed.
+
+Not checked
+~~~~~~~~~~~
+
+* The marker locations of the 33-marker trial. The later run overwrote
+  ``5_route_drc.rpt``, and only the count in ``ntrial.log`` remains.
+* The source of the installed OpenROAD (26Q2). We read the public source,
+  and only the trial's GCell data confirms that the tool behaves the same
+  way.
+* Sign-off on either change (clocks, slack, ir, drc), the drop at the new
+  buffer places, OCV derates, the test modes, and the node's timing with the
+  new partition.
+* The what-if in L24 was run at TT on placement estimates only. The node's
+  GCell data was read only from the trial, not from the node build.

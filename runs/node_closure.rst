@@ -122,6 +122,10 @@ Both flat misses start at ``scan_in[0]`` and end at ``u_part0``'s first
 chain flop (``sample_data_q[7]``). The flat sessions don't read
 ``flow/sdc/node_scan_ports.sdc``, which takes the scan ports out of func
 and mbist in sign-off, so the setup figure is on a path that sign-off does
-not time. The hold miss shows in shift mode too. The partition's scan
-shift, four-state, the targets and the top drop were not run on this
-build.
+not time. The hold miss shows in shift mode too. Then::
+
+    scan_shift: part PASS, 4 chains, 1703 to 1704 flops, 1960 cycles
+    four_state: PASS, control outputs known after reset in 5 of 5 scenarios
+
+The targets (``scripts/check_targets.sh``), the top drop
+(``scripts/top_drop.sh``) and ``make views`` were not run on this build.
