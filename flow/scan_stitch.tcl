@@ -223,6 +223,24 @@ dict for {chain members} $order {
     [$gate findITerm B] connect $test_mode
     set net [odb::dbNet_create $block scan_out_gated_$chain]
     [$gate findITerm Y] connect $net
+    # Port buffer
+    # Where the tie drove the port itself, the gate would drive it now: a
+    # buffer of its own goes between them, placed at the port, as the
+    # flow's port buffers are (run node_closure: port_buffers failed on
+    # scan_out[16] and scan_out[17] without it).
+    if {$buffer_input eq "NULL"} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+      set core [$block getCoreArea]
+      set width [[$buffer getMaster] getWidth]
+      set height [[$buffer getMaster] getHeight]
+      set buffer_x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+      set buffer_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block scan_out_port_$chain]
+      [$buffer findITerm Y] connect $net
+    }
   }
   if {$buffer_input eq "NULL"} {
     $port disconnect

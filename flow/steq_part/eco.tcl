@@ -69,7 +69,7 @@ repair_design
 # its nets are then longer than repair assumed: in run part_sram_leaf a
 # clone on the FFT's rotator select took the partition from -3.4 ps before
 # the ECO to -27.4 ps after it.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # New and resized cells
