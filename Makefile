@@ -77,9 +77,12 @@ signoff: eco-part part-views eco-node power-sources
 	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) own-checks || status=1; \
 	  $(MAKE) views || status=1; exit $$status
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-runs:
-	signoff run signoff/steq_part.toml --out $(SIGNOFF_RUNS)/steq_part 2>&1 | tee build/signoff_part.log || true
-	signoff run signoff/steq_node.toml --out $(SIGNOFF_RUNS)/steq_node 2>&1 | tee build/signoff_node.log || true
+	signoff run signoff/steq_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/steq_part 2>&1 | tee build/signoff_part.log || true
+	signoff run signoff/steq_node.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/steq_node 2>&1 | tee build/signoff_node.log || true
 	grep -q '^SIGNOFF PASS' build/signoff_part.log && grep -q '^SIGNOFF PASS' build/signoff_node.log
 
 own-checks:
