@@ -63,6 +63,54 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 992 "[$bterm getName] buffered by [$buffer getName]"
 }
 global_connect
+
+# Late clock at short endpoints
+# The last setup miss sits on skew between two leaves of the tree: in run
+# part_closure2 u_rotate_2.first_positive[31] was clocked 39 ps before the
+# register that launches its path and missed by 2.6 ps, with 81 ps of hold
+# at FF and 600 ps of setup on what it launches. Sizing on a routed database
+# gains nothing there. A register short of 5 ps of setup gets a buffer in
+# front of its clock pin, where its hold and the paths it launches both keep
+# 50 ps. Hold at its scan input is repaired below with the rest.
+set short {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max 5 -sort_by_slack] {
+  lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+set late_clocks {}
+foreach end $short {
+  lassign $end endpoint setup
+  if {[get_property $endpoint lib_pin_name] ne "D"} continue
+  set cell [get_cells -of_objects $endpoint]
+  set clock_pin {}
+  set output_pin {}
+  foreach pin [get_pins -of_objects $cell] {
+    switch [get_property $pin lib_pin_name] {
+      CLK { set clock_pin $pin }
+      QN { set output_pin $pin }
+    }
+  }
+  if {$clock_pin eq {} || $output_pin eq {}} continue
+  set register [get_full_name $cell]
+  set figures [format "setup %.1f ps, hold %.1f ps, launched paths %.1f ps" $setup \
+    [get_property $endpoint slack_min] [get_property $output_pin slack_max]]
+  if {[get_property $endpoint slack_min] < 50 || [get_property $output_pin slack_max] < 50} {
+    utl::info FLW 994 "$register: $figures, clock left as it is"
+    continue
+  }
+  lappend late_clocks [list $register $clock_pin [sta::sta_to_db_inst $cell] $figures]
+}
+set skew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach late $late_clocks {
+  lassign $late register clock_pin inst figures
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+    -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  utl::info FLW 995 "$register: $figures, clock delayed by clkbuf_skew_$skew_buffers"
+  incr skew_buffers
+}
+
 repair_design
 # Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
 # or buffer is legalized among locked cells, wherever a site is free, and
