@@ -212,6 +212,60 @@ report_clock_latency -clock clk
 set ::clock_tree_built 1
 source $::env(NODE_SDC)
 
+# Registers on the trunk
+# The tree builder leaves a few registers on its level-5 nets, or behind the
+# wire buffers that its own net repair puts on them, at the end of up to
+# 90 um of trunk: sample_data_late[4] read 102 ps of clock slew at TT in run
+# node_closure, against 60 ps. Each such register moves to the nearest leaf.
+proc clock_trunk {net} {
+  if {[string match clknet_*_clk [$net getName]] && ![string match *leaf* [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(wire|max_length)} [[$iterm getInst] getName]]} {
+      set input [[$iterm getInst] findITerm A]
+      return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [string match clknet_*_clk [[$input getNet] getName]]}]
+    }
+  }
+  return 0
+}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![clock_trunk $net]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach leaf $leaf_buffers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq {} || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest getFirstOutput] getNet]
+    utl::info FLW 956 "[$inst getName] moved from [$net getName] to [$nearest getName]"
+    incr moved
+  }
+}
+utl::info FLW 957 "$moved registers moved from the trunk to a leaf"
+
+# Port registers near their mean arrival
+# Twice, since each pass moves the mean
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] port_clocks.tcl]
+}
+
 # Timing repair
 estimate_parasitics -placement
 repair_timing_helper

@@ -62,7 +62,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
+
+# Port registers near their mean arrival, on the extracted parasitics
+source [file join [file dirname [info script]] port_clocks.tcl]
+
+# Repair buffers that land over a partition are moved off it at once, and
+# repair runs again on what the move left: in run node_closure2 a BUFx2
+# meant for a point over u_part3 stood 120 um of wire from u_part1's
+# tap_wr_antenna[1] after legalization, which then read 292 ps of slew
+# against 150 ps.
 repair_design -slew_margin 10 -cap_margin 10
+node_off_partitions
+repair_design -slew_margin 10 -cap_margin 10
+node_off_partitions
 # Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
 # or buffer is legalized among locked cells, wherever a site is free, and
 # its nets are then longer than repair assumed: in run part_sram_leaf a
@@ -95,8 +107,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Their nets, and the marked ones, are routed again
-set nets $marked
+# Their nets, the marked ones and the clock nets of moved port registers
+# are routed again
+set nets [dict merge $marked $::port_clock_nets]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
