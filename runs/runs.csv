@@ -47,3 +47,4 @@ part_sram_leaf_signoff,steq_part,signoff,-27.4,-34.3,8.7,,0,22925,49199,full sig
 part_closure,steq_part,eco,-1.5,-1.5,8.3,0,0,22925,49199,SRAM clock buffers on their row's M5 strap; ECO without clones: 390 cells and 756 nets; sign-off 28 pass incl. clocks ir rtl; slack -1.5 ps on one endpoint; drop 0.33% VDD and 0.37% VSS; 50.31 mW
 node_closure_trial,steq_node,detailed_route,,,,0,33,,,partition views from a globally routed partition; 33 shorts at u_part2's east edge after six passes from via stacks in GCells straddling the edge; with M7 closed within 1 um of the east and west edges: 0
 node_closure,steq_node,signoff,2.4,,0.9,0,0,124340,16728,after its ECO: 23 pass incl. routing slack drc lvs rtl gatesim mutants; clocks fail (port skew 62 ps; one clock pin 102 ps at TT); electrical 2 slew pins and 2 scan_out ports unbuffered; ir VDD 2.14% VSS 1.20%; levels and record fail
+part_closure2,steq_part,signoff,15.0,0,8.3,0,0,22925,49199,ECO delays the clock of two registers short of 5 ps of setup (first_positive[31] clocked 39 ps before its launch); flow -2.60 -> +2.18 ps; sign-off 28 pass and slack fails only on its stale pending row; drop 0.37%; 50.31 mW
