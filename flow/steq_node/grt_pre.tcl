@@ -36,10 +36,10 @@ set_global_routing_layer_adjustment M8 1.0
 # the part-covered first and last ones at full capacity, so what is closed
 # is the whole GCell columns within 1 um of the edge, about 1.14 um, and
 # the column that straddles the edge is always among them. The rectangle
-# reaches 1 um past the partition's south and north edges, so that the
-# GCell rows straddling its corners are closed as well: without that, two
-# nets of the trial placed M6 to M7 vias 0.126 um from u_part2's east edge
-# at its corners, though with no marker.
+# stops at the partition's south and north edges. Taken 1 um past them, so
+# that the GCell rows straddling the corners close too, it left a net from
+# the centre channel with 2 overflows inside u_part2's east edge on the
+# placement of run node_closure3, and none without.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "steq_part"} continue
@@ -48,7 +48,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set y1 [expr {double([$box yMax]) / $dbu}]
   foreach edge [list [$box xMin] [$box xMax]] {
     set x [expr {double($edge) / $dbu}]
-    set_global_routing_region_adjustment [list [expr {$x - 1.0}] [expr {$y0 - 1.0}] [expr {$x + 1.0}] [expr {$y1 + 1.0}]] -layer M7 -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$x - 1.0}] $y0 [expr {$x + 1.0}] $y1] -layer M7 -adjustment 1.0
   }
   utl::info FLW 987 "M7 closed within 1 um of [$inst getName]'s east and west edges"
 }
+

@@ -10,8 +10,10 @@
 # bridges cross the channels on M8 and M9 above the always-on straps, which
 # run along the channels. The top grid leaves a short VDD stub across the
 # channel on each such track, which reaches no bump and no other VDD strap on
-# its own layer. The stub and its vias give way to the bridge. A bridge that
-# would meet anything else is left out. The partitions' grid gets no pins
+# its own layer. The stub and its vias give way to the bridge, except on
+# every fourth track across the centre channel, where they are the channel's
+# only ties from M9 down to its M7 VDD strap. A bridge that would meet
+# anything else is left out. The partitions' grid gets no pins
 # from pdngen, so every VDD_SW strap on M9 becomes one, as the top grid's are
 # for VDD and VSS.
 
@@ -99,6 +101,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 984 "$added VDD straps on M9 across the partitions"
 
+# VDD_SW tracks across the centre channel, south to north, and the channel's
+# middle
+set switched_tracks [lsort -integer [lmap track [dict keys [strap_lines [$block findNet VDD_SW] \
+  [$tech findLayer M8] 1]] {lindex $track 0}]]
+set channel_middle [expr {([[[$block findInst u_part0] getBBox] xMax] + [[[$block findInst u_part1] getBBox] xMin]) / 2}]
+set tied 0
+
 foreach net_name {VSS VDD_SW VDD} {
   set net [$block findNet $net_name]
   set joins [odb::dbSWire_create $net ROUTED]
@@ -122,6 +131,17 @@ foreach net_name {VSS VDD_SW VDD} {
           set gap [list $low $from $high $to]
         }
         lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+
+        # VDD ties in the centre channel
+        # The VDD stub on a VDD_SW track across the centre channel carries
+        # the only vias from the channel's M9 VDD strap down to its M7 VDD
+        # strap. Every fourth such track keeps its stub and gets no bridge,
+        # else the channel's M7 is fed from its two ends only.
+        if {$net_name eq "VDD_SW" && $horizontal && $gap_x0 < $channel_middle && $gap_x1 > $channel_middle
+            && [lsearch -exact $switched_tracks $low] % 4 == 0} {
+          incr tied
+          continue
+        }
 
         # What stands in the gap: only a VDD stub inside it, with its vias,
         # may give way
@@ -150,9 +170,61 @@ foreach net_name {VSS VDD_SW VDD} {
       }
     }
   }
+  if {$net_name eq "VDD_SW"} {
+    utl::info FLW 977 "$tied VDD_SW tracks across the centre channel keep their VDD ties"
+  }
   utl::info FLW 980 "$joined gaps in the $net_name straps filled, $removed VDD shapes removed from them,\
     $blocked left open"
 }
+
+# VDD on M9 in the centre channel
+# The channel's VDD strap is joined to the VDD strap over the west partitions
+# beside it, 1.28 um away, into one strap of 5.28 um over the whole height.
+# That doubles the M9 that feeds the channel's ties. The gap holds no other
+# net, so spacing to the VSS straps either side stays as pdngen drew it.
+set supply [$block findNet VDD]
+set m9 [$tech findLayer M9]
+set west_edge [[[$block findInst u_part0] getBBox] xMax]
+set east_edge [[[$block findInst u_part1] getBBox] xMin]
+set lines [strap_lines $supply $m9 0]
+set channel_track ""
+set longest 0
+dict for {track pieces} $lines {
+  lassign $track low high
+  if {$low < $west_edge || $high > $east_edge} continue
+  set length [tcl::mathop::+ 0 {*}[lmap piece $pieces {expr {[lindex $piece 1] - [lindex $piece 0]}}]]
+  if {$length > $longest} {
+    set longest $length
+    set channel_track $track
+  }
+}
+if {$channel_track eq ""} {
+  utl::error FLW 976 "no VDD strap on M9 in the centre channel"
+}
+lassign $channel_track channel_low channel_high
+set neighbour ""
+foreach track [dict keys $lines] {
+  lassign $track low high
+  if {$high < $channel_low && ($neighbour eq "" || $high > [lindex $neighbour 1])} {
+    set neighbour $track
+  }
+}
+set fill_low [lindex $neighbour 1]
+if {$neighbour eq "" || $channel_low - $fill_low > 1.5 * $dbu} {
+  utl::error FLW 975 "no VDD strap on M9 within 1.5 um west of the centre channel's"
+}
+set pieces [dict get $lines $channel_track]
+set bottom [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
+set top [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 1}]]
+foreach other [other_boxes $supply $m9] {
+  lassign $other - other_name via x0 y0 x1 y1
+  if {$x1 > $fill_low && $x0 < $channel_low && $y1 > $bottom && $y0 < $top} {
+    utl::error FLW 974 "$other_name on M9 between the centre channel's VDD straps"
+  }
+}
+odb::dbSBox_create [odb::dbSWire_create $supply ROUTED] $m9 $fill_low $bottom $channel_low $top STRIPE
+utl::info FLW 969 "VDD straps on M9 joined from [expr {double($fill_low) / $dbu}] to\
+  [expr {double($channel_low) / $dbu}] um"
 
 # VDD pins
 # The top grid's M9 straps are the pins of VDD, and pdngen made them one pin
