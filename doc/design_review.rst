@@ -710,3 +710,16 @@ Not checked
   new partition.
 * The what-if in L24 was run at TT on placement estimates only. The node's
   GCell data was read only from the trial, not from the node build.
+
+Applied afterwards
+~~~~~~~~~~~~~~~~~~
+
+The comment correction of L17 is in ``flow/steq_node/grt_pre.tcl``. The
+fix proposed in L18 was built once (run ``node_closure3``) and taken back.
+On that build's placement global routing ended with 2 overflows, on M6 in
+two GCells inside ``u_part2``'s east edge at y 172.7 to 173.3 um, on a net
+from the centre channel. The same placement with the rectangles ending at
+the partition's north and south edges routed with none, in a trial of
+global routing alone from the same ``4_cts.odb``. The corner exposure of
+L18 stays as described there, and the routed designs are checked for
+markers. L24 and L27 were not applied.
