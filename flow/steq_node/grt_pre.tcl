@@ -33,9 +33,12 @@ set_global_routing_layer_adjustment M8 1.0
 # trial of run node_closure, most at u_part2's east edge). With M7 closed
 # within 1 um of those edges the same trial routed without a marker.
 # The router closes only the GCells wholly inside the rectangle and leaves
-# the part-covered first and last ones at full capacity, so what is closed
-# is the whole GCell columns within 1 um of the edge, about 1.14 um, and
-# the column that straddles the edge is always among them. The rectangle
+# the part-covered first and last ones at full capacity. Within 1 um of the
+# edge that closed two 0.57 um columns an edge, and the centre channel's
+# M7 then ran out between the partitions: global routing left 2 overflows
+# in runs node_closure3 and node_closure4, nets stepping sideways into
+# u_part2 to reach its open M7. Within 0.6 um only the column that
+# straddles the edge is closed, which is the one that held the via stacks. The rectangle
 # stops at the partition's south and north edges. Taken 1 um past them, so
 # that the GCell rows straddling the corners close too, it left a net from
 # the centre channel with 2 overflows inside u_part2's east edge on the
@@ -48,8 +51,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set y1 [expr {double([$box yMax]) / $dbu}]
   foreach edge [list [$box xMin] [$box xMax]] {
     set x [expr {double($edge) / $dbu}]
-    set_global_routing_region_adjustment [list [expr {$x - 1.0}] $y0 [expr {$x + 1.0}] $y1] -layer M7 -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$x - 0.6}] $y0 [expr {$x + 0.6}] $y1] -layer M7 -adjustment 1.0
   }
-  utl::info FLW 987 "M7 closed within 1 um of [$inst getName]'s east and west edges"
+  utl::info FLW 987 "M7 closed within 0.6 um of [$inst getName]'s east and west edges"
 }
+
 
