@@ -715,11 +715,88 @@ Applied afterwards
 ~~~~~~~~~~~~~~~~~~
 
 The comment correction of L17 is in ``flow/steq_node/grt_pre.tcl``. The
-fix proposed in L18 was built once (run ``node_closure3``) and taken back.
-On that build's placement global routing ended with 2 overflows, on M6 in
-two GCells inside ``u_part2``'s east edge at y 172.7 to 173.3 um, on a net
-from the centre channel. The same placement with the rectangles ending at
-the partition's north and south edges routed with none, in a trial of
-global routing alone from the same ``4_cts.odb``. The corner exposure of
-L18 stays as described there, and the routed designs are checked for
-markers. L24 and L27 were not applied.
+fix proposed in L18 was built once (run ``node_closure3``), which stopped in
+global routing with 2 overflows on M6 inside ``u_part2``'s east edge, and
+it was taken back. G6 below shows that the overflows came from the width of
+the closure and not from L18. The corner exposure of L18 stays as
+described there (G7), and the routed designs are checked for markers. L24 and L27 were not applied.
+
+Review of the centre-channel VDD ties and the narrower M7 closure
+-----------------------------------------------------------------
+
+The change keeps the ``VDD`` stub, with its vias, on every fourth ``VDD_SW``
+M8 track across the centre channel in place of the bridge, joins the
+channel's M9 ``VDD`` strap to its west neighbour, and closes M7 only in the
+GCell column that straddles each partition edge. The review worked through
+the floorplan, placed, clock-tree and failed global-route databases of the
+build made with the ties and the 1 um closure (run ``node_closure4``),
+without the author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 51 22
+
+   * - id
+     - case
+     - finding
+     - fix
+   * - G1
+     - Ties left in the floorplan
+     - FLW-0977 reports 14. The kept stubs stand at y 11.4 to 284.1 um, 7 in
+       each half, each with a V7 array (126 cuts) onto the M7 ``VDD`` strap
+       and a V8 array (216 cuts) onto the M9 strap. The largest gap between
+       ties along the M7 strap is 20.24 um.
+     - None needed.
+   * - G2
+     - How the ties are counted
+     - The count runs over all 56 ``VDD_SW`` M8 tracks of the die. Two of
+       the 14 (y 223.5 and 263.9 um) fall on tracks whose stub lies 80 nm
+       off the ``VDD_SW`` track and never had a bridge, so 12 ties are new.
+       No electrical effect.
+     - Minor. Count only bridged tracks, or say so in the message.
+   * - G3
+     - Spacing of the kept stubs and the joined strap
+     - A spacing script over M7 to M9 and the V7 and V8 cuts found no pair
+       of different nets closer than 1 um in x 160 to 192 um. The stubs lie
+       1.12 and 1.20 um from the ``VSS`` bridges, the 5.28 um strap 1.12 um
+       from ``VSS`` on both sides, against 1.0 um. A join widened on purpose
+       gave 70 failures.
+     - None needed.
+   * - G4
+     - ``VDD_SW`` still one net, and shorts
+     - A union-find over the M5 to M9 supply shapes and vias found
+       ``VDD_SW`` in one group with 38 bridges across the centre channel
+       (two groups with none), every one of its 288 source points on its
+       M9, and no shape of one supply touching another (a planted box was
+       found).
+     - None needed.
+   * - G5
+     - Drop with and without the ties on this build
+     - The study's analysis on this build's ``3_place.odb``, with the change
+       taken out in Tcl, read 12.11 mV without and 9.23 mV with it in the
+       south half of the channel (-24%), and 11.55 to 9.65 mV in the north.
+     - None needed.
+   * - G6
+     - Global routing with the 1 um closure
+     - The build stopped with 2 overflows on M6 inside ``u_part2``'s east
+       edge. A global-route trial on the same ``4_cts.odb`` reproduced them
+       with and without the 1 um corner extension, and found none with the
+       0.6 um closure. The extension was therefore not the cause, and the
+       comment that says so is wrong.
+     - Fault in the comment. Corrected.
+   * - G7
+     - Via stacks at the corners with the 0.6 um closure
+     - In the trial's guides, 4 nets go from M7 to M6 in the GCell at
+       ``u_part2``'s south-east corner (x 171.0 to 171.57 um, y 161.31 to
+       161.88 um), where 0.096 um lies outside the partition, and 2 at
+       ``u_part3``'s south-west corner. With the 0.6 um closure reaching
+       1 um past the north and south edges there were none, and no
+       overflow, on that one placement.
+     - Minor. The routed node is checked for markers. The corner
+       extension with the 0.6 um closure is the candidate if markers
+       appear there.
+
+Not checked: detailed routing of the changed grid and of the corner GCells,
+the ``VDD_SW`` drop with 12 fewer bridges, sign-off's drop (the build under
+review stopped at global routing), cut rules beyond same-layer cut spacing,
+and M1 to M4.

@@ -132,7 +132,58 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion -conges
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set eco_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-detailed_route -output_drc $eco_report -verbose 1
+
+# Pins without an access point
+# detailed_route can stop with DRT-1231 on a pin that the ECO did not touch,
+# where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
+# node_closure4). The wires of every net within 3 um of that cell are then
+# destroyed too, and routing starts again.
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $eco_report -verbose 1} message]} {
+    break
+  }
+  # The pin's name is in the log, not in the error's message
+  set inst_name {}
+  set log_file [file join $::env(LOG_DIR) 6_eco.tmp.log]
+  if {![file exists $log_file]} {
+    set log_file [file join $::env(LOG_DIR) 6_eco.log]
+  }
+  if {[string match *DRT-1231* $message] && [file exists $log_file]} {
+    set stream [open $log_file]
+    foreach line [split [read $stream] "\n"] {
+      regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> inst_name
+    }
+    close $stream
+  }
+  if {$inst_name eq {}} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set box [$inst getBBox]
+  set crowded {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set crowded [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it routed again"
+  global_route -start_incremental
+  destroy_wires $crowded
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+}
+if {$attempt == 4} {
+  utl::error FLW 997 "detailed routing still finds pins without access after 4 attempts"
+}
 
 # A second pass for nets that still have a violation
 set marked [violating_nets $eco_report]

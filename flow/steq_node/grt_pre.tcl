@@ -38,11 +38,11 @@ set_global_routing_layer_adjustment M8 1.0
 # M7 then ran out between the partitions: global routing left 2 overflows
 # in runs node_closure3 and node_closure4, nets stepping sideways into
 # u_part2 to reach its open M7. Within 0.6 um only the column that
-# straddles the edge is closed, which is the one that held the via stacks. The rectangle
-# stops at the partition's south and north edges. Taken 1 um past them, so
-# that the GCell rows straddling the corners close too, it left a net from
-# the centre channel with 2 overflows inside u_part2's east edge on the
-# placement of run node_closure3, and none without.
+# straddles the edge is closed, which is the one that held the via stacks.
+# The rectangle stops at the partition's south and north edges. Taken 1 um
+# past them, it made no difference to those overflows in a trial on the
+# same placement, though it kept M6 to M7 vias out of the GCells at the
+# south-east and south-west corners of the north partitions.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "steq_part"} continue
