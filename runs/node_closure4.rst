@@ -69,3 +69,54 @@ The floorplan carries the centre-channel ``VDD`` ties of
 ``ir_channel_ties.rst`` (FLW-0977, 14 tracks, FLW-0969, join from 171.196
 to 172.476 um). The bump sources written from it equal the committed ones
 (``make power-sources``).
+
+Sign-off before the ECO
+-----------------------
+
+The ECO ran again after the access retry was added, and a change to a
+comment in ``grt_pre.tcl`` made that make run start again from global
+routing. While it ran, sign-off's timing and layout checks were run on the
+routed node before its ECO (``signoff run signoff/steq_node.toml --only
+ir,clocks,electrical,slack -j 6``)::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row steq_node:electrical: remove the row
+    FAIL  slack        57 of 63 items passed
+          fail hold/func/FF: -0.012601 ns (at least 0), psum_in_valid to u_comb.in_valid$_DFF_P_/D; 14 of 8713 endpoints miss
+    FAIL  clocks       24 of 25 items passed
+          fail pending/*: nothing fails under the pending row steq_node:clocks: remove the row
+    OPEN  ir           1 of 3 items passed
+          fail drop/VDD: 2.026 % (at most 1.9), 14.2 mV at clkbuf_5_10_0_clk (178.632, 108.27)
+          fail drop/VSS: 2.5644 % (at most 1.9), 18 mV at u_part1 (262.071, 78.837)
+    figures: period_ns=0.941 setup_slack_ns=0.004037 hold_slack_ns=-0.012601
+
+Clocks and electrical pass before the ECO. The hold misses at FF are the
+ECO's to repair, as in every build. The ``VDD`` drop fell from 2.14% to
+2.03%, far less than the 24% of the study, and is still over the top's
+1.9%. The ``VSS`` drop at the partitions' single load points rose from
+1.20% to 2.56%, although the ``VSS`` shapes of the floorplan are the same
+in number on every layer as in ``node_closure2`` (300 on M9, 491 on M8,
+116 on M7). Neither difference was analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``node_closure`` (after ECO)
+     - ``node_closure4`` (before ECO)
+   * - port skew, clock slew at TT
+     - 62 ps, 102 ps (fail)
+     - pass
+   * - electrical
+     - 2 slew pins, 2 ports unbuffered
+     - pass
+   * - drop ``VDD``, ``VSS``
+     - 2.14%, 1.20%
+     - 2.03%, 2.56%
+   * - setup, hold
+     - +2.4 ps, +0.9 ps
+     - +4.0 ps, -12.6 ps (no ECO yet)
+
+Not done on this build at the time of writing: the ECO, the full sign-off
+run after it, flat timing, the targets, the top drop, the netlist
+simulations and ``make views``.

@@ -48,3 +48,6 @@ part_closure,steq_part,eco,-1.5,-1.5,8.3,0,0,22925,49199,SRAM clock buffers on t
 node_closure_trial,steq_node,detailed_route,,,,0,33,,,partition views from a globally routed partition; 33 shorts at u_part2's east edge after six passes from via stacks in GCells straddling the edge; with M7 closed within 1 um of the east and west edges: 0
 node_closure,steq_node,signoff,2.4,,0.9,0,0,124340,16728,after its ECO: 23 pass incl. routing slack drc lvs rtl gatesim mutants; clocks fail (port skew 62 ps; one clock pin 102 ps at TT); electrical 2 slew pins and 2 scan_out ports unbuffered; ir VDD 2.14% VSS 1.20%; levels and record fail
 part_closure2,steq_part,signoff,15.0,0,8.3,0,0,22925,49199,ECO delays the clock of two registers short of 5 ps of setup (first_positive[31] clocked 39 ps before its launch); flow -2.60 -> +2.18 ps; sign-off 28 pass and slack fails only on its stale pending row; drop 0.37%; 50.31 mW
+node_closure2,steq_node,eco,,,,0,0,,,diagnosis build on the first part_closure2 views: port registers 405 to 486 ps after the tree; after the ECO's port-clock step 414 to 461 ps at SS; 4 registers on trunk nets with up to 77.6 ps clock slew at TT; ECO repair buffer moved off u_part3 left tap_wr_antenna[1] at 292 ps
+node_closure3,steq_node,global_route,,,,2,,,,trunk registers to leaves and port clocks after the tree; 1 um corner extension of the M7 closure; stopped with 2 overflows on M6 inside u_part2's east edge
+node_closure4,steq_node,detailed_route,,,,0,0,,,centre-channel VDD ties; M7 closed only in the straddling GCell column (2 overflows with two columns, none with one); 0 markers after 5 passes; first ECO stopped with DRT-1231 and was run again with the access retry
