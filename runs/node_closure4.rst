@@ -93,10 +93,13 @@ ir,clocks,electrical,slack -j 6``)::
 Clocks and electrical pass before the ECO. The hold misses at FF are the
 ECO's to repair, as in every build. The ``VDD`` drop fell from 2.14% to
 2.03%, far less than the 24% of the study, and is still over the top's
-1.9%. The ``VSS`` drop at the partitions' single load points rose from
-1.20% to 2.56%, although the ``VSS`` shapes of the floorplan are the same
-in number on every layer as in ``node_closure2`` (300 on M9, 491 on M8,
-116 on M7). Neither difference was analysed.
+1.9%. The ``VSS`` drop at the partitions' single load points reads 2.56%.
+The 1.20% of ``node_closure`` was read without the partitions' current:
+that run's power was 20.8 mW, against 222 mW here, and its ``VDD_SW`` read
+0.00%, because its partition run had failed. The ``VSS`` shapes of the
+floorplan are the same in number on every layer as in ``node_closure2``
+(300 on M9, 491 on M8, 116 on M7). Why ``VDD`` fell less than in the study
+was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +114,7 @@ in number on every layer as in ``node_closure2`` (300 on M9, 491 on M8,
      - 2 slew pins, 2 ports unbuffered
      - pass
    * - drop ``VDD``, ``VSS``
-     - 2.14%, 1.20%
+     - 2.14%, 1.20% (no partition current)
      - 2.03%, 2.56%
    * - setup, hold
      - +2.4 ps, +0.9 ps
