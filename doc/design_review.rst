@@ -761,7 +761,10 @@ without the author.
        1.12 and 1.20 um from the ``VSS`` bridges, the 5.28 um strap 1.12 um
        from ``VSS`` on both sides, against 1.0 um. A join widened on purpose
        gave 70 failures.
-     - None needed.
+     - None needed for spacing. The review did not check the maximum
+       width: the 5.28 um strap breaks M9.W.5 (at most 2 um), which the
+       sign-off of ``node_closure4`` found at 8 places. The join was taken
+       out.
    * - G4
      - ``VDD_SW`` still one net, and shorts
      - A union-find over the M5 to M9 supply shapes and vias found

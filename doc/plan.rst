@@ -575,9 +575,7 @@ read as cut off (finding L1 of the review table).
 In the centre channel those stubs, with their vias, are also what ties the
 channel's M9 ``VDD`` strap down to its M7 ``VDD`` strap. Every fourth track
 across the centre channel therefore keeps its stub and gets no bridge, which
-leaves a tie about every 20 um, and the channel's M9 ``VDD`` strap is joined
-to the ``VDD`` strap over the west partitions beside it into one strap of
-5.28 um. With every stub replaced, the south half of the channel hung on
+leaves a tie about every 20 um. With every stub replaced, the south half of the channel hung on
 146 um of M7 fed from its two ends (``runs/ir_channel_ties.rst``).
 
 IR drop

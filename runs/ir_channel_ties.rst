@@ -91,9 +91,12 @@ Change
 ``flow/steq_node/supplies_join.tcl`` keeps the ``VDD`` stub and its vias on
 every fourth ``VDD_SW`` M8 track across the centre channel, counted from
 the south, and draws no bridge there (14 ties, about every 20 um, and 38
-bridges in place of 50). It then joins the channel's M9 ``VDD`` strap to
+bridges in place of 50). It also joined the channel's M9 ``VDD`` strap to
 the ``VDD`` strap over the west partitions beside it, 1.28 um away, into
-one strap of 5.28 um. No M7 track is used. A spacing script over the
+one strap of 5.28 um, which breaks the deck's maximum M9 width of 2 um
+(M9.W.5, 8 markers in the sign-off of ``node_closure4``). The study checked
+spacing only. The join has been taken out again, and the ties alone gave
+9.03 mV in place of 8.50 mV in the table above. No M7 track is used. A spacing script over the
 supply metal of M7 to M9 between x 160 and 192 um passed on the change and
 failed, as it should, on a join widened on purpose to 0.596 um from
 ``VSS``. ``check_power_grid`` found all three nets connected.

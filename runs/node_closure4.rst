@@ -123,3 +123,63 @@ was not analysed.
 Not done on this build at the time of writing: the ECO, the full sign-off
 run after it, flat timing, the targets, the top drop, the netlist
 simulations and ``make views``.
+
+ECO
+---
+
+The ECO on the extracted parasitics read -6.85 ps of setup and -6.74 ps of
+hold before it, found the port registers within their window (407.3 to
+454.9 ps, mean 432.0 ps, no move), added 4 repair buffers (3 moved off the
+partitions, the second repair had nothing left) and 172 hold buffers, and
+routed 348 nets again. Detailed routing stopped with DRT-1231 on
+``u_store.buffer_addr[7]/SI`` as in the first run, and the retry rerouted
+the 198 nets within 3 um of that register. The detailed route that followed
+started over on the whole design (7,593 markers in its first pass) and
+stopped at 43, which the second pass on the 39 marked nets did not clear::
+
+    [ERROR DRT-1231] Pin u_store.buffer_addr\[7\]$_DFFE_PP_/SI does not have access point
+    [INFO FLW-0996] u_store.buffer_addr\[7\]$_DFFE_PP_ has a pin without access, 198 nets near it routed again
+    [INFO DRT-0199]   Number of violations = 43.
+    [INFO FLW-0994] 39 nets with violations after the ECO's routing, routed again
+
+The 43 markers (18 shorts, 22 spacing, 3 end-of-line keep-outs, mostly
+between an ECO buffer's net and a neighbour) lie between x 114.8 and
+239.6 um, over the whole height. The flow's final report after the ECO
+reads +4.73 ps of setup on its own extraction. The retry as written is not
+a fix: the first ECO of ``node_closure2`` routed with no marker and no
+DRT-1231, and the cause of the lost access point at that register was not
+found.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/steq_node.toml --record -j 10`` on the ECO's
+database, with the pending rows of clocks and electrical taken out after
+the run before the ECO::
+
+    FAIL  electrical   13 of 19 items passed
+          fail slew/func/SS: 2 pins over; worst u_part1/tap_wr_antenna[1] 0.2053 ns (at most 0.15),
+                             u_part0/tap_wr_antenna[1] 0.1594 ns (at most 0.15)
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       24 of 24 items passed
+    OPEN  ir           1 of 3 items passed
+          fail drop/VDD: 1.9964 % (at most 1.9), 14 mV at clkbuf_5_10_0_clk (178.632, 108.27)
+          fail drop/VSS: 2.5644 % (at most 1.9), 18 mV at u_part1 (262.071, 78.837)
+    PASS  routing      6 of 6 items passed
+    FAIL  drc          3 of 4 items passed
+          fail rule/M9.W.5: 8 of 'Max. width of M9 : 2000nm' at (171.84, 327.77) in steq_node, ...
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL steq_node (not signed off): 26 passed; failed: drc, electrical; open: ir
+
+Setup is +10.4 ps and hold +0.1 ps at worst, port skew 24.0 ps, clock
+slew 39.1 ps at TT, 222.0 mW on the workload. Sign-off's routing check
+passes, though the ECO's own router report kept 43 markers. The M9 markers
+are the 5.28 um joined ``VDD`` strap of the centre channel, which breaks the
+2 um maximum width. The join has been taken out of the flow since, and the
+node was not built again with that change. The slew at the two
+``tap_wr_antenna[1]`` pins passed before the ECO.
+
+Own checks on the final netlists: power-down, four-state, the UPF's names
+and scan shift at both levels pass. ``scripts/check_targets.sh`` fails on
+the cell count (238,442 against about 132,000) and the drop along the
+channel straps (1.970% against 1.9%).

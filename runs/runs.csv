@@ -51,3 +51,4 @@ part_closure2,steq_part,signoff,15.0,0,8.3,0,0,22925,49199,ECO delays the clock 
 node_closure2,steq_node,eco,,,,0,0,,,diagnosis build on the first part_closure2 views: port registers 405 to 486 ps after the tree; after the ECO's port-clock step 414 to 461 ps at SS; 4 registers on trunk nets with up to 77.6 ps clock slew at TT; ECO repair buffer moved off u_part3 left tap_wr_antenna[1] at 292 ps
 node_closure3,steq_node,global_route,,,,2,,,,trunk registers to leaves and port clocks after the tree; 1 um corner extension of the M7 closure; stopped with 2 overflows on M6 inside u_part2's east edge
 node_closure4,steq_node,detailed_route,,,,0,0,,,centre-channel VDD ties; M7 closed only in the straddling GCell column (2 overflows with two columns, none with one); 0 markers after 5 passes; first ECO stopped with DRT-1231 and was run again with the access retry
+node_closure4_signoff,steq_node,signoff,10.4,0,0.1,0,8,124340,22758,after its ECO: 26 pass incl. slack clocks routing lvs levels; electrical fails (tap_wr_antenna[1] 205 ps); drc fails M9.W.5 on the joined centre-channel VDD strap (join taken out since); ir VDD 2.00% VSS 2.56%; 222.0 mW

@@ -177,55 +177,6 @@ foreach net_name {VSS VDD_SW VDD} {
     $blocked left open"
 }
 
-# VDD on M9 in the centre channel
-# The channel's VDD strap is joined to the VDD strap over the west partitions
-# beside it, 1.28 um away, into one strap of 5.28 um over the whole height.
-# That doubles the M9 that feeds the channel's ties. The gap holds no other
-# net, so spacing to the VSS straps either side stays as pdngen drew it.
-set supply [$block findNet VDD]
-set m9 [$tech findLayer M9]
-set west_edge [[[$block findInst u_part0] getBBox] xMax]
-set east_edge [[[$block findInst u_part1] getBBox] xMin]
-set lines [strap_lines $supply $m9 0]
-set channel_track ""
-set longest 0
-dict for {track pieces} $lines {
-  lassign $track low high
-  if {$low < $west_edge || $high > $east_edge} continue
-  set length [tcl::mathop::+ 0 {*}[lmap piece $pieces {expr {[lindex $piece 1] - [lindex $piece 0]}}]]
-  if {$length > $longest} {
-    set longest $length
-    set channel_track $track
-  }
-}
-if {$channel_track eq ""} {
-  utl::error FLW 976 "no VDD strap on M9 in the centre channel"
-}
-lassign $channel_track channel_low channel_high
-set neighbour ""
-foreach track [dict keys $lines] {
-  lassign $track low high
-  if {$high < $channel_low && ($neighbour eq "" || $high > [lindex $neighbour 1])} {
-    set neighbour $track
-  }
-}
-set fill_low [lindex $neighbour 1]
-if {$neighbour eq "" || $channel_low - $fill_low > 1.5 * $dbu} {
-  utl::error FLW 975 "no VDD strap on M9 within 1.5 um west of the centre channel's"
-}
-set pieces [dict get $lines $channel_track]
-set bottom [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
-set top [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 1}]]
-foreach other [other_boxes $supply $m9] {
-  lassign $other - other_name via x0 y0 x1 y1
-  if {$x1 > $fill_low && $x0 < $channel_low && $y1 > $bottom && $y0 < $top} {
-    utl::error FLW 974 "$other_name on M9 between the centre channel's VDD straps"
-  }
-}
-odb::dbSBox_create [odb::dbSWire_create $supply ROUTED] $m9 $fill_low $bottom $channel_low $top STRIPE
-utl::info FLW 969 "VDD straps on M9 joined from [expr {double($fill_low) / $dbu}] to\
-  [expr {double($channel_low) / $dbu}] um"
-
 # VDD pins
 # The top grid's M9 straps are the pins of VDD, and pdngen made them one pin
 # of many boxes, stubs included. The pin is drawn again from the straps that
