@@ -183,3 +183,23 @@ Own checks on the final netlists: power-down, four-state, the UPF's names
 and scan shift at both levels pass. ``scripts/check_targets.sh`` fails on
 the cell count (238,442 against about 132,000) and the drop along the
 channel straps (1.970% against 1.9%).
+
+``scripts/top_drop.sh``, which spreads each partition's current over its 416
+landings::
+
+    TOP DROP VDD     13.21 mV  1.89% (within 1.9%) at (178.632, 108.270) um, clkbuf_5_10_0_clk
+    TOP DROP VDD_SW   8.44 mV  1.21% (within 1.9%) at (11.744, 298.209) um, landing 15 of u_part2
+    TOP DROP VSS      8.65 mV  1.24% (within 1.9%) at (178.632, 108.000) um, clkbuf_5_10_0_clk
+    TOP DROP PASS
+
+``scripts/flat_timing.sh``::
+
+    FLAT func SS setup -11.6 ps tns -11.6 ps hold 26.8 ps tns 0.0 ps
+    FLAT func FF setup 206.0 ps tns 0.0 ps hold -0.9 ps tns -0.9 ps
+    flat_timing: FAIL, 5 of 6 sessions
+
+The setup miss runs from ``u_regs.floor_value[31]`` into
+``u_part1/pwr_floor_q[31]`` through three hold buffers at the partition's
+input, which the node's sign-off times against the partition's view and
+finds met. The hold miss is on ``psum_in_data[5]``, a port path. ``make
+views`` was not run on this build.
