@@ -71,10 +71,22 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 # meant for a point over u_part3 stood 120 um of wire from u_part1's
 # tap_wr_antenna[1] after legalization, which then read 292 ps of slew
 # against 150 ps.
+#
+# A net that this repair creates has no parasitics until it is routed again
+# (EST-0027: wire load models), so each new buffer is sized for its pins
+# alone. In run node_closure4 a BUFx2 inserted on tap_wr_antenna[1] drove
+# some 120 um of channel wire to u_part1's pin and read 205 ps of slew at
+# sign-off against 150 ps, where the BUFx16f before it had passed. The
+# repair therefore takes no buffer weaker than BUFx6f; hold repair below may
+# use them all again.
+set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 10
 node_off_partitions
 repair_design -slew_margin 10 -cap_margin 10
 node_off_partitions
+unset_dont_use $weak_buffers
+set_dont_use $::env(DONT_USE_CELLS)
 # Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
 # or buffer is legalized among locked cells, wherever a site is free, and
 # its nets are then longer than repair assumed: in run part_sram_leaf a

@@ -177,6 +177,236 @@ foreach net_name {VSS VDD_SW VDD} {
     $blocked left open"
 }
 
+# VDD on M9 in the centre channel
+# The channel's VDD strap is bridged to the VDD strap over the west
+# partitions beside it, 1.28 um away, by short M9 pieces at a 5 um pitch, so
+# that both carry the channel's current from the strip. One joined strap of
+# 5.28 um did the same but broke the deck's maximum M9 width (M9.W.5 takes
+# what is left of M9 after two shrinks of 1 um each, so a piece 2 um high
+# between two 2 um straps leaves nothing). The gap holds no other net, so
+# spacing to the VSS straps either side stays as pdngen drew it.
+set supply [$block findNet VDD]
+set m9 [$tech findLayer M9]
+set west_edge [[[$block findInst u_part0] getBBox] xMax]
+set east_edge [[[$block findInst u_part1] getBBox] xMin]
+set lines [strap_lines $supply $m9 0]
+set channel_track ""
+set longest 0
+dict for {track pieces} $lines {
+  lassign $track low high
+  if {$low < $west_edge || $high > $east_edge} continue
+  set length [tcl::mathop::+ 0 {*}[lmap piece $pieces {expr {[lindex $piece 1] - [lindex $piece 0]}}]]
+  if {$length > $longest} {
+    set longest $length
+    set channel_track $track
+  }
+}
+if {$channel_track eq ""} {
+  utl::error FLW 976 "no VDD strap on M9 in the centre channel"
+}
+lassign $channel_track channel_low channel_high
+set neighbour ""
+foreach track [dict keys $lines] {
+  lassign $track low high
+  if {$high < $channel_low && ($neighbour eq "" || $high > [lindex $neighbour 1])} {
+    set neighbour $track
+  }
+}
+set fill_low [lindex $neighbour 1]
+if {$neighbour eq "" || $channel_low - $fill_low > 1.5 * $dbu} {
+  utl::error FLW 975 "no VDD strap on M9 within 1.5 um west of the centre channel's"
+}
+# Only where both straps run
+proc covered {pieces} {
+  set spans {}
+  foreach piece [lsort -integer -index 0 $pieces] {
+    lassign $piece y0 y1
+    if {[llength $spans] && $y0 <= [lindex $spans end 1]} {
+      lset spans end 1 [expr {max([lindex $spans end 1], $y1)}]
+    } else {
+      lappend spans [list $y0 $y1]
+    }
+  }
+  return $spans
+}
+set channel_spans [covered [dict get $lines $channel_track]]
+set neighbour_spans [covered [dict get $lines $neighbour]]
+set bottom [tcl::mathfunc::min {*}[lmap span $channel_spans {lindex $span 0}]]
+set top [tcl::mathfunc::max {*}[lmap span $channel_spans {lindex $span 1}]]
+foreach other [other_boxes $supply $m9] {
+  lassign $other - other_name via x0 y0 x1 y1
+  if {$x1 > $fill_low && $x0 < $channel_low && $y1 > $bottom && $y0 < $top} {
+    utl::error FLW 974 "$other_name on M9 between the centre channel's VDD straps"
+  }
+}
+set bridge_height [expr {2 * $dbu}]
+set bridge_pitch [expr {5 * $dbu}]
+set bridges [odb::dbSWire_create $supply ROUTED]
+set bridged 0
+for {set y [expr {$bottom + $bridge_pitch / 2}]} {$y + $bridge_height <= $top} {incr y $bridge_pitch} {
+  set inside 0
+  foreach spans [list $channel_spans $neighbour_spans] {
+    foreach span $spans {
+      if {[lindex $span 0] <= $y && [lindex $span 1] >= $y + $bridge_height} {
+        incr inside
+        break
+      }
+    }
+  }
+  if {$inside < 2} continue
+  odb::dbSBox_create $bridges $m9 $fill_low $y $channel_low [expr {$y + $bridge_height}] STRIPE
+  incr bridged
+}
+utl::info FLW 969 "$bridged M9 bridges between the centre channel's VDD strap and its west neighbour"
+
+# A VDD strap on M5 down the middle of the centre channel
+# The worst VDD drop of runs node_closure and node_closure4 stood at a clock
+# buffer on the channel's east side (BUFx12, 28 uW). The channel's rows run
+# from x 173.5 to 179.2 um, and of its two VDD straps on M5 only the west
+# one, at 174.18 um, lies over them and takes the rails' via stacks: the
+# east one, at 179.58 um, meets no rail. The current of the cells on the
+# east side ran up to 4.4 um along the 18 nm rails. In OpenROAD's analysis
+# of the routed node with each cell at its sign-off power
+# (runs/ir_channel_straps.rst), ideal M1 and M2 rails took that drop from
+# 12.9 to 5.1 mV, and a strap half-way between the two, with a copy of the
+# west strap's via stacks wherever a rail and an M6 strap reach it, to
+# 9.0 mV. A strap is copied from the channel's strap on a layer with the
+# longest piece (the south piece alone if south_only is set), with each via
+# stack whose far ends land on VDD metal at the new place.
+proc channel_straps {supply layer_name offsets south_only} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  set west_edge [[[$block findInst u_part0] getBBox] xMax]
+  set east_edge [[[$block findInst u_part1] getBBox] xMin]
+  set part_top [[[$block findInst u_part0] getBBox] yMax]
+
+  # The channel's westmost strap on this layer, and its longest piece
+  set lines [strap_lines $supply $layer 0]
+  set strap ""
+  foreach track [lsort -integer -index 0 [dict keys $lines]] {
+    lassign $track low high
+    if {$low >= $west_edge && $high <= $east_edge} {
+      set strap $track
+      break
+    }
+  }
+  if {$strap eq ""} {
+    utl::error FLW 968 "no VDD strap on $layer_name in the centre channel"
+  }
+  set south ""
+  foreach piece [dict get $lines $strap] {
+    if {$south_only && [lindex $piece 0] >= $part_top} continue
+    if {$south eq "" || [lindex $piece 1] - [lindex $piece 0] > [lindex $south 1] - [lindex $south 0]} {
+      set south $piece
+    }
+  }
+  if {$south eq ""} {
+    utl::error FLW 968 "no piece of the VDD strap on $layer_name in the centre channel"
+  }
+  lassign $strap strap_low strap_high
+  lassign $south south_y0 south_y1
+  set half_width [expr {($strap_high - $strap_low) / 2}]
+
+  # The strap's via stacks, by height, and VDD metal on other layers
+  set stacks {}
+  set pads {}
+  foreach wire [$supply getSWires] {
+    foreach box [$wire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $strap_low || $x > $strap_high || $y < $south_y0 || $y > $south_y1} continue
+      if {[$box isVia]} {
+        dict lappend stacks $y $box
+      } elseif {[$box getTechLayer] ne $layer && [$box xMin] >= $strap_low && [$box xMax] <= $strap_high
+                && [$box getDY] < $dbu} {
+        # a via stack's landing pad on a layer between its ends
+        dict lappend pads $y $box
+      }
+    }
+  }
+  set metal {}
+  set near [expr {10 * $dbu}]
+  foreach wire [$supply getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] eq $layer} continue
+      if {[$box xMax] < $strap_low - $near || [$box xMin] > $strap_high + $near} continue
+      if {[$box yMax] < $south_y0 || [$box yMin] > $south_y1} continue
+      foreach y [dict keys $stacks] {
+        if {[$box yMin] <= $y && [$box yMax] >= $y} {
+          dict lappend metal $y $box
+        }
+      }
+    }
+  }
+  set track_grid [$block findTrackGrid $layer]
+  lassign [$track_grid getGridPatternX 0] track_origin - track_step
+  set added [odb::dbSWire_create $supply ROUTED]
+  set copied 0
+  foreach offset $offsets {
+    set centre [expr {($strap_low + $strap_high) / 2 + round($offset * $dbu)}]
+    set centre [expr {$track_origin + round(double($centre - $track_origin) / $track_step) * $track_step}]
+    set x0 [expr {$centre - $half_width}]
+    set x1 [expr {$centre + $half_width}]
+    if {$x0 < $west_edge || $x1 > $east_edge} {
+      utl::error FLW 965 "a new VDD strap on $layer_name at [expr {double($centre) / $dbu}] um leaves the centre channel"
+    }
+    foreach other [other_boxes $supply $layer] {
+      lassign $other - other_name via ox0 oy0 ox1 oy1
+      if {$ox1 + $dbu / 4 > $x0 && $ox0 - $dbu / 4 < $x1 && $oy1 > $south_y0 && $oy0 < $south_y1} {
+        utl::error FLW 967 "$other_name on $layer_name within 0.25 um of a new VDD strap at [expr {double($centre) / $dbu}] um"
+      }
+    }
+    odb::dbSBox_create $added $layer $x0 $south_y0 $x1 $south_y1 STRIPE
+    dict for {y vias} $stacks {
+      # The stack's far layers, below and above the strap's
+      set levels [lsort -unique -integer [concat {*}[lmap via $vias {lmap l [via_layers $via] {$l getRoutingLevel}}]]]
+      set ends {}
+      foreach level [list [lindex $levels 0] [lindex $levels end]] {
+        if {$level != [$layer getRoutingLevel]} {
+          lappend ends $level
+        }
+      }
+      set lands 1
+      foreach level $ends {
+        set found 0
+        if {[dict exists $metal $y]} {
+          foreach box [dict get $metal $y] {
+            if {[[$box getTechLayer] getRoutingLevel] == $level && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+              set found 1
+              break
+            }
+          }
+        }
+        if {!$found} {
+          set lands 0
+        }
+      }
+      if {!$lands} continue
+      foreach via $vias {
+        set block_via [$via getBlockVia]
+        set def [expr {$block_via ne "NULL" ? $block_via : [$via getTechVia]}]
+        set via_x [expr {([$via xMin] + [$via xMax]) / 2 - ($strap_low + $strap_high) / 2 + $centre}]
+        odb::dbSBox_create $added $def $via_x [expr {([$via yMin] + [$via yMax]) / 2}] STRIPE
+        incr copied
+      }
+      if {[dict exists $pads $y]} {
+        foreach pad [dict get $pads $y] {
+          set shift [expr {$centre - ($strap_low + $strap_high) / 2}]
+          odb::dbSBox_create $added [$pad getTechLayer] [expr {[$pad xMin] + $shift}] [$pad yMin] \
+            [expr {[$pad xMax] + $shift}] [$pad yMax] [$pad getWireShapeType]
+        }
+      }
+    }
+  }
+  utl::info FLW 966 "[llength $offsets] VDD straps on $layer_name added in the centre channel from\
+    [expr {double($south_y0) / $dbu}] to [expr {double($south_y1) / $dbu}] um, $copied vias"
+}
+
+set supply [$block findNet VDD]
+channel_straps $supply M5 {2.7} 0
+
 # VDD pins
 # The top grid's M9 straps are the pins of VDD, and pdngen made them one pin
 # of many boxes, stubs included. The pin is drawn again from the straps that
