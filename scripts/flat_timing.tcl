@@ -33,12 +33,21 @@ foreach copy {u_part0 u_part1 u_part2 u_part3} {
 }
 report_parasitic_annotation
 
-# Constraints of the mode, against the built tree
-set ::clock_tree_built 1
-read_sdc flow/sdc/steq_node_$mode.sdc
-if {$mode ne "shift"} {
-  read_sdc flow/sdc/node_scan_ports.sdc
+# Constraints of the mode as the node's sign-off resolved them
+# The port budgets count from the register nearest the mean clock arrival.
+# Read from the project's SDC here, that register would be chosen among the
+# partitions' registers too (56,632 of them), about 30 ps earlier than the
+# node's own reference, which leaves the blocks' registers out (run
+# node_closure4: -0.9 ps of hold on psum_in_data[5] from that alone). The
+# node's sign-off writes its constraints with every reference resolved, in
+# ns and fF.
+set effective $::env(FLAT_NODE)/timing/$mode/$corner/effective.sdc
+if {![file exists $effective]} {
+  error "no constraints of the node's sign-off at $effective"
 }
+set_cmd_units -time ns -capacitance fF
+read_sdc $effective
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
 
 # Checks

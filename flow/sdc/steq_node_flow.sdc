@@ -21,14 +21,19 @@ source [file join $::env(SDC_FOLDER) steq_node_io.sdc]
 # node_route). The flow gives both the whole period instead.
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {test_mode scan_en}]
 
-# Hold margin at the partitions' inputs
+# Margins at the partitions' inputs
 # write_timing_model leaves out the 5% derates, so the partition views give
 # each input a hold requirement about 10 ps below flat timing's at FF, and
 # flat timing reads the block's own hold 4 to 6 ps worse again. Repair here
 # therefore gives the partition clock pins 25 ps of hold uncertainty, the
 # clock's 10 ps and 15 ps for the views (hold at u_part3/sample_data[12] in
 # run node_grid: +3.7 ps against the view, -11.2 ps flat). A pin's
-# uncertainty replaces the clock's for both checks, so setup keeps its 30 ps
-# here as well.
-set_clock_uncertainty -setup 30 [get_pins u_part*/clk]
+# uncertainty replaces the clock's for both checks. The same omission makes
+# the views' setup optimistic: at SS, u_regs.floor_value[31] to
+# u_part1/cfg_pwr_floor[31] met by 10.4 ps against the view and missed by
+# 11.6 ps flat in run node_closure4, since flat timing derates the
+# partition's own 184 ps from the pin to the register (late) and its 197 ps
+# of clock tree (early). Setup therefore gets the clock's 30 ps and 25 ps
+# for the views.
+set_clock_uncertainty -setup 55 [get_pins u_part*/clk]
 set_clock_uncertainty -hold 25 [get_pins u_part*/clk]
