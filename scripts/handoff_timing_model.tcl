@@ -37,6 +37,9 @@ set ::env(SDC_FOLDER) [file normalize flow/sdc]
 set ::clock_tree_built 1
 read_spef $::env(MODEL_SPEF)
 read_sdc flow/sdc/steq_node_flow.sdc
+# The flow's uncertainties on the partitions' clock pins are margins of the
+# node's own repair against the partition views; the clock's own stand here.
+unset_clock_uncertainty -setup -hold [get_pins u_part*/clk]
 set_propagated_clock [all_clocks]
 
 # Views
