@@ -103,6 +103,12 @@ Variants
      - 6.57
      - 6.86
      - 5.64
+   * - bridges and the M5 strap in the south half only (committed)
+     - 8.99
+     - 9.71
+     - 6.55
+     - 6.88
+     - 7.15
 
 Change
 ------
@@ -116,14 +122,20 @@ Change
   join of ``node_closure4`` left 8 markers. The join gave 8.50 mV in the
   south half and 9.72 mV in the north in the study of
   ``runs/ir_channel_ties.rst``; the bridges give the same within 0.05 mV.
-* adds a ``VDD`` strap on M5 half-way between the channel's two, over the
-  whole channel (x 176.88 um, y 1.3 to 351.3 um), with a copy of each of the
-  west strap's via stacks whose ends land on a ``VDD`` rail and an M6 strap
-  at the new place (2,012 vias). It takes one more strap's worth of M5
-  tracks in a 10 um channel, which already has two.
+* adds a ``VDD`` strap on M5 half-way between the channel's two, from the
+  ring to the east-west channel (x 176.892 um on its track, y 1.3 to
+  151.5 um), with a copy of each of the west strap's via stacks whose ends
+  land on a ``VDD`` rail and an M6 strap at the new place (865 vias).
 
-The M7 straps gave 0.13 mV more and were left out. The new M5 strap also
-serves the strip where it crosses it (7.15 to 5.64 mV).
+The first version ran the strap over the whole channel (2,012 vias). Its M5
+strap and M3 pads took 9 tracks from the channel, and the next build's
+global routing left 2 overflows on M6 at the channels' crossing (a net from
+the east-west channel jogged inside ``u_part2``'s east edge), where the
+node had routed clean before. The south half, where the worst point lies,
+uses few tracks, so the strap now stops at the east-west channel, and the
+node's global routing gets 100 congestion iterations in place of 30.
+
+The M7 straps gave 0.13 mV more and were left out.
 
 Not checked in this study: DRC of the copied stacks (the sign-off run of
 the node built with the change reads it), ``VSS`` and ``VDD_SW``, and the

@@ -93,6 +93,11 @@ ifeq ($(NODE_AFTER_PLACE),1)
   # off the partitions before legalizing them.
   export SKIP_INCREMENTAL_REPAIR = 1
   export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+  # A placement of this node left one net of the east-west channel with an
+  # M6 jog inside u_part2's edge after the stock 30 congestion iterations
+  # (2 overflows), and the corner of the channels needed 25 of them in a
+  # trial. A clean route costs no more than before.
+  export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
   export PRE_GLOBAL_ROUTE_TCL = $(NODE_FLOW)/grt_pre.tcl
   export POST_GLOBAL_ROUTE_TCL = $(NODE_FLOW)/grt.tcl
 

@@ -259,20 +259,21 @@ for {set y [expr {$bottom + $bridge_pitch / 2}]} {$y + $bridge_height <= $top} {
 }
 utl::info FLW 969 "$bridged M9 bridges between the centre channel's VDD strap and its west neighbour"
 
-# A VDD strap on M5 down the middle of the centre channel
+# A VDD strap on M5 down the south half of the centre channel
 # The worst VDD drop of runs node_closure and node_closure4 stood at a clock
 # buffer on the channel's east side (BUFx12, 28 uW). The channel's rows run
 # from x 173.5 to 179.2 um, and of its two VDD straps on M5 only the west
-# one, at 174.18 um, lies over them and takes the rails' via stacks: the
-# east one, at 179.58 um, meets no rail. The current of the cells on the
-# east side ran up to 4.4 um along the 18 nm rails. In OpenROAD's analysis
-# of the routed node with each cell at its sign-off power
-# (runs/ir_channel_straps.rst), ideal M1 and M2 rails took that drop from
-# 12.9 to 5.1 mV, and a strap half-way between the two, with a copy of the
-# west strap's via stacks wherever a rail and an M6 strap reach it, to
-# 9.0 mV. A strap is copied from the channel's strap on a layer with the
-# longest piece (the south piece alone if south_only is set), with each via
-# stack whose far ends land on VDD metal at the new place.
+# one, at 174.18 um, lies over them and takes the rails' via stacks. The
+# east one, at 179.58 um, meets no rail in the channel, so the current of
+# the cells on the east side ran up to 4.4 um along the 18 nm rails. In
+# OpenROAD's analysis of the routed node with each cell at its sign-off
+# power (runs/ir_channel_straps.rst), ideal M1 and M2 rails took that drop
+# from 12.9 to 5.1 mV, and a strap half-way between the two, with a copy of
+# the west strap's via stacks wherever a rail and an M6 strap reach it, to
+# 9.0 mV. Over the whole channel the strap and its M3 pads took 9 tracks
+# from the channels' crossing, and global routing of the next build left
+# 2 overflows there, so the strap stops at the east-west channel. The
+# north half read 9.7 mV without it.
 proc channel_straps {supply layer_name offsets south_only} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -303,10 +304,13 @@ proc channel_straps {supply layer_name offsets south_only} {
     }
   }
   if {$south eq ""} {
-    utl::error FLW 968 "no piece of the VDD strap on $layer_name in the centre channel"
+    utl::error FLW 958 "no piece of the VDD strap on $layer_name in the centre channel"
   }
   lassign $strap strap_low strap_high
   lassign $south south_y0 south_y1
+  if {$south_only} {
+    set south_y1 [expr {min($south_y1, $part_top)}]
+  }
   set half_width [expr {($strap_high - $strap_low) / 2}]
 
   # The strap's via stacks, by height, and VDD metal on other layers
@@ -350,7 +354,7 @@ proc channel_straps {supply layer_name offsets south_only} {
     set x0 [expr {$centre - $half_width}]
     set x1 [expr {$centre + $half_width}]
     if {$x0 < $west_edge || $x1 > $east_edge} {
-      utl::error FLW 965 "a new VDD strap on $layer_name at [expr {double($centre) / $dbu}] um leaves the centre channel"
+      utl::error FLW 959 "a new VDD strap on $layer_name at [expr {double($centre) / $dbu}] um leaves the centre channel"
     }
     foreach other [other_boxes $supply $layer] {
       lassign $other - other_name via ox0 oy0 ox1 oy1
@@ -400,12 +404,12 @@ proc channel_straps {supply layer_name offsets south_only} {
       }
     }
   }
-  utl::info FLW 966 "[llength $offsets] VDD straps on $layer_name added in the centre channel from\
+  utl::info FLW 948 "[llength $offsets] VDD straps on $layer_name added in the centre channel from\
     [expr {double($south_y0) / $dbu}] to [expr {double($south_y1) / $dbu}] um, $copied vias"
 }
 
 set supply [$block findNet VDD]
-channel_straps $supply M5 {2.7} 0
+channel_straps $supply M5 {2.7} 1
 
 # VDD pins
 # The top grid's M9 straps are the pins of VDD, and pdngen made them one pin
