@@ -803,3 +803,90 @@ Not checked: detailed routing of the changed grid and of the corner GCells,
 the ``VDD_SW`` drop with 12 fewer bridges, sign-off's drop (the build under
 review stopped at global routing), cut rules beyond same-layer cut spacing,
 and M1 to M4.
+
+Review of the centre-channel M9 bridges and M5 strap
+----------------------------------------------------
+
+The change (``flow/steq_node/supplies_join.tcl``) joins the centre channel's
+M9 ``VDD`` strap to the ``VDD`` strap over the west partitions by 70 M9
+bridges, 2 um high at a 5 um pitch, in place of the 5.28 um join that broke
+M9.W.5, and adds a ``VDD`` strap on M5 half-way between the channel's two,
+with copies of the west strap's via stacks (``runs/ir_channel_straps.rst``).
+The review worked through the floorplan built with the change and an older
+routed node whose grid was rebuilt with it, without the author. It saw the
+version with the strap over the whole channel height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 51 22
+
+   * - id
+     - case
+     - finding
+     - fix
+   * - G8
+     - M9 rules on the bridged straps
+     - The deck's 20 M9 and V8 rule lines, run with KLayout on a window
+       around the channel and on the whole die, gave no marker. Planted
+       cases fired (a bridge 5 um high gave M9.W.5, a 0.9 um hole and a
+       0.896 um gap to ``VSS`` gave M9.S.8). The deck's M9.W.5 fires only
+       where merged M9 holds a 4 by 4 um square. The bridges, exactly 2 um
+       high, also pass the plain 2 um reading.
+     - None needed.
+   * - G9
+     - M9 width elsewhere
+     - Outside the change, at x 280.3, 289.8 and 299.4 um in the east-west
+       channel, a ``VSS`` strap and the ``VSS`` fill that joins the
+       partitions' straps overlap into 2.08 um of M9 over 7.7 um. The
+       deck's M9.W.5 does not see it.
+     - Minor. Not changed; listed.
+   * - G10
+     - Copied stacks on the right net
+     - All 649 ``VIA23`` copies sit on ``VDD`` rails and all 65 ``via5_6``
+       copies on ``VDD`` M6. No ``VSS`` or ``VDD_SW`` shape lies within
+       spacing of the new shapes (planted ones were found).
+     - None needed.
+   * - G11
+     - Deck rules on M2 to M6 and V2 to V5
+     - The whole deck on the window gave no spacing or enclosure marker.
+       The copies add 2,077 markers of V2.M3.AUX.2, V4.M5.AUX.2 and
+       V5.M6.AUX.2, exactly as many per stack as the existing west column.
+       The nearest M3 to a copied pad is the next pad, 0.506 um away.
+     - None needed.
+   * - G12
+     - Where the strap runs
+     - Rows cover its whole length, so every stack sits on a rail. It is
+       outside the pin exit bands, the partitions' obstructions and the
+       SRAMs.
+     - None needed.
+   * - G13
+     - South-edge ports under the strap
+     - ``sample_data[75]`` and ``[76]`` are M5 ports right below the strap's
+       south end, 1.24 um away, and must leave on M4, as ``sample_data[64]``
+       to ``[68]`` already do under the west straps.
+     - Minor. Detailed routing shows it.
+   * - G14
+     - Routing cost in the channel
+     - The strap takes 5 of the channel's 202 M5 tracks and its pads close
+       4 M3 tracks. A global-route trial reached zero overflow with and
+       without it, with 25 extra iterations against 11. Existing routes
+       that the new shapes displace lie mostly in the north half.
+     - Minor. The next build left 2 overflows at the channels' crossing,
+       so the strap now stops at the east-west channel (865 vias) and
+       global routing gets 100 congestion iterations.
+   * - G15
+     - Supply connectivity
+     - ``check_power_grid`` finds ``VDD``, ``VSS`` and ``VDD_SW`` each
+       connected on both databases; a planted floating box fails it.
+     - None needed.
+   * - G16
+     - Code and comments
+     - The strap is snapped to the track at 176.892 um. The east strap at
+       179.58 um takes rails in the ring and strip, not in the channel. One
+       message id served two errors.
+     - Comment and ids corrected.
+
+Not checked: the drop figures of the study, detailed routing and DRC of
+routed metal with the change (the sign-off of the next node build reads
+them), the whole deck outside the window, and the ``VSS`` and ``VDD_SW``
+drop.
