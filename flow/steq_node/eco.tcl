@@ -74,12 +74,14 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 #
 # A net that this repair creates has no parasitics until it is routed again
 # (EST-0027: wire load models), so each new buffer is sized for its pins
-# alone. In run node_closure4 a BUFx2 inserted on tap_wr_antenna[1] drove
-# some 120 um of channel wire to u_part1's pin and read 205 ps of slew at
-# sign-off against 150 ps, where the BUFx16f before it had passed. The
-# repair therefore takes no buffer weaker than BUFx6f; hold repair below may
-# use them all again.
-set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
+# alone, and it takes over most of a wire that a BUFx16f drove within the
+# limit before. In run node_closure4 a BUFx2 so inserted on
+# tap_wr_antenna[1] read 205 ps at sign-off, and in run clean1, with BUFx6f
+# as the least, a BUFx6f on tap_wr_data[23] read 155 ps (against 150 ps),
+# where the net had been within the limit before the ECO. The repair
+# therefore takes only buffers of BUFx12 and up; hold repair below may use
+# them all again.
+set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_*}]
 set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 10
 node_off_partitions
