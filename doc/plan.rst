@@ -621,6 +621,15 @@ three ``VDD`` bumps carry the rest, about 26 mA, and each bump's pad feeds
 every strap that it covers over its whole 16 um. Sign-off's figures for this
 grid are in the README's table of targets.
 
+In the centre channel the rows lie between the channel's two ``VDD`` straps
+on M5, and only the west one meets the rails, so the cells on the east side
+drew their current along up to 4.4 um of 18 nm rail. A third ``VDD`` strap
+on M5 therefore runs down the middle of the channel's south half with its
+own via stacks to the rails, and the channel's M9 ``VDD`` strap is bridged
+to its neighbour over the west partitions at a 5 um pitch. That took the
+worst ``VDD`` drop from 2.00% to 1.62% (``runs/ir_channel_straps.rst``, run
+``clean2``).
+
 Test
 ----
 
