@@ -608,8 +608,9 @@ a pin of the partition instance, on its clamp's nets, and as an output of
 module ``steq_part``. It also checks that every partition output has a clamp.
 The supplies exist only in the UPF and the layout, so the script checks them
 against the UPF's own declarations. On the final netlists of run
-``node_closure`` every name is found, the isolation signal ``isolated``
-among them, which a ``keep`` attribute holds in the node's RTL.
+``clean2`` every name is found (21 commands, 4 domain instances, 32
+isolation instances), the isolation signal ``isolated`` among them, which a
+``keep`` attribute holds in the node's RTL.
 
 Hand-off views
 --------------
