@@ -49,7 +49,12 @@ every mode at SS and FF, one session each, three at a time. Each session
 (``scripts/flat_timing.tcl``) reads the kit's Liberty of its corner, the
 final netlists that sign-off wrote for both levels, the node's parasitics
 and, for every partition copy, the partition's parasitics under its
-instance name, and then the mode's constraints against the built tree. It
+instance name, and then the constraints of the mode and corner as the
+node's sign-off resolved and wrote them (``timing/MODE/CORNER/effective.sdc``
+of its run, in ns). Read from the project's SDC, the port budgets would
+count from the register nearest the mean clock arrival of all registers,
+the partitions' included, which lies about 30 ps earlier than the node's
+own reference (run ``node_closure4``: -0.9 ps of hold from that alone). It
 prints the worst setup and hold slack, and the run fails on a negative
 slack, a session without a result, or a warning that a name was not found.
 
@@ -90,7 +95,36 @@ them again and compares them with the committed copies.
 What was run
 ------------
 
-Both scripts ran on the final databases of run ``node_grid`` (the node
+In run ``clean2``, inside ``make signoff`` on the final databases of both
+levels after their ECOs (``runs/clean2.rst``):
+
+::
+
+    ok   SLVT share of steq_part: 7620 of 53921 cells, 14.1% (at most 35%)
+    ok   SLVT share of steq_node: 3851 of 23157 cells, 16.6% (at most 35%)
+    ok   SRAMs: 2 in the top and 6 in each of 4 partitions, 26 (26)
+    FAIL cells as placed: 23157 in the top and 53921 in each partition, 238841 (132,000 within 10%)
+    ok   drop along the channel straps: 1.598% of 0.7 V (at most 1.9%)
+    check_targets: FAIL, 1 targets missed
+
+    FLAT func SS setup -3.5 ps tns -3.5 ps hold 11.5 ps tns 0.0 ps
+    FLAT func FF setup 177.1 ps tns 0.0 ps hold 0.3 ps tns 0.0 ps
+    FLAT shift SS setup 3816.0 ps tns 0.0 ps hold 11.5 ps tns 0.0 ps
+    FLAT shift FF setup 3897.3 ps tns 0.0 ps hold 0.3 ps tns 0.0 ps
+    FLAT mbist SS setup -3.5 ps tns -3.5 ps hold 11.5 ps tns 0.0 ps
+    FLAT mbist FF setup 177.1 ps tns 0.0 ps hold 0.3 ps tns 0.0 ps
+    flat_timing: FAIL, 2 of 6 sessions
+
+    TOP DROP VDD     10.65 mV  1.52% (within 1.9%) at (178.632, 196.290) um, clkbuf_3_3_0_clk
+    TOP DROP VDD_SW   8.44 mV  1.21% (within 1.9%) at (11.744, 298.209) um, landing 15 of u_part2
+    TOP DROP VSS      7.59 mV  1.08% (within 1.9%) at (16.744, 11.337) um, landing 415 of u_part0
+    TOP DROP PASS
+
+The flat setup miss runs from ``scan_in[4]`` to the SI pin of
+``u_part1/sample_data_q[7]`` through three of the partition's own hold
+buffers (``signoff/pending``).
+
+Earlier, both scripts ran on the final databases of run ``node_grid`` (the node
 without its ECO) and of the partition after its ECO, with the two sign-off
 folders of ``node_grid`` and ``part_signoff_freeze``:
 

@@ -103,11 +103,12 @@ Own checks
    * - ``scripts/four_state.sh``
      - PASS in 5 of 5 scenarios
    * - ``scripts/power_down.sh``
-     - see ``runs/power_down.rst``
+     - PASS, 4 rail-off periods, 4,608 beats (``runs/power_down.rst``)
    * - ``scripts/check_upf.sh``
-     - see below
+     - PASS, 21 commands, every name found
    * - ``scripts/top_drop.sh``
-     - see below
+     - PASS with each partition's current spread over its 416 landings:
+       ``VDD`` 1.52%, ``VDD_SW`` 1.21%, ``VSS`` 1.08%
 
 The flat miss is the derate that the partition views leave out. The node's
 flow gives the partition clock pins 25 ps more setup uncertainty for it
