@@ -627,7 +627,7 @@ drew their current along up to 4.4 um of 18 nm rail. A third ``VDD`` strap
 on M5 therefore runs down the middle of the channel's south half with its
 own via stacks to the rails, and the channel's M9 ``VDD`` strap is bridged
 to its neighbour over the west partitions at a 5 um pitch. That took the
-worst ``VDD`` drop from 2.00% to 1.62% (``runs/ir_channel_straps.rst``, run
+worst ``VDD`` drop from 2.00% to 1.63% (``runs/ir_channel_straps.rst``, run
 ``clean2``).
 
 Test

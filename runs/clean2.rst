@@ -61,7 +61,7 @@ Sign-off
      - none
    * - ``VDD`` drop
      - 2.00%
-     - 1.62% (11.4 mV at ``clkbuf_3_3_0_clk``)
+     - 1.63% (11.4 mV at ``clkbuf_3_3_0_clk``)
    * - ``VDD_SW`` drop
      - 1.80%
      - 1.80%
@@ -116,5 +116,25 @@ flow gives the partition clock pins 25 ps more setup uncertainty for it
 but the node's repair did not reach that margin on this scan path
 (-11.9 ps under the flow's constraints before the ECO, whose setup repair
 only sizes cells). It stays in ``signoff/pending``.
+
+Hand-off
+--------
+
+``make views`` then wrote the 49 hand-off files (``VIEWS PASS``), with the
+partition's views equal to those the node was built on. Its drop summary
+splits each rail between the top and the partition and scales it to 1.25
+times the workload's power::
+
+    IR VDD top 1.63% partition 0.00% total 1.63% at workload 2.03% at x1.25 limit 3.0% within
+    IR VDD_SW top 1.80% partition 0.33% total 2.14% at workload 2.67% at x1.25 limit 3.0% within
+    IR VSS top 2.56% partition 0.37% total 2.94% at workload 3.67% at x1.25 limit 3.0% over
+
+The ``VSS`` line adds sign-off's single-point figure for the top to the
+partition's own. With the top's share from ``scripts/top_drop.sh`` (1.08%)
+it would be 1.45% at the workload and 1.81% at 1.25 times it.
+
+``clean2`` took 1 h 42 min, from 03:49 to 05:31, and ``make signoff``
+exited with an error, as it must while the node is open and two own checks
+fail.
 
 Not done in these runs: ``signoff run --release``, since the node is open.

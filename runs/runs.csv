@@ -55,4 +55,4 @@ node_closure4_signoff,steq_node,signoff,10.4,0,0.1,0,8,124340,22758,after its EC
 ir_channel_straps,steq_node,study,,,,,,,,east-side rails of the centre channel 4.4 um from their M5 strap; M9 bridges and a south-half M5 strap with the rails' stacks; worst VDD 13.37 -> 9.71 mV in OpenROAD's analysis with sign-off powers
 clean1,steq_node,eco,-11.9,-20.9,-16.5,0,0,,23157,from an empty build at a815640 (+8bd1a38 7b1a644 82e2ce0 before their stages); slack before the ECO under the flow constraints; ECO routed to 0 markers; electrical-only sign-off found u_part1/tap_wr_data[23] at 155.1 ps behind an ECO BUFx6f; stopped
 clean2,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,SIGNOFF PASS 27 checks; same figures as part_closure2
-clean2,steq_node,signoff,19.7,0,0.3,0,0,124341,23157,make signoff again at b4157b3 after the ECO buffer change; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% at u_part1's load point; VDD 1.62% VDD_SW 1.80%; 222.1 mW
+clean2,steq_node,signoff,19.7,0,0.3,0,0,124341,23157,make signoff again at b4157b3 after the ECO buffer change; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% at u_part1's load point; VDD 1.63% VDD_SW 1.80%; 222.1 mW
