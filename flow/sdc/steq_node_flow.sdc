@@ -33,7 +33,11 @@ set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {test_mode scan_en}]
 # u_part1/cfg_pwr_floor[31] met by 10.4 ps against the view and missed by
 # 11.6 ps flat in run node_closure4, since flat timing derates the
 # partition's own 184 ps from the pin to the register (late) and its 197 ps
-# of clock tree (early). Setup therefore gets the clock's 30 ps and 25 ps
-# for the views.
-set_clock_uncertainty -setup 55 [get_pins u_part*/clk]
+# of clock tree (early). The views also give each input one setup value,
+# taken at the slew of the BUFx4 that drives it in the view's session: at SS
+# in run clean2, scan_in[4] to u_part1/sample_data_q[7] met by 38.6 ps
+# against the view and missed by 3.5 ps flat, where the pin saw 98 ps of
+# slew and the partition's first hold buffer behind it took 90 ps. Setup
+# therefore gets the clock's 30 ps and 45 ps for the views.
+set_clock_uncertainty -setup 75 [get_pins u_part*/clk]
 set_clock_uncertainty -hold 25 [get_pins u_part*/clk]
