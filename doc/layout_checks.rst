@@ -75,6 +75,12 @@ a missing file, an unparsed line, an empty rail, a solver error or a
 time-out. ``--lumped`` puts each partition's current at one point, as
 sign-off does, for comparison.
 
+This script stands in for sign-off's ``ir`` check of the node on ``VSS``,
+which ``signoff/pending`` lists as a ``tool:`` row: sign-off's figure there
+(2.56%) is set by the one load point, where the partition's own M6 carries
+the whole current to the nearest landings. It is the project's own check,
+not sign-off, and the design is not signed off while that row stands.
+
 UPF names
 ---------
 
