@@ -57,3 +57,5 @@ clean1,steq_node,eco,-11.9,-20.9,-16.5,0,0,,23157,from an empty build at a815640
 clean2,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,SIGNOFF PASS 27 checks; same figures as part_closure2
 clean2,steq_node,signoff,19.7,0,0.3,0,0,124341,23157,make signoff again at b4157b3 after the ECO buffer change; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% at u_part1's load point; VDD 1.63% VDD_SW 1.80%; 222.1 mW
 t1,steq_node,signoff,43.2,0,6.7,0,0,124341,,node rebuilt from synthesis at 75 ps setup uncertainty on the partition clock pins (flow constraints) on clean2's partition; ECO sized 30 and added 387 hold buffers; slack electrical clocks routing drc lvs pass; flat timing passes (+15.0/+6.7 ps); power and ir not valid (no partition run in its folder)
+clean4,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,make signoff from empty at 790a750 in one go (2 h 39 min at 13 threads); SIGNOFF PASS 27
+clean4,steq_node,signoff,43.2,0,6.7,0,0,124340,22869,same run; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% (tool: row); VDD 1.61% VDD_SW 1.80%; flat timing passes; own top drop VSS 1.12%; 222.0 mW

@@ -3,19 +3,19 @@ steq_node,bench_cycles,51924
 steq_node,bench_err_latency_cycles,2
 steq_node,bench_msps_per_antenna,16.6
 steq_node,bench_psum_latency_cycles,3
-steq_node,cell_area_um2,3496.56
+steq_node,cell_area_um2,3472.81
 steq_node,core_area_um2,122822
 steq_node,die_area_um2,124341
 steq_node,excepted_endpoints,914
 steq_node,exceptions,13
-steq_node,hold_slack_ns,0.00026
+steq_node,hold_slack_ns,0.006651
 steq_node,max_delays_ns,10.941
 steq_node,period_ns,0.941
-steq_node,power_mw,222.104
-steq_node,setup_slack_ns,0.019686
+steq_node,power_mw,221.995
+steq_node,setup_slack_ns,0.043188
 steq_node,synth_cells,16728
 steq_node,timed_endpoints,26627
-steq_node,wire_length_um,301033
+steq_node,wire_length_um,298742
 steq_part,bench_cycles,51924
 steq_part,bench_err_latency_cycles,2
 steq_part,bench_msps_per_antenna,16.6
