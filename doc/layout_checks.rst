@@ -101,34 +101,38 @@ them again and compares them with the committed copies.
 What was run
 ------------
 
-In run ``clean2``, inside ``make signoff`` on the final databases of both
-levels after their ECOs (``runs/clean2.rst``):
+In run ``clean4``, inside ``make signoff`` on the final databases of both
+levels after their ECOs (``runs/clean4.rst``):
 
 ::
 
+    ok   floorplan of steq_part
+    ok   floorplan of steq_node
     ok   SLVT share of steq_part: 7620 of 53921 cells, 14.1% (at most 35%)
-    ok   SLVT share of steq_node: 3851 of 23157 cells, 16.6% (at most 35%)
+    ok   SLVT share of steq_node: 3862 of 22869 cells, 16.9% (at most 35%)
     ok   SRAMs: 2 in the top and 6 in each of 4 partitions, 26 (26)
-    FAIL cells as placed: 23157 in the top and 53921 in each partition, 238841 (132,000 within 10%)
-    ok   drop along the channel straps: 1.598% of 0.7 V (at most 1.9%)
+    FAIL cells as placed: 22869 in the top and 53921 in each partition, 238553 (132,000 within 10%)
+    ok   drop along the channel straps: 1.587% of 0.7 V (at most 1.9%)
     check_targets: FAIL, 1 targets missed
 
-    FLAT func SS setup -3.5 ps tns -3.5 ps hold 11.5 ps tns 0.0 ps
-    FLAT func FF setup 177.1 ps tns 0.0 ps hold 0.3 ps tns 0.0 ps
-    FLAT shift SS setup 3816.0 ps tns 0.0 ps hold 11.5 ps tns 0.0 ps
-    FLAT shift FF setup 3897.3 ps tns 0.0 ps hold 0.3 ps tns 0.0 ps
-    FLAT mbist SS setup -3.5 ps tns -3.5 ps hold 11.5 ps tns 0.0 ps
-    FLAT mbist FF setup 177.1 ps tns 0.0 ps hold 0.3 ps tns 0.0 ps
-    flat_timing: FAIL, 2 of 6 sessions
+    FLAT func SS setup 15.0 ps tns 0.0 ps hold 7.0 ps tns 0.0 ps
+    FLAT func FF setup 226.5 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    FLAT shift SS setup 3820.5 ps tns 0.0 ps hold 7.0 ps tns 0.0 ps
+    FLAT shift FF setup 3898.8 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    FLAT mbist SS setup 15.0 ps tns 0.0 ps hold 7.0 ps tns 0.0 ps
+    FLAT mbist FF setup 226.5 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    flat_timing: PASS, 3 modes at SS and FF
 
-    TOP DROP VDD     10.65 mV  1.52% (within 1.9%) at (178.632, 196.290) um, clkbuf_3_3_0_clk
-    TOP DROP VDD_SW   8.44 mV  1.21% (within 1.9%) at (11.744, 298.209) um, landing 15 of u_part2
-    TOP DROP VSS      7.59 mV  1.08% (within 1.9%) at (16.744, 11.337) um, landing 415 of u_part0
+    TOP DROP VDD     10.67 mV  1.52% (within 1.9%) at (178.470, 248.130) um, clkbuf_2_2_0_clk, current 29.6 mA
+    TOP DROP VDD_SW   8.44 mV  1.21% (within 1.9%) at (11.744, 298.209) um, landing 15 of u_part2 (VDD, VDD_SW), current 287.5 mA
+    TOP DROP VSS      7.83 mV  1.12% (within 1.9%) at (178.632, 199.260) um, clkbuf_3_3_0_clk, current 317.1 mA
     TOP DROP PASS
 
-The flat setup miss runs from ``scan_in[4]`` to the SI pin of
-``u_part1/sample_data_q[7]`` through three of the partition's own hold
-buffers (``signoff/pending``).
+The cell count is the one target missed (``signoff/pending``). In run
+``clean2``, before the node's flow constraints gave the partition clock pins
+45 ps of setup margin, flat timing missed setup by 3.5 ps from ``scan_in[4]``
+to the SI pin of ``u_part1/sample_data_q[7]`` through three of the
+partition's own hold buffers (``runs/node_margin45.rst``).
 
 Earlier, both scripts ran on the final databases of run ``node_grid`` (the node
 without its ECO) and of the partition after its ECO, with the two sign-off

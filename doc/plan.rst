@@ -628,7 +628,7 @@ on M5 therefore runs down the middle of the channel's south half with its
 own via stacks to the rails, and the channel's M9 ``VDD`` strap is bridged
 to its neighbour over the west partitions at a 5 um pitch. That took the
 worst ``VDD`` drop from 2.00% to 1.63% (``runs/ir_channel_straps.rst``, run
-``clean2``).
+``clean2``), and run ``clean4`` read 1.61%.
 
 Test
 ----
@@ -681,56 +681,75 @@ The table gives the plan's estimates and, beside them, the counts of the
 flow's synthesis (runs ``part_resize_final`` and ``node_synth_0820`` in the
 run records, and per unit from the hierarchical synthesis of the size work,
 which does not optimize across module boundaries, so its units add up to a
-little more than the flat total).
+little more than the flat total). The last column gives the reason for each
+difference.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 20 20
+   :widths: 10 24 12 12 42
 
    * - level
      - unit
      - cells (estimate)
      - cells (synthesis)
+     - reason
    * - partition
      - FFT
      - 9,000
      - about 17,600
+     - Two complex rotators and about 1,800 flops of delay lines in the
+       three stage pairs.
    * - partition
      - MAC lane (one)
      - 9,000
      - about 17,600
+     - Each filter multiply is split into two partial products and each
+       update multiply into three, six sliced 16-bit products with their
+       pipeline registers.
    * - partition
      - power normalization
      - 2,500
      - about 4,200
+     - Not analysed beyond the count.
    * - partition
      - memory collars
      - 3,000
      - about 1,300
+     - The March sequence comes from the top over a broadcast bus, so a
+       collar holds only its compare and its sticky fail and done bits.
    * - partition
      - sample buffer, ring, operands, tap store and control
      - 5,500
      - about 11,300
+     - The lane feed gathers the next bin's spectra and steps in flops
+       while the lane works on the current one.
    * - partition
      - total
      - 29,000
      - 49,024
+     -
    * - top
      - combiner and queue
      - 5,000
      - about 10,600
+     - The queue's 32 entries of 48 bits are flops (1,536), and every entry's
+       tag is compared with an upstream beat in one cycle.
    * - top
      - BIST and TAP
      - 3,500
      - about 900
+     - One March C- sequencer serves every memory, one macro type at a
+       time.
    * - top
      - the rest
      - 7,500
      - about 4,900
+     -
    * - top
      - total
      - 16,000
      - 16,434
+     -
 
 The plan's node is 4 x 29,000 + 16,000 = 132,000 cells and 26 SRAMs. The
 synthesized node is 4 x 49,024 + 16,434 = 212,530 cells, 61% over, mostly in
@@ -738,6 +757,46 @@ the FFT's rotators and delay lines, the lane's sliced products and the
 combiner's queue. A second MAC lane would add about 16,000 cells per
 partition (about 278,000 in all), so one lane (``MAC_LANES`` = 1) is nearest
 the planned size. The counts and the choice are in the run records.
+
+Layout adds cells at both levels. The routed netlists of run ``clean4`` have
+53,921 cells in the partition and 22,869 in the top (fill, decap and taps
+left out), so the node has 4 x 53,921 + 22,869 = 238,553 cells. The
+instance names of the routed netlists show where the additions come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - cells in the routed netlists (run ``clean4``)
+     - partition
+     - top
+   * - from synthesis
+     - 45,899
+     - 15,466
+   * - timing and slew repair (``place``, ``rebuffer``, ``wire``, ``clone``,
+       ``split`` and ``load_slew`` cells)
+     - 4,535
+     - 3,871
+   * - hold buffers (``hold`` cells)
+     - 2,015
+     - 2,503
+   * - clock tree and its dummy loads
+     - 1,244
+     - 815
+   * - port buffers
+     - 228
+     - 214
+   * - total
+     - 53,921
+     - 22,869
+
+In the same run synthesis gave 49,199 cells in the partition and 16,728 in
+the top (SRAMs and partitions left out), so placement and repair removed
+about 3,300 and 1,300 of them. The size is therefore corrected in
+this plan to about 54,000 cells a partition and 23,000 in the top, about
+239,000 for the node, 1.8 times the first estimate. The RTL is frozen with
+``MAC_LANES`` at its lower bound, and no function is cut or padded to meet
+the estimate. The miss stands as an open item with this figure.
 
 Every port is registered next to its pin, and the period left inside the
 node is what remains after the specification's outside delay and 30 ps of
@@ -889,3 +948,13 @@ function and latency, for the setup miss on the gradient register (run
 ``part_signoff_eco``). From the freeze on, CI runs line and branch coverage
 with the bench at both levels, and an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Two changes followed the freeze, each with its report named in its commit.
+Sign-off's rtl check of the routed partition found registers that synthesis
+had merged because their next states were equal (the BIST collars' done
+flags on one bus, ``position_bf2ii_3`` into ``_2`` and some sign bits), so
+``keep`` attributes now stand on the ``always`` blocks that hold them
+(commit ``b8fade2``, ``runs/part_rtl_keep.rst``). The power intent names the
+clamps' isolation net, which synthesis had left without a name, so that net
+got a ``keep`` attribute in the node (commit ``83c5b68``). Neither change
+alters the function, and the bench passes at both levels with them.

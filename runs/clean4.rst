@@ -22,7 +22,7 @@ Sign-off
     OPEN  ir           2 of 3 items passed, 429 s
             fail drop/VSS: 2.5644 % (at most 1.9), 18 mV at u_part1 (262.071, 78.837) [open: tool: ...]
 
-Partition: setup +15.0 ps, hold +8.3 ps, 50.32 mW, die 22,925 um2. Node:
+Partition: setup +15.0 ps, hold +8.3 ps, 50.31 mW, die 22,925 um2. Node:
 setup +43.2 ps, hold +6.7 ps, 222.0 mW, die 124,340 um2; drop ``VDD``
 1.61%, ``VDD_SW`` 1.80%, ``VSS`` 2.56% (the ``tool:`` row in
 ``signoff/pending``). Power and drop figures rest on the fakerams'
@@ -52,6 +52,15 @@ Own checks
     TOP DROP VSS      7.83 mV  1.12% (within 1.9%) at (178.632, 199.260) um, clkbuf_3_3_0_clk
     TOP DROP PASS
     VIEWS PASS: 49 files
+
+Sign-off's ``power`` and ``ir`` checks were run once more on the node of
+this run, in its clone with an out folder of their own (run
+``ir_retry_1.6d``, sign-off 1.6d), and gave the same figures::
+
+    PASS  power        4 of 4 items passed, 138 s
+    OPEN  ir           2 of 3 items passed, 314 s
+            fail drop/VSS: 2.5644 % (at most 1.9), 18 mV at u_part1 (262.071, 78.837) [open: tool: ...]
+    figures: power_mw=221.99
 
 Open: the node's ``VSS`` drop (a ``tool:`` row, with ``scripts/top_drop.sh``
 standing in) and the cell count. No ``signoff run --release`` was made,
