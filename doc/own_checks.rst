@@ -107,15 +107,18 @@ check is left to the register walk.
 Netlist runs
 ------------
 
-A netlist of the node holds about 217,000 cells, 31,000 of them flops, as
-3,976 flops at the top and 6,825 in each partition. With the platform's cell
-models and only the ``specify`` blocks removed, Icarus ran it at about 10
-cycles a second, so a four-state scenario took three and a half minutes and the
-power-down run would have taken over an hour. In the platform's models a
-flop is two UDPs behind a buffer on every pin, an AO or OA cell is two to
-four gates, and the scan and clock-gate cells keep a dozen gates that only fed
-their timing checks. Every gate is one more scheduled event. Given netlists,
-both scripts therefore build fast models from the platform's files.
+The synthesized netlists of the node held about 217,000 cells, 31,000 of them
+flops, as 3,976 flops at the top and 6,825 in each partition. The final
+netlists of run ``clean4`` hold 238,553 cells and 31,239 flops (22,869 cells
+and 3,983 flops at the top, 53,921 cells and 6,814 flops in each partition).
+With the platform's cell models and only the ``specify`` blocks removed, Icarus
+ran the synthesized netlists at about 10 cycles a second, so a four-state
+scenario took three and a half minutes and the power-down run would have taken
+over an hour. In the platform's models a flop is two UDPs behind a buffer on
+every pin, an AO or OA cell is two to four gates, and the scan and clock-gate
+cells keep a dozen gates that only fed their timing checks. Every gate is one
+more scheduled event. Given netlists, both scripts therefore build fast models
+from the platform's files.
 
 .. list-table::
    :header-rows: 1
@@ -197,14 +200,15 @@ Running them
     scripts/four_state.sh --netlist TOP.v --netlist PARTITION.v
     scripts/power_down.sh --netlist TOP.v --netlist PARTITION.v
 
-On the routed netlists, with their work directories under ``build/``::
+``make own-checks`` runs both on the final netlists, those of the ECO step
+of each level, as follows::
 
-    scripts/four_state.sh --work build/ownsim/four_state_final \
-      --netlist build/flow/steq_node/results/asap7/steq_node/base/6_final.v \
-      --netlist build/flow/steq_part/results/asap7/steq_part/base/6_final.v
-    scripts/power_down.sh --work build/ownsim/power_down_final \
-      --netlist build/flow/steq_node/results/asap7/steq_node/base/6_final.v \
-      --netlist build/flow/steq_part/results/asap7/steq_part/base/6_final.v
+    scripts/four_state.sh \
+      --netlist build/flow/steq_node/results/asap7/steq_node/eco/6_final.v \
+      --netlist build/flow/steq_part/results/asap7/steq_part/eco/6_final.v
+    scripts/power_down.sh \
+      --netlist build/flow/steq_node/results/asap7/steq_node/eco/6_final.v \
+      --netlist build/flow/steq_part/results/asap7/steq_part/eco/6_final.v
 
 ``--cells MODEL.v`` replaces the platform's cell files, ``--rtl DIR`` takes
 another copy of the RTL, and ``--work DIR`` another work directory under
@@ -212,17 +216,20 @@ another copy of the RTL, and ``--work DIR`` another work directory under
 ``--jobs N`` the number of four-state scenarios at once. ``--max-errors N``
 ends the power-down run at its N-th error, as a fail. Logs are in the work
 directory, one for each scenario. On the RTL the four-state run takes about
-30 s and the power-down run about 60 s, on the synthesized netlists about
-4.5 minutes and 14 minutes.
+6 s and the power-down run about 20 s. On the final netlists of run
+``clean4`` they took 189 s and 819 s.
 
 What was run
 ------------
 
-Both scripts ran on the RTL and on the synthesized netlists of both levels
+Both scripts ran on the RTL, on the synthesized netlists of both levels
 (``1_2_yosys.v`` of ``steq_node``, with ``steq_part`` as a black box, and of
-``steq_part``). The routed netlists did not exist yet. Times are wall times on
-this machine with at most three simulations at once, the netlist four-state
-runs with ``--jobs 2`` beside the power-down run.
+``steq_part``) and on the final netlists of both levels. The RTL rows were run
+after ``clean4`` on its RTL (commit ``790a750``). The final-netlist rows of
+``clean4`` come from its ``make signoff``, where the own checks ran after the
+sign-off runs, one script at a time. Times are wall times on this machine. The
+older netlist runs had at most three simulations at once, the four-state runs
+with ``--jobs 2`` beside the power-down run.
 
 .. list-table::
    :header-rows: 1
@@ -233,24 +240,19 @@ runs with ``--jobs 2`` beside the power-down run.
      - verdict
      - result
    * - four-state, RTL
-     - 28 s
+     - 6 s
      - pass
      - all five scenarios
    * - power-down, RTL
-     - 60 s
+     - 19 s
      - pass
      - 4,608 beats, sums exact, 5,147 words forwarded, 4 rail-off periods
-   * - four-state, netlists
+   * - four-state, synthesized netlists before the RTL freeze
      - 270 s
      - pass
      - built in 16 s, traffic 193 s, together 64 s, trst_held 69 s,
        trst_late 67 s, rst_late 60 s
-   * - four-state, the routed partition (after its ECO) under the synthesized
-       top
-     - 448 s
-     - pass
-     - all five scenarios, two at a time beside other runs
-   * - power-down, netlists
+   * - power-down, synthesized netlists before the RTL freeze
      - 829 s
      - fail
      - built in 15 s, 60,816 errors, about 25,000 cycles in 13.5 minutes
@@ -258,74 +260,77 @@ runs with ``--jobs 2`` beside the power-down run.
      - 259 s
      - pass
      - all five scenarios
-   * - four-state, final netlists of both levels (node routed, partition
-       after its ECO)
-     - 346 s
-     - pass
-     - all five scenarios
-   * - power-down, final netlists of both levels
-     - about 30 min, beside a sign-off run
-     - fail
-     - 2,838 errors, all ``scan_out`` unknown with the rail off, from cycle
-       31; sums exact over 4,608 beats, 5,147 words forwarded. A probe run
-       of about 38 minutes on the same netlists put every error on
-       ``scan_out[17:16]``, the ends of the top's own chains, and none on
-       the 16 clamped partition chains (``signoff/pending``, row
-       ``power_down_netlist``)
-   * - four-state, final netlists of ``node_grid`` and the partition
-     - about 6 min, beside a sign-off run
-     - pass
-     - all five scenarios
-   * - power-down, final netlists of ``node_grid`` and the partition
-     - about 35 min, beside a sign-off run
-     - fail
-     - 2,838 errors, ``scan_out`` unknown with the rail off from cycle 31;
-       sums exact over 4,608 beats, 5,147 words forwarded
    * - power-down, synthesized netlists of the frozen RTL
      - 1,295 s
      - pass
      - 4,608 beats checked (1,536 against the model, 3,072 with zero
        added), 5,147 words forwarded, 4 rail-off periods, no unknown at a
        top register or output while the rail was off
+   * - power-down, final netlists of runs ``node_signoff_freeze`` and
+       ``node_grid``
+     - about 30 and 35 min, beside a sign-off run
+     - fail
+     - 2,838 errors each, all ``scan_out`` unknown with the rail off from
+       cycle 31, every one on ``scan_out[17:16]``. Sums exact over 4,608
+       beats, 5,147 words forwarded
+   * - four-state, final netlists of run ``clean4``
+     - 189 s
+     - pass
+     - built in 9 s, traffic 180 s, together 74 s, trst_held 58 s,
+       trst_late 76 s, rst_late 75 s
+   * - power-down, final netlists of run ``clean4``
+     - 819 s
+     - pass
+     - built in 8 s, 4,608 beats checked (1,536 against the model, 3,072
+       with zero added), 5,147 words forwarded, 4 rail-off periods, no
+       unknown at a top register or output while the rail was off
 
-The current RTL passes the power-down run. The failure listed here before,
-the error store's BIST compare registers (``group_mismatch``) turning
-unknown in cycle 10,362 behind a memory output that the model drives to X,
-no longer shows. We checked that with the walk library of before this change
-as well, on the same image, and it passes too.
+The power-down log of ``clean4`` ends as follows::
 
-On the final netlists the stitched top chains end on the ``QN`` of two
-registers of the error store that have no reset:
-``u_store.g_store[0].u_sram.group_mismatch[3]``, which only a BIST compare
-loads, and ``u_store.buffer_parity``, first known in cycle 5,765. Both
-``scan_out[17:16]`` are therefore unknown from power-up, whatever the rail
-does, and the check, which asks for no unknown at any output with the rail
-off, fails. In the RTL and the synthesized netlists those two ports are tied
-low. The unknown is not the switched rail's, but the check stays as it is and
-the run is listed as failed. Gating the top chains' outputs with
-``test_mode`` at stitching would make them 0 outside test, as the RTL has
-them.
+    [13928] rail off
+    [14638] rail on, 33424 partition registers and words unknown
+    4608 beats checked (1536 against the model, 3072 with zero added), 5147 words forwarded
+    4 rail-off periods, top registers walked in 17732 cycles, 83 unknown at the baseline
+    65566 times a top register took unknown data with the rail on
+    POWER-DOWN PASS: sums exact and no unknown at the top through 4 rail-off periods
 
-The failure below is that of the netlists before the RTL freeze. Its
-causes were the link's unreset word counters and the top bit of the lane
-accumulators (findings V7 and V8 of the review table); both have resets
-from the frozen RTL on, and the power-down run passes on its netlists.
+The 65,566 unknowns with the rail on are only counted, as described under
+Power-down.
 
-On the synthesized netlists the power-down run failed, and the failure started
-where the rail first returns. In cycle 734, when every partition register
-and memory word has been made X, the tap memories (``fakeram_256x128``, two
-in each partition) see ``ce_in`` high with ``we_in`` unknown while they are
-cleared, 2,048 times in all, and the model then wipes the whole memory. From
-cycle 5,704 pass 0 leaves ``psum_out`` with wrong and then unknown sums. At
-the mute in cycle 7,772 the rail goes off and never returns, so the run sees
-2 rail-off periods of 4, forwards 3,861 error-link words of 5,147, and from
-then on up to about 800 top registers turn unknown with the rail off in each
-cycle. The first named are ``edge_bist_done`` and ``edge_bist_fail`` at the
-partition boundary and the combiner's ``mid_local`` and ``out_data``. The
-``group_mismatch`` registers are not among the first names reported. On the
-RTL the same clear writes with a known enable, so the difference lies in the
-netlist's handling of X on the path to the memories' write enable, which we
-have not traced yet. The memory warning now names the instance for that.
+An earlier record had the RTL failing the power-down run, with the error
+store's BIST compare registers (``group_mismatch``) turning unknown in cycle
+10,362 behind a memory output that the model drives to X. That failure no
+longer shows, and not with the earlier walk library on the same image
+either.
+
+Before run ``node_closure`` the power-down run failed on the final netlists.
+The stitched top chains ended on the ``QN`` of two registers of the error store
+that have no reset: ``u_store.g_store[0].u_sram.group_mismatch[3]``, which only
+a BIST compare loads, and ``u_store.buffer_parity``, first known in cycle
+5,765. Both ``scan_out[17:16]`` were therefore unknown from power-up, whatever
+the rail did, where the RTL and the synthesized netlists tie those ports low.
+Scan stitching now drives each of the top's ``scan_out`` through an ``AND2``
+with ``test_mode`` (``scan_out_gate_16`` and ``scan_out_gate_17`` in the
+``clean4`` netlist), as described in ``doc/scan.rst``, and the power-down run
+has passed on the final netlists since run ``node_closure`` (``clean2``,
+``node_closure4`` and ``clean4`` among them).
+
+Before the RTL freeze the power-down run also failed on the synthesized
+netlists. The failure started where the rail first returns. In cycle 734,
+when every partition register and memory word has been made X, the tap
+memories (``fakeram_256x128``, two in each partition) saw ``ce_in`` high with
+``we_in`` unknown while they were cleared, 2,048 times in all, and the model
+then wiped the whole memory. From cycle 5,704 pass 0 left ``psum_out`` with
+wrong and then unknown sums. At the mute in cycle 7,772 the rail went off and
+never returned, so the run saw 2 rail-off periods of 4, forwarded 3,861
+error-link words of 5,147, and from then on up to about 800 top registers
+turned unknown with the rail off in each cycle. The first named were
+``edge_bist_done`` and ``edge_bist_fail`` at the partition boundary and the
+combiner's ``mid_local`` and ``out_data``. On the RTL the same clear writes
+with a known enable. The causes were the link's unreset word counters and
+the top bit of the lane accumulators (findings V7 and V8 of the review
+table). Both have resets from the frozen RTL on, and the memory warning has
+named the instance since then.
 
 The fast cell models were run against the platform's models in the same
 netlist: both ran the power-down run on the synthesized netlists to cycle
@@ -345,12 +350,15 @@ Each script was seen to fail on bad input:
    * - RTL whose TAP has no asynchronous ``trst_n``
      - four-state fails with ``tdo`` unknown from cycle 6 (run before this
        change)
-   * - top netlist with the clamps of partition 0's ``psum_valid``, ``idle``
-       and ``ready`` and of ``scan_out[14]`` replaced by buffers
-     - power-down (``--max-errors 20``) fails on ``scan_out`` in cycle 31,
-       in 22 s. Four-state passes, with ``scan_out`` unknown in 2,494 cycles
-       and counted only, because on a netlist it checks only the control
-       outputs and these leaks don't reach one.
+   * - final top netlist of run ``clean4`` with the clamps of partition 0's
+       ``psum_valid``, ``idle`` and ``ready`` and of ``scan_out[14]``
+       replaced by buffers
+     - power-down (``--max-errors 20``) fails on ``scan_out`` from cycle 31
+       and stops in cycle 50, in 14 s. Four-state passes. Its data outputs
+       (``psum_out_data``, ``err_out_data``, ``scan_out``) are unknown in
+       2,494 cycles of each 2,500-cycle scenario, where the unchanged
+       netlist has none, but they are only counted, because on a netlist it
+       checks only the control outputs and these leaks don't reach one.
    * - top netlist whose 68 TAP flops have ``trst_n`` tied off
      - four-state fails in all five scenarios with ``tdo`` unknown from cycle
        6, in 220 s

@@ -49,3 +49,60 @@ database with one ``VDD`` via added at the centre of ``u_part0`` fails:
 The node's utilization check now leaves filler and decap cells out, as the
 partition's does. Counting them, it read 90.4% on the routed node of
 ``node_signoff_freeze``; without them, 11.9% there and 12.5% on this run's.
+
+UPF names (``scripts/check_upf.sh``, run ``clean4``)
+----------------------------------------------------
+
+The UPF check ran on the final netlists of ``clean4``, first with
+``flow/steq_node.upf`` as committed, then with two copies of it that each
+misspell one name, and then with the UPF as committed against a copy of the
+node netlist in which the clamp net ``u_clamp_1_ready.d[0]`` is renamed
+``net_ready1`` (its declaration and both pins). With
+``N=build/flow/steq_node/results/asap7/steq_node/eco/6_final.v`` and
+``P=build/flow/steq_part/results/asap7/steq_part/eco/6_final.v``, the
+committed UPF passes with exit status 0:
+
+::
+
+    $ scripts/check_upf.sh flow/steq_node.upf $N $P
+    UPF CHECK PASS: 21 commands; 3 supply ports, 3 supply nets, 2 supply sets, 2 domains (UPF only); 4 domain instances, 1 isolation signal, 32 isolation instances, 32 partition pins (32 on their clamp's nets), 8 ports of the partition module; 2 supply states
+
+The isolation instance ``u_clamp_2_idle`` spelt ``u_clamp_2_idel``, exit
+status 1:
+
+::
+
+    $ scripts/check_upf.sh bad/steq_node_instance.upf $N $P
+    FAIL line 44: isolation instance u_clamp_2_idel: no cell or net u_clamp_2_idel or under u_clamp_2_idel. in build/flow/steq_node/results/asap7/steq_node/eco/6_final.v
+    UPF CHECK FAILED: 1 faults in bad/steq_node_instance.upf
+
+The domain element ``u_part3`` spelt ``u_prat3``, exit status 1. The
+isolation pairs of ``u_part3`` then fail as well, because the partition is no
+longer in the domain:
+
+::
+
+    $ scripts/check_upf.sh bad/steq_node_element.upf $N $P
+    FAIL line 33: domain PARTITIONS element u_prat3 is no instance of steq_node in build/flow/steq_node/results/asap7/steq_node/eco/6_final.v
+    FAIL line 44: u_part3/psum_valid: u_part3 is not in domain PARTITIONS
+    ...
+    FAIL line 44: u_part3/scan_out: u_part3 is not in domain PARTITIONS
+    UPF CHECK FAILED: 9 faults in bad/steq_node_element.upf
+
+The node netlist without the name ``u_clamp_1_ready``, exit status 1:
+
+::
+
+    $ scripts/check_upf.sh flow/steq_node.upf bad/steq_node_no_clamp.v $P
+    FAIL line 44: isolation instance u_clamp_1_ready: no cell or net u_clamp_1_ready or under u_clamp_1_ready. in bad/steq_node_no_clamp.v
+    UPF CHECK FAILED: 1 faults in flow/steq_node.upf
+
+The wrapper also fails when ``scripts/check_upf.py`` gives no verdict. A
+copy of the wrapper beside a ``check_upf.py`` that raises an exception, and
+beside one that prints a single line and exits 0, ends with exit status 1
+in both cases:
+
+::
+
+    UPF CHECK FAILED: check_upf.py exited with status 1
+    UPF CHECK FAILED: no verdict from check_upf.py

@@ -39,6 +39,8 @@ ir_pad,steq_node,signoff,,,,,,,,signoff --only ir on node_signoff_freeze's layou
 node_grid_grt,steq_node,global_route,0.2,0,10.0,0,,,22334,third M9 track carries VDD across the partitions; partition inputs limited to 150 ps in the views (1377 placement buffers); layer adjustment 0.05 (0.15 left 63 overflows at the north partitions' inner edges and 0.10 two); 334 hold buffers
 node_grid_route,steq_node,detailed_route,-67.1,-161.9,,0,11,,,14 threads 50 min; route stopped after 6 passes (7154 894 588 36 13 13 11); 11 shorts with u_part2's obstruction at its east edge from repair buffers' nets; setup from the flow's extraction on u_part0 scan_out[3] to the port in func
 node_grid_signoff,steq_node,signoff,-6.5,-32.8,-3.9,,11,,22334,full sign-off run on node_grid without ECO (42 min): 23 pass incl. drc lvs gatesim rtl mutants; open crossings (scan-in setup false path; fixed and re-run clean) electrical (84 slew pins) slack routing (11 shorts) ir (1.64% VDD 3.16% VSS 2.56% VDD_SW); power 221.2 mW; flat timing setup -6.5 hold -11.2 ps
+views_hold,steq_node,study,,,,,,,,flat hold -11.2 ps at FF on node_grid from the node's sample registers into u_part3 where the node against the partition's FF view met it (+3.7 ps); the view's 92.6 ps hold leaves out the 5% derates and the clock slew; views get 70 56 and 50 ps of clk slew at SS TT and FF and the node's implementation SDC 25 ps of hold uncertainty on the partition clock pins; no STA-1111 at FF with one corner a session
+ir_layers,steq_node,study,,,,,,,,node_grid's drop taken apart layer by layer in OpenROAD's analysis with sign-off's resistances and powers (sign-off's figures within 0.1 mV); M8 and M9 take 11.5 of 17.9 mV on VDD_SW and 11.6 of 22.1 mV on VSS; two pairs of 1.36 um M8 straps a pitch: VSS 3.16% to 2.56%; MY copies get a grid of their own; own check scripts/top_drop.sh spreads each partition's current over its 416 landings
 part_keep_route,steq_part,detailed_route,,,,0,0,,,RTL with keep attributes on the merged registers; 59 min; no marker
 part_keep_eco,steq_part,eco,,,,0,0,,,345 cells new or resized; 675 nets routed again; no marker
 part_keep_signoff,steq_part,signoff,0.7,,9.1,,0,22925,49199,full sign-off run: 28 pass incl. rtl (7 of 7); clocks fail: 70.2 ps clock slew at TT on 3 of 6814 pins (limit 60) behind a leaf that carried two SRAMs; power 50.29 mW; build folder lost with its machine
@@ -49,13 +51,15 @@ node_closure_trial,steq_node,detailed_route,,,,0,33,,,partition views from a glo
 node_closure,steq_node,signoff,2.4,,0.9,0,0,124340,16728,after its ECO: 23 pass incl. routing slack drc lvs rtl gatesim mutants; clocks fail (port skew 62 ps; one clock pin 102 ps at TT); electrical 2 slew pins and 2 scan_out ports unbuffered; ir VDD 2.14% VSS 1.20%; levels and record fail
 part_closure2,steq_part,signoff,15.0,0,8.3,0,0,22925,49199,ECO delays the clock of two registers short of 5 ps of setup (first_positive[31] clocked 39 ps before its launch); flow -2.60 -> +2.18 ps; sign-off 28 pass and slack fails only on its stale pending row; drop 0.37%; 50.31 mW
 node_closure2,steq_node,eco,,,,0,0,,,diagnosis build on the first part_closure2 views: port registers 405 to 486 ps after the tree; after the ECO's port-clock step 414 to 461 ps at SS; 4 registers on trunk nets with up to 77.6 ps clock slew at TT; ECO repair buffer moved off u_part3 left tap_wr_antenna[1] at 292 ps
+ir_channel_ties,steq_node,study,,,,,,,,south half of the centre channel hung on 146 um of M7 once supplies_join replaced every VDD stub; on node_closure2's placed database (VDD only and no partition load) ties on every fourth VDD_SW M8 track take the south half from 11.22 to 9.03 mV; the M9 join to 8.50 mV broke M9.W.5 in node_closure4 and was taken out
 node_closure3,steq_node,global_route,,,,2,,,,trunk registers to leaves and port clocks after the tree; 1 um corner extension of the M7 closure; stopped with 2 overflows on M6 inside u_part2's east edge
-node_closure4,steq_node,detailed_route,,,,0,0,,,centre-channel VDD ties; M7 closed only in the straddling GCell column (2 overflows with two columns, none with one); 0 markers after 5 passes; first ECO stopped with DRT-1231 and was run again with the access retry
+node_closure4,steq_node,detailed_route,,,,0,0,,,centre-channel VDD ties; M7 closed only in the straddling GCell column (2 overflows with two columns and none with one); 0 markers after 5 passes; first ECO stopped with DRT-1231 and was run again with the access retry
 node_closure4_signoff,steq_node,signoff,10.4,0,0.1,0,8,124340,22758,after its ECO: 26 pass incl. slack clocks routing lvs levels; electrical fails (tap_wr_antenna[1] 205 ps); drc fails M9.W.5 on the joined centre-channel VDD strap (join taken out since); ir VDD 2.00% VSS 2.56%; 222.0 mW
 ir_channel_straps,steq_node,study,,,,,,,,east-side rails of the centre channel 4.4 um from their M5 strap; M9 bridges and a south-half M5 strap with the rails' stacks; worst VDD 13.37 -> 9.71 mV in OpenROAD's analysis with sign-off powers
 clean1,steq_node,eco,-11.9,-20.9,-16.5,0,0,,23157,from an empty build at a815640 (+8bd1a38 7b1a644 82e2ce0 before their stages); slack before the ECO under the flow constraints; ECO routed to 0 markers; electrical-only sign-off found u_part1/tap_wr_data[23] at 155.1 ps behind an ECO BUFx6f; stopped
 clean2,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,SIGNOFF PASS 27 checks; same figures as part_closure2
 clean2,steq_node,signoff,19.7,0,0.3,0,0,124341,23157,make signoff again at b4157b3 after the ECO buffer change; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% at u_part1's load point; VDD 1.63% VDD_SW 1.80%; 222.1 mW
 t1,steq_node,signoff,43.2,0,6.7,0,0,124341,,node rebuilt from synthesis at 75 ps setup uncertainty on the partition clock pins (flow constraints) on clean2's partition; ECO sized 30 and added 387 hold buffers; slack electrical clocks routing drc lvs pass; flat timing passes (+15.0/+6.7 ps); power and ir not valid (no partition run in its folder)
-clean4,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,make signoff from empty at 790a750 in one go (2 h 39 min at 13 threads); SIGNOFF PASS 27
-clean4,steq_node,signoff,43.2,0,6.7,0,0,124340,22869,same run; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% (tool: row); VDD 1.61% VDD_SW 1.80%; flat timing passes; own top drop VSS 1.12%; 222.0 mW
+clean4,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,make signoff from empty at 790a750 in one go (2 h 39 min at 13 threads); SIGNOFF PASS 27; hand-off reports in handoff_clean4.rst
+clean4,steq_node,signoff,43.2,0,6.7,0,0,124340,22869,same run; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% (tool: row); VDD 1.61% VDD_SW 1.80%; flat timing passes; own top drop VSS 1.12%; 222.0 mW; hand-off reports in handoff_clean4.rst
+ir_retry_1.6d,steq_node,signoff,,,,,,,,signoff 1.6d run again on 2026-12-23 with --only on power and ir on clean4's node in its clone (out folder outside the build); same result as clean4: power 221.99 mW; ir OPEN on VSS 2.5644% at u_part1 (262.071 78.837) 18 mV; VDD and VDD_SW pass

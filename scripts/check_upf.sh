@@ -31,8 +31,8 @@ output=$(python3 "$(dirname "$0")/check_upf.py" "$1" "$2" "$3" 2>&1)
 status=$?
 printf '%s\n' "$output"
 if [ $status -ne 0 ]; then
-  # A crash of the helper is a failure too, and must say so.
-  grep -q '^UPF CHECK FAILED' <<< "$output" || echo "UPF CHECK FAILED: helper exited with status $status"
+  # A crash of the name checker is a failure too, and must say so.
+  grep -q '^UPF CHECK FAILED' <<< "$output" || echo "UPF CHECK FAILED: check_upf.py exited with status $status"
   exit 1
 fi
-grep -q '^UPF CHECK PASS' <<< "$output" || { echo "UPF CHECK FAILED: no verdict from the helper"; exit 1; }
+grep -q '^UPF CHECK PASS' <<< "$output" || { echo "UPF CHECK FAILED: no verdict from check_upf.py"; exit 1; }
