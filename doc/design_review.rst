@@ -890,3 +890,159 @@ Not checked: the drop figures of the study, detailed routing and DRC of
 routed metal with the change (the sign-off of the next node build reads
 them), the whole deck outside the window, and the ``VSS`` and ``VDD_SW``
 drop.
+
+Review of the as-built M5 strap and the ECO's access retry
+----------------------------------------------------------
+
+We worked cases through two changes as they stand in run ``clean4``. The
+first is the centre channel's M5 ``VDD`` strap, which now stops at the
+east-west channel (G14). The second is the node ECO's retry when detailed
+routing stops with DRT-1231 on a pin without an access point
+(``flow/steq_node/eco.tcl``, commit ``df61934``). For the strap we read
+clean4's final node database (``eco/6_final.odb``) in OpenROAD, listed its
+shapes and vias and every other net's wires, vias and cell pins round its
+ends, ran ``check_power_grid`` on it, and read the drc and routing reports of
+clean4's sign-off. For the retry we read the code, the ECO logs of runs
+``clean4``, ``clean1`` and ``t1`` and the record of ``node_closure4``. We
+then repeated its choice of nets and its global route on clean4's final
+database in a session of our own, without detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 51 22
+
+   * - id
+     - case
+     - finding
+     - fix
+   * - G17
+     - Where the strap ends
+     - The strap is one M5 piece at x 176.832 to 176.952 um, from y 1.327 to
+       151.494 um, as FLW-0948 of the floorplan log gives it (865 vias). Its
+       north end is ``u_part0``'s north edge, the south side of the east-west
+       channel, so the M6 ``VDD`` strap there (y 152.649 um) is no longer
+       reached. The pin exit cut (FLW-0979) left it whole.
+     - None needed.
+   * - G18
+     - Via stacks at the ends
+     - 279 stacks (``VIA23``, an M3 pad, ``VIA34`` and ``VIA45``) stand at y
+       1.35 to 151.47 um, and 28 ``via5_6`` join the 28 M6 ``VDD`` straps from
+       y 1.449 to 147.537 um (3 x 279 + 28 = 865). The lowest stack is on the
+       bottom rail, which runs the core's width (x 1.08 to 351.54 um), and the
+       highest on the channel's top rail (x 173.502 to 179.172 um).
+     - None needed.
+   * - G19
+     - Every stack on a ``VDD`` rail
+     - All 279 ``VIA23`` are centred on ``VDD`` M2 rails, and every ``VDD``
+       rail that crosses the strap has one. None touches a ``VSS`` rail, the
+       nearest being 0.247 um from a via. All 28 ``via5_6`` are centred on
+       ``VDD`` M6 straps.
+     - None needed.
+   * - G20
+     - A floating stub at the ends
+     - The strap ends where its end stacks land on M5 (the south landing at
+       1.327 um exactly, the north one 1 nm short of 151.494 um), so no piece
+       of it runs on past its last via. ``check_power_grid -net VDD`` on the
+       database reports PSM-0040 (all shapes connected). A planted M5 piece
+       0.5 um beyond the north end gave PSM-0038 and PSM-0069. Sign-off's grid
+       check reads no ``VDD`` shape cut off.
+     - None needed.
+   * - G21
+     - Spacing of the ends to other nets
+     - At the south end, ``sample_data[75]`` and ``[76]`` come up from the die
+       edge on M5 on the strap's two tracks and step down to M4 at about y 1.2
+       and 1.1 um. The nearest, ``[75]``'s V4 landing, is 0.092 um below the
+       strap's end, against 40 nm (M5.S.2). This settles G13. Other nets' M2,
+       M3 and M4 come within 0.027, 0.033 and 0.066 um of the stacks in the
+       lowest 4.5 um. At the north end no M5 lies on the strap's tracks up to
+       y 155 um. The nearest M5 is ``clknet_5_9_0_clk`` on the next track,
+       0.072 um to the side, which runs beside the strap from y 48.96 um.
+       Other nets' M2, M3 and M4 come within 0.027, 0.041 and 0.054 um of the
+       highest stack. The deck ran on both ends (windows 48 and 59, 67 and 76)
+       and gave no marker in a judged rule there.
+     - None needed.
+   * - G22
+     - Sign-off's markers near the strap
+     - The drc check judged no marker. Of the unjudged stock rules, the strap
+       carries 153 ``V2.M3.AUX.2``, 306 ``V4.M5.AUX.2`` and 30
+       ``V5.M6.AUX.2``, in the same ratio as the west strap's column (98, 196
+       and 20). The others within 0.5 um are two M4.S.5 between
+       ``sample_data[74]`` and ``[75]`` at y 1.18 and 1.2 um, two M5.S.5
+       between ``clkbuf_partitions_1_out`` and ``clkbuf_partitions_south_out``
+       0.43 um west of the north end, and M1 and LIG markers of the cells.
+       None involves ``VDD``. The routing check reads 0 violations, 0 shorts
+       and no open net. The markers in its tile reports lie at y 309.9 to
+       326.9 um.
+     - None needed.
+   * - G23
+     - Which nets the retry destroys
+     - Every net that is not special and has a pin on an instance within 3 um
+       of the failing pin's cell, the cell's own nets included. The partitions
+       are instances too. In clean4, 342 to 777 cells with signal pins stand
+       within 3 um of a partition, and a failure at any of them takes that
+       partition's 236 or 237 signal nets along. For
+       ``u_store.buffer_addr[7]`` the set is 192 nets on clean4's database
+       (198 in ``node_closure4``).
+     - Minor. Open item: leave the partitions out of the search.
+   * - G24
+     - Clock and supply nets
+     - Supplies never, since ``VDD``, ``VSS`` and ``VDD_SW`` are special nets.
+       Clock nets can be taken. The 192 nets above hold five leaf nets and
+       ``clknet_5_21_0_clk`` (19 pins), and a partition in reach brings its
+       clock net. They are routed again with their own rules, but the port
+       registers were balanced (``port_clocks.tcl``) on the parasitics from
+       before the ECO, and only the report stage and sign-off see the change.
+     - Minor. Open item: keep clock nets out unless the failing pin is on one.
+   * - G25
+     - The retry's global route
+     - It runs after the layer range is set back to M2 to M7 for detailed
+       routing, so the incremental router builds its grid again with M7 as the
+       top layer and M7 closed over the partitions, as in L4. Our session,
+       which repeats the ECO's calls, read 704,735 M7 resources against
+       1,390,711 with ``grt_pre.tcl``'s range. Destroying a wire does not mark
+       a net for the incremental router, and the call routed nothing (``Routed
+       nets: 0``). The 192 nets kept their 3,139 guides, so detailed routing
+       takes them again in their old guides. The grid does no harm only
+       because nothing is rerouted. The retry moves no cell and changes no
+       access point.
+     - Open item: drop the global route from the retry, or run it with
+       ``grt_pre.tcl``'s layer range.
+   * - G26
+     - When the retry fails too
+     - A fourth DRT-1231 ends in FLW-0997. Any other error, or a DRT-1231
+       whose pin cannot be read from the log or found (a port is named
+       ``PIN/...``), is raised again. ``openroad -exit`` returned 1 on both
+       kinds of error in small scripts of ours, and ORFS's ``run`` target
+       pipes with ``pipefail``, so the stage fails. A retry that routes but
+       leaves markers does not fail it. In ``node_closure4`` the route after
+       the retry began at 7,593 markers (945 in clean4's one ECO route) and
+       ended at 43, the second pass on 39 nets did not clear them, and the
+       stage ended normally, because nothing reads ``6_eco_drc_again.rpt``.
+     - Open item: fail the stage when markers remain after the second pass.
+   * - G27
+     - Whether it can loop
+     - No. It stops after four attempts, each a full detailed route (clean4's
+       one ECO route took 10 min 33 s at 13 cores). The pin is taken from the
+       last DRT-1231 line of ``6_eco.log``, which the run writes as it goes
+       (the line was found there in ``node_closure4``), so each attempt acts
+       on the newest failure. The fourth failure still destroys the wires once
+       more before FLW-0997.
+     - None needed.
+   * - G28
+     - Whether it fired in clean4
+     - No. ``make.log`` and ``logs/asap7/steq_node/eco/6_eco.log`` hold no
+       DRT-1231, FLW-0996 or FLW-0997. The ECO ran pin access once and one
+       detailed route, which ended at 0 markers (945, 73, 55, 2, 1, 1, 0), and
+       FLW-0994 is absent. The ECO logs of ``clean1`` and ``t1`` hold no
+       DRT-1231 either. The retry has run once, in ``node_closure4``, and has
+       no test of its own.
+     - None needed.
+
+Not checked: the drop with the strap in the south half only (the study's
+8.99 mV), the deck on the windows that sign-off did not draw (the strap
+between about y 20 and 29, 59 and 78, 89 and 97, and 108 and 117 um), a
+detailed route through the retry, since we found no case on clean4's
+database that raises DRT-1231, the timing effect of routing clock nets
+again, and the source of the installed OpenROAD. We read the public source
+of DRT-1231 and of the incremental router, and saw the router's behaviour
+only in our own session.

@@ -79,11 +79,58 @@ sign-off's constraints take as reference the register nearest the mean clock
 arrival (``flow/sdc/steq_node_io.sdc``). The chip's clock tree must therefore
 give the registers on the other side of each link the clock at the time the
 node's registers get it, which is the node's insertion delay after ``clk``
-reaches its pin. When the tree was built for the node from the frozen RTL,
-the top's registers met the clock on average 444.4 ps after the pin and the
-partitions' registers 443.7 ps after it (run ``node_route``, fourth section).
-The insertion delay of the routed node at the sign-off corners is not yet
-measured; the node's Liberty view is to carry it.
+reaches its pin. In run ``clean4`` the mean arrival at the top's registers
+is 394.2 ps at SS and 268.7 ps at FF, and every register at a port lies
+within 34 ps of that mean (sign-off's ``clocks`` check).
+
+The spread below was measured on the routed node of run ``clean4`` in
+OpenSTA, with sign-off's extraction of each corner, the func-mode constraints
+as handed off (5% derates included) and the partition views of that build
+(``build/flow/views``).
+The partitions' registers come from a flat session on both final netlists,
+as in flat timing. Times are in ps from the rising edge at the ``clk`` pin.
+The earliest is the smallest early arrival, the latest the largest late
+arrival, and the mean averages the two over the group, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - clock pins
+     - SS earliest
+     - SS mean
+     - SS latest
+     - FF earliest
+     - FF mean
+     - FF latest
+   * - top's registers (3,881)
+     - 335.2
+     - 394.2
+     - 471.0
+     - 215.6
+     - 268.7
+     - 326.4
+   * - partition ``clk`` pins (4)
+     - 192.9
+     - 208.0
+     - 226.6
+     - 130.2
+     - 140.4
+     - 154.0
+   * - partitions' registers (27,256)
+     - 386.2
+     - 425.1
+     - 486.9
+     - 251.3
+     - 276.9
+     - 316.4
+
+The partition pins get the clock early because each partition's own tree
+adds 206 to 257 ps at SS and 129 to 164 ps at FF (the clock-tree arcs of its
+view). Without the derates the top's registers span 352.9 to 448.6 ps at SS
+and 227.0 to 310.9 ps at FF. The node's Liberty views also carry clock-tree
+arcs on ``clk``, but in the SS view the maximum (204.9 ps) is below the
+minimum (343.7 ps), so the figures above should be used instead.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +203,17 @@ there), every port 4 ns in scan shift, and ``tms``, ``tdi`` and ``tdo`` 16 ns of
 synchronizer within one ``clk`` period. Inputs are timed as driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs with a load of 10 fF.
 
-These budgets are not yet met everywhere. The last routed node (run
-``node_grid``) misses setup by 6.5 ps inside the combiner and hold by 3.9 ps
-at FF on ``psum_in_data``, and flat timing misses hold by 11.2 ps at FF into
-the partitions' sample registers (README, Status; ``signoff/pending``).
+Run ``clean4`` meets these budgets at both corners. In its hand-off timing
+reports (``summary.txt`` and ``timing/steq_node_func_*.rpt`` in
+``build/handoff/reports``) the node's worst setup slack, +43.2 ps at SS, is
+on a path between two of its registers (``sample_first_q[0]`` to
+``u_seq.period[5]``). Reported on their own, from the same netlist,
+extraction and constraints, input paths have at least +78.0 ps of setup at
+SS (from ``psum_in_data[21]``) and +6.7 ps of hold at FF (from
+``err_in_data[4]`` to its input register), and output paths at least
++162.0 ps of setup at SS and +62.8 ps of hold at FF. Flat timing across the
+hierarchy gives +15.0 ps of setup, inside the partitions, and the same
++6.7 ps of hold on the same ``err_in_data[4]`` path.
 
 Chain wiring
 ------------
@@ -538,10 +592,11 @@ follows ``rst_n`` alone, so the tester resets the node by ``rst_n`` with
 ``scan_out[4p+3:4p]`` for partition ``p`` and bits 16 and 17 for the top, so
 no chain crosses a supply. ``scan_en`` high shifts them at up to 100 MHz, and
 capture uses ``clk`` with ``scan_en`` low at no more than the shift rate.
-At-speed scan capture is not planned. The TAP's flops (34, on ``tck``) are on
-no chain.
+At-speed scan capture is not planned. The TAP's flops on ``tck`` are on no
+chain (102 in run ``clean4``, 34 of them scan flops).
 
-Lengths in flops (``doc/scan.rst``), from the build of the frozen RTL:
+Lengths in flops (``doc/scan.rst``), from the final netlists of run
+``clean4``:
 
 .. list-table::
    :header-rows: 1
@@ -550,20 +605,24 @@ Lengths in flops (``doc/scan.rst``), from the build of the frozen RTL:
    * - chains
      - flops
      - ``scan_out``
-   * - ``4p``, ``4p+1``, ``4p+2`` (partition chains 0 to 2)
-     - 1,694 each
-     - as shifted in
-   * - ``4p+3`` (partition chain 3)
-     - 1,695
+   * - ``4p``, ``4p+2`` (partition chains 0 and 2)
+     - 1,703 each
      - inverted
-   * - 16, 17 (top)
-     - 1,937 each
+   * - ``4p+1``, ``4p+3`` (partition chains 1 and 3)
+     - 1,704 each
+     - as shifted in
+   * - 16 (top)
+     - 1,940
+     - as shifted in
+   * - 17 (top)
+     - 1,941
      - inverted
 
 Every scan flop inverts, so a chain of odd length shows the complement of
-what entered. The top's chains are 14.3% longer than the partitions' and set
-the shift time: 1,937 shift cycles a load, 19.4 us at 100 MHz. Their wire in
-this build is not measured.
+what entered. The top's chains are 13.9% longer than the partitions' and
+set the shift time: 1,941 shift cycles a load, 19.4 us at 100 MHz. On the
+final database their wire is 9,998 um for chain 16 and 4,008 um for
+chain 17.
 
 Outside test mode ``scan_out`` is no test data. Bits 17 and 16 end in an AND
 gate with ``test_mode`` and read 0, as in the RTL, which ties them low. Bits
@@ -608,7 +667,7 @@ a pin of the partition instance, on its clamp's nets, and as an output of
 module ``steq_part``. It also checks that every partition output has a clamp.
 The supplies exist only in the UPF and the layout, so the script checks them
 against the UPF's own declarations. On the final netlists of run
-``clean2`` every name is found (21 commands, 4 domain instances, 32
+``clean4`` every name is found (21 commands, 4 domain instances, 32
 isolation instances), the isolation signal ``isolated`` among them, which a
 ``keep`` attribute holds in the node's RTL.
 

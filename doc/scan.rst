@@ -37,11 +37,10 @@ when p is even, and ``scan_out`` is inverted when the chain's length is odd.
 The script writes the order to ``chains.txt`` in the results folder: chain,
 place, instance, and whether the flop's output is inverted.
 
-Lengths from the placed databases. The partition is the placed base
-database; the node is a rough placement of its synthesized netlist (the
-partitions and error-store memories put in by hand), since the node flow
-has not placed it yet. Wire is the Manhattan distance from pin to pin through
-the flops.
+Lengths from the final databases of run ``clean4``. Wire is the Manhattan
+distance from pin to pin through the lower left corners of the flops, the
+figure that the stitching script logs (message ``FLW-0914``) on the
+globally placed database.
 
 .. list-table::
    :header-rows: 1
@@ -53,46 +52,48 @@ the flops.
      - ``scan_out``
    * - partition
      - 0
-     - 1,706
-     - 2,967
-     - true
+     - 1,703
+     - 3,017
+     - inverted
    * - partition
      - 1
-     - 1,706
-     - 3,632
+     - 1,704
+     - 3,751
      - true
    * - partition
      - 2
-     - 1,706
-     - 2,970
-     - true
+     - 1,703
+     - 3,004
+     - inverted
    * - partition
      - 3
-     - 1,707
-     - 2,972
-     - inverted
+     - 1,704
+     - 3,132
+     - true
    * - node
      - 16
-     - 1,937
-     - 8,196
-     - inverted
+     - 1,940
+     - 9,998
+     - true
    * - node
      - 17
-     - 1,937
-     - 4,277
+     - 1,941
+     - 4,008
      - inverted
 
-The figures in the table are those of the routed partition (run
-``part_route``) and of the node's placement in run ``node_route``. The build
-from the RTL with the keep attributes (runs ``part_sram_leaf`` and
-``node_closure``) has 1,703, 1,704, 1,703 and 1,704 flops on the
-partition's chains and 1,940 and 1,941 on the top's, so the top's chains are
-13.9% longer than the partitions', against the plan's 10% across all 18
-chains, and set the shift time. Flop counts are balanced to one flop within
-each level. Wire is
-not balanced: the partition's chain 1 has 22% more than chain 0, and the
-top's chain 16 runs along the ring. At the node, 34 scan flops on ``tck``
-stay off the chains.
+The flop counts have been the same since the build from the RTL with the
+keep attributes (runs ``part_sram_leaf`` and ``node_closure``). The top's
+chains are 13.9% longer than the partitions', against the plan's 10% across
+all 18 chains, and set the shift time. Flop counts are balanced to one flop
+within each level. Wire is not balanced: the partition's chain 1 has 24%
+more than chain 0, and the top's chain 16 runs along the ring. At the node,
+34 scan flops on ``tck`` stay off the chains.
+
+The ``scan_out`` column was checked on the final netlists of run ``clean4``
+by tracing each chain from its ``scan_in`` port. Apart from the flops the
+chains pass only buffers and non-inverting AND gates (the clamps, and the
+``test_mode`` gates of chains 16 and 17), so the inversion follows the
+length alone.
 
 The top's chains are not rebalanced, for these reasons:
 
@@ -148,6 +149,9 @@ there a pass-through from ``scan_in`` to ``scan_out``, so the node's chains 0
 to 15 show the clamps directly. The partitions' own chains are checked at
 partition level.
 
+The last two rows below, on the final netlists of run ``clean4``, stand
+for the current design. The rows above them are kept as history.
+
 .. list-table::
    :header-rows: 1
 
@@ -181,6 +185,16 @@ partition level.
      - 1,951
      - pass
      - 1 min 57 s
+   * - partition, final netlist of run ``clean4``, chains of 1,703 and 1,704
+       flops
+     - 1,960
+     - pass
+     - 43 s
+   * - node, final netlist of run ``clean4``, chains of 1,940 and 1,941
+       flops, stub partitions
+     - 11,793
+     - pass, 1,024 loads
+     - 2 min 13 s
 
 Not covered: capture and at-speed test, timing of the shift paths (sign-off's
 shift mode covers that), the counter's flops in every combination (they take

@@ -150,8 +150,13 @@ set eco_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 # Pins without an access point
 # detailed_route can stop with DRT-1231 on a pin that the ECO did not touch,
 # where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
-# node_closure4). The wires of every net within 3 um of that cell are then
-# destroyed too, and routing starts again.
+# node_closure4). The wires of every net on a standard cell within 3 um of
+# that cell are then destroyed too, and routing starts again in the nets'
+# old guides. Macros and partitions would bring hundreds of nets, and clock
+# nets stay unless the failing cell is on one, since the port clocks were
+# balanced on their routed parasitics. No global route runs here: it would
+# rebuild its grid with M7 closed over the partitions and routes nothing
+# whose wire was only destroyed.
 set reach [expr {3 * [$block getDbUnitsPerMicron]}]
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {![catch {detailed_route -output_drc $eco_report -verbose 1} message]} {
@@ -177,23 +182,29 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {$inst eq "NULL"} {
     error $message
   }
+  set own_clocks {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set own_clocks [$net getName] 1
+    }
+  }
   set box [$inst getBBox]
   set crowded {}
   foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
     set other_box [$other getBBox]
     if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
         [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set crowded [$net getName] $net
-      }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $own_clocks [$net getName]]} continue
+      dict set crowded [$net getName] $net
     }
   }
   utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it routed again"
-  global_route -start_incremental
   destroy_wires $crowded
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion
 }
 if {$attempt == 4} {
   utl::error FLW 997 "detailed routing still finds pins without access after 4 attempts"
@@ -205,6 +216,15 @@ if {[dict size $marked] > 0} {
   utl::info FLW 994 "[dict size $marked] nets with violations after the ECO's routing, routed again"
   destroy_wires $marked
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_again.rpt -verbose 1
+  set stream [open $::env(REPORTS_DIR)/6_eco_drc_again.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  if {$markers > 0} {
+    # The router's own check also marks false violations at its tile edges,
+    # so the stage goes on and sign-off's routing check judges what is left.
+    set left [violating_nets $::env(REPORTS_DIR)/6_eco_drc_again.rpt]
+    utl::warn FLW 998 "$markers router markers left after the second pass, on nets [join [lrange [dict keys $left] 0 9] { }]"
+  }
 }
 
 # Fill and supplies
