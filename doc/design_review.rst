@@ -983,7 +983,9 @@ database in a session of our own, without detailed routing.
        partition's 236 or 237 signal nets along. For
        ``u_store.buffer_addr[7]`` the set is 192 nets on clean4's database
        (198 in ``node_closure4``).
-     - Minor. Open item: leave the partitions out of the search.
+     - Minor. The retry now skips macros and partitions (``isBlock``). On
+       clean4's database the set around ``clkbuf_leaf_0_clk`` fell from 333
+       to 96 nets (selection only, no routing).
    * - G24
      - Clock and supply nets
      - Supplies never, since ``VDD``, ``VSS`` and ``VDD_SW`` are special nets.
@@ -992,7 +994,8 @@ database in a session of our own, without detailed routing.
        clock net. They are routed again with their own rules, but the port
        registers were balanced (``port_clocks.tcl``) on the parasitics from
        before the ECO, and only the report stage and sign-off see the change.
-     - Minor. Open item: keep clock nets out unless the failing pin is on one.
+     - Minor. Clock nets now stay unless the failing cell is on one. Around
+       ``clkbuf_leaf_0_clk`` only its own two clock nets were taken.
    * - G25
      - The retry's global route
      - It runs after the layer range is set back to M2 to M7 for detailed
@@ -1005,8 +1008,8 @@ database in a session of our own, without detailed routing.
        takes them again in their old guides. The grid does no harm only
        because nothing is rerouted. The retry moves no cell and changes no
        access point.
-     - Open item: drop the global route from the retry, or run it with
-       ``grt_pre.tcl``'s layer range.
+     - The global route was dropped from the retry. Detailed routing takes
+       the destroyed nets in their old guides, as before.
    * - G26
      - When the retry fails too
      - A fourth DRT-1231 ends in FLW-0997. Any other error, or a DRT-1231
@@ -1018,7 +1021,11 @@ database in a session of our own, without detailed routing.
        the retry began at 7,593 markers (945 in clean4's one ECO route) and
        ended at 43, the second pass on 39 nets did not clear them, and the
        stage ended normally, because nothing reads ``6_eco_drc_again.rpt``.
-     - Open item: fail the stage when markers remain after the second pass.
+     - The stage now warns (FLW-0998) with the count of markers left and
+       their first nets. It does not stop, because the router's own check
+       also marks false violations at its tile edges, and sign-off's routing
+       check passed on the database that ``node_closure4`` left with its 43
+       markers (run ``node_closure4_signoff``).
    * - G27
      - Whether it can loop
      - No. It stops after four attempts, each a full detailed route (clean4's
