@@ -62,6 +62,15 @@ this run, in its clone with an out folder of their own (run
             fail drop/VSS: 2.5644 % (at most 1.9), 18 mV at u_part1 (262.071, 78.837) [open: tool: ...]
     figures: power_mw=221.99
 
+After this run the node ECO's access retry changed (review findings G23 to
+G26 in ``doc/design_review.rst``); it had not fired here. Run ``ecotest``
+ran ``make eco-node FLOW_CORES=8`` at ``9e25b23`` on a copy of this run's
+build, which redid the node's GDS merge and its ECO. The ECO's log matches
+this run's line for line apart from paths and the thread count (0 nets with
+violations before it, 415 cells new or resized, 751 nets routed again, 0
+markers), and its ``6_final.def`` and ``6_final.v`` are identical to this
+run's.
+
 Open: the node's ``VSS`` drop (a ``tool:`` row, with ``scripts/top_drop.sh``
 standing in) and the cell count. No ``signoff run --release`` was made,
 since an item is open. The routed pictures in ``runs/`` are of this run.

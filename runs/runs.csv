@@ -63,3 +63,4 @@ t1,steq_node,signoff,43.2,0,6.7,0,0,124341,,node rebuilt from synthesis at 75 ps
 clean4,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,make signoff from empty at 790a750 in one go (2 h 39 min at 13 threads); SIGNOFF PASS 27; hand-off reports in handoff_clean4.rst
 clean4,steq_node,signoff,43.2,0,6.7,0,0,124340,22869,same run; SIGNOFF OPEN 27 pass; ir open on VSS 2.56% (tool: row); VDD 1.61% VDD_SW 1.80%; flat timing passes; own top drop VSS 1.12%; 222.0 mW; hand-off reports in handoff_clean4.rst
 ir_retry_1.6d,steq_node,signoff,,,,,,,,signoff 1.6d run again on 2026-12-23 with --only on power and ir on clean4's node in its clone (out folder outside the build); same result as clean4: power 221.99 mW; ir OPEN on VSS 2.5644% at u_part1 (262.071 78.837) 18 mV; VDD and VDD_SW pass
+ecotest,steq_node,eco,,,,0,0,,22869,make eco-node FLOW_CORES=8 at 9e25b23 (ECO access retry changed) on a copy of clean4's build; final and eco stages redone; ECO log equal to clean4's apart from paths and threads (415 cells; 751 nets; 0 markers); 6_final.def and 6_final.v identical
