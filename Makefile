@@ -95,6 +95,7 @@ own-checks:
 	scripts/power_down.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
 	scripts/check_upf.sh flow/steq_node.upf $(NODE_FINAL).v $(PART_FINAL).v || status=1; \
 	scripts/top_drop.sh || status=1; \
+	scripts/top_drop.sh --lumped --work build/top_drop_lumped || status=1; \
 	exit $$status
 
 # Hand-off views and reports of both levels, from the final databases and

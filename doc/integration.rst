@@ -128,9 +128,59 @@ arrival, and the mean averages the two over the group, as sign-off does.
 The partition pins get the clock early because each partition's own tree
 adds 206 to 257 ps at SS and 129 to 164 ps at FF (the clock-tree arcs of its
 view). Without the derates the top's registers span 352.9 to 448.6 ps at SS
-and 227.0 to 310.9 ps at FF. The node's Liberty views also carry clock-tree
-arcs on ``clk``, but in the SS view the maximum (204.9 ps) is below the
-minimum (343.7 ps), so the figures above should be used instead.
+and 227.0 to 310.9 ps at FF.
+
+The node's Liberty views carry the insertion delay of ``clk`` and ``tck`` in
+their clock-tree arcs. The minimum is the earliest clock pin and the maximum
+the latest, with the partition's own tree included when that pin is a
+partition's ``clk``. The derates are left out. The views are written with the
+flow constraints (``flow/sdc/steq_node_flow.sdc``), not the func-mode ones of
+the table above, which stays the cross-reference for the spread. In run
+``libfix`` on ``clean4``'s database the arcs read as follows (ps, the ``tck``
+edges from the pin to the registers' clock pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock and edge
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk`` rise
+     - 343.7
+     - 461.4
+     - 222.7
+     - 312.3
+   * - ``clk`` fall
+     - 373.8
+     - 499.3
+     - 238.4
+     - 337.0
+   * - ``tck`` rise to rise
+     - 53.8
+     - 60.8
+     - 33.1
+     - 37.8
+   * - ``tck`` fall to fall
+     - 60.7
+     - 67.4
+     - 33.9
+     - 38.7
+   * - ``tck`` fall to rise
+     - 72.9
+     - 80.8
+     - 40.5
+     - 44.5
+   * - ``tck`` rise to fall
+     - 64.6
+     - 72.4
+     - 39.1
+     - 42.9
+
+The SS maximum of ``clk`` is a partition clock pin (204.9 ps to ``u_part1/clk``
+and 256.5 ps inside), and the FF maximum is the error store's SRAM.
 
 .. list-table::
    :header-rows: 1

@@ -106,3 +106,14 @@ in both cases:
 
     UPF CHECK FAILED: check_upf.py exited with status 1
     UPF CHECK FAILED: no verdict from check_upf.py
+
+Clock-tree arcs (``scripts/check_clock_tree_arcs.py``, run ``libfix`` on ``clean4``'s database)
+-----------------------------------------------------------------------------------------------
+
+On the SS node view handed off by ``clean4``, exit status 1:
+
+::
+
+    FAIL build/handoff/lib/steq_node_ss.lib pin clk positive_unate cell_fall: max_clock_tree_path 218.16405 below min_clock_tree_path 373.82819
+    FAIL build/handoff/lib/steq_node_ss.lib pin clk positive_unate cell_rise: max_clock_tree_path 204.89836 below min_clock_tree_path 343.68741
+    CLOCK TREE ARCS FAILED: 2 faults in 1 files

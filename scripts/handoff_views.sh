@@ -109,6 +109,12 @@ for corner in SS FF; do
 done
 mv "$OUT/lib/steq_node.lef" "$OUT/lef/steq_node.lef" || fail "the node's abstract was not written"
 
+# Clock-tree arcs of the views
+arcs_log=$OUT/logs/clock_tree_arcs.log
+python3 scripts/check_clock_tree_arcs.py "$OUT"/lib/steq_{node,part}_{ss,ff}.lib > "$arcs_log" 2>&1 \
+  || fail "clock-tree arcs: $(grep -m 1 '^FAIL' "$arcs_log" || tail -n 1 "$arcs_log")"
+grep -q '^CLOCK TREE ARCS PASS' "$arcs_log" || fail "no verdict from check_clock_tree_arcs.py (log $arcs_log)"
+
 # Timing of each level, mode and corner
 for level in steq_part steq_node; do
   netlist=$PART.v

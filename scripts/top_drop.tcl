@@ -118,19 +118,12 @@ foreach line [read_lines [file join $platform setRC.tcl]] {
   }
 }
 
-# setRC.tcl stops at M7, so M8 and M9 come from the extraction rules (RESOVER at the
-# rule width, same units as setRC.tcl).
-set rules [read_lines [file join $platform rcx_patterns.rules]]
-foreach name {M8 M9} {
-  set level [[$tech findLayer $name] getRoutingLevel]
-  set at [lsearch -exact $rules "Metal $level RESOVER 0"]
-  if {$at < 0 || ![regexp {width\s+([0-9.]+)} [lindex $rules [expr {$at + 1}]] -> width]} {
-    fail "no RESOVER rule for $name in rcx_patterns.rules"
-  }
-  set kohms [lindex [lindex $rules [expr {$at + 2}]] 3]
-  if {![string is double -strict $kohms] || $kohms <= 0} { fail "unparsed RESOVER rule for $name" }
-  dict set ohms $name [expr {$kohms * 1000 * $width}]
-}
+# setRC.tcl stops at M7. M8 and M9 take 0.401 ohm a square, the value that
+# sign-off's drop analysis takes, so that this check differs from it only in
+# how each partition's current is spread. The extraction rules give 0.338 and
+# 0.356 ohm a square (RESOVER at the rule width).
+dict set ohms M8 0.401
+dict set ohms M9 0.401
 
 # TOP_DROP_OHMS overrides them, for a comparison with other values only
 if {[info exists ::env(TOP_DROP_OHMS)]} {

@@ -44,7 +44,7 @@ proc grid_offset {origin pitch} {
 # the partitions from the strip down to the ring there, because the 10 um
 # channels hold only one always-on strap each and the cells at their south
 # ends dropped 6.4% through them (run node_signoff_freeze).
-proc top_straps {grid origin_x origin_y nets m8_pitch m9_pitch} {
+proc top_straps {grid origin_x origin_y nets m8_pitch m9_pitch {m9_offset ""}} {
   # Two pairs of M8 straps a pitch, since M8 carries no signals. With one
   # pair of 1.6 um, M8 and M9 between the bumps and the partitions took 11.5
   # of the 17.9 mV of VDD_SW drop at u_part0 and 11.6 of the 22.1 mV of VSS
@@ -57,8 +57,11 @@ proc top_straps {grid origin_x origin_y nets m8_pitch m9_pitch} {
   # The spacing is rounded down to the M9 track pitch, since pdngen snaps it
   # to the tracks and widens the pitch of three straps if it was rounded up.
   set spacing [format %.3f [expr {floor(($m9_pitch / 3 - 2.0) / 0.08) * 0.08}]]
+  if {$m9_offset eq ""} {
+    set m9_offset [grid_offset $origin_x $m9_pitch]
+  }
   add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing $spacing \
-    -pitch $m9_pitch -offset [grid_offset $origin_x $m9_pitch] -nets $nets -snap_to_grid
+    -pitch $m9_pitch -offset $m9_offset -nets $nets -snap_to_grid
 }
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -87,13 +90,24 @@ set corner [[[ord::get_db_block] findInst u_part0] getBBox]
 set part_x [expr {double([$corner xMin]) / $dbu}]
 set part_y [expr {double([$corner yMin]) / $dbu}]
 set mirrored_offset [format %.3f [expr {fmod($part_width - 2.0 - 5.0, 10.0)}]]
-foreach {grid orientation offset nets} [list \
-    partitions R0 2.0 {VDD_SW VSS} \
-    partitions_mirrored MY $mirrored_offset {VSS VDD_SW}] {
+# The M9 offset of each grid is counted from the grid's own corner, since
+# pdngen keeps the 9.526 um pitch as given and snaps each strap to a track on
+# its own. Counted from the R0 corner, the MY copies' M9 straps stood 0.006 um
+# short of the top grid's, and 6 of 68 of them snapped one track (0.08 um)
+# east of the top's. Where a VSS strap of each met in the east-west channel
+# the two merged into 2.08 um of M9 over 7.7 um (design review G9), over the
+# kit's 2 um. supplies_join.tcl stops the build if two straps of one net on
+# M8 or M9 still merge wider than 2 um.
+set r0_m9_offset [grid_offset $part_x $m9_pitch]
+set mirror_x [expr {double([[[[ord::get_db_block] findInst u_part1] getBBox] xMin]) / $dbu}]
+set mirrored_m9_offset [grid_offset $mirror_x $m9_pitch]
+foreach {grid orientation offset nets m9_offset} [list \
+    partitions R0 2.0 {VDD_SW VSS} $r0_m9_offset \
+    partitions_mirrored MY $mirrored_offset {VSS VDD_SW} $mirrored_m9_offset] {
   define_pdn_grid -name $grid -macro -cells steq_part -voltage_domains CORE \
     -orient $orientation -grid_over_boundary
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset $offset -nets $nets
-  top_straps $grid $part_x $part_y {VDD_SW VSS} $m8_pitch $m9_pitch
+  top_straps $grid $part_x $part_y {VDD_SW VSS} $m8_pitch $m9_pitch $m9_offset
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid $grid -layers {M7 M8}
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -101,6 +101,128 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 984 "$added VDD straps on M9 across the partitions"
 
+# M7 pair at each partition's middle
+# Sign-off's drop analysis draws each partition's whole current from one
+# node tied to the middle of the partition's M6 pin straps. With the nearest
+# M7 landings 1.1 um (VDD_SW) and 3.9 um (VSS) from that line, the M6 between
+# took 3.9 and 8.6 mV of the top's drop (runs/ir_layers.rst), and VSS read
+# 2.56% against 1.9% in run clean4. A VSS and a VDD_SW strap therefore stand
+# astride the middle, one track pitch or more of space between them, so that
+# both land at that line. In the silicon they are two more straps, each
+# landing on every M6 strap of its net. Each is a copy of its net's M7 strap
+# nearest to the middle, moved by a whole number of M7 tracks, with that
+# strap's M6-M7 and M7-M8 vias where the moved via still lies on the net's
+# M6 pin or M8 strap. They stand at the same places of the partition in the
+# MY copies, so the partition's sources file holds for every copy.
+set m7 [$tech findLayer M7]
+set m7_track [$m7 getPitch]
+set m7_space [expr {round(0.072 * $dbu)}]
+set pair_vias 0
+set pair_straps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "steq_part"} continue
+  set part [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    utl::error FLW 988 "[$inst getName] is placed $orient; the M7 pair is drawn for R0 and MY only"
+  }
+  set middle [expr {([$part xMin] + [$part xMax]) / 2}]
+  # VSS on the partition's west side of the middle, VDD_SW on its east side,
+  # mirrored in the MY copies
+  set west [expr {$orient eq "R0" ? {VSS} : {VDD_SW}}]
+  foreach {net_name pin_name} {VSS VSS VDD_SW VDD} {
+    set net [$block findNet $net_name]
+    # The net's M7 straps over this partition, by centre
+    set straps [dict create]
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+        if {[$box xMin] < [$part xMin] || [$box xMax] > [$part xMax]} continue
+        if {[$box yMax] <= [$part yMin] || [$box yMin] >= [$part yMax]} continue
+        dict lappend straps [expr {([$box xMin] + [$box xMax]) / 2}] $box
+      }
+    }
+    if {[dict size $straps] == 0} {
+      utl::error FLW 989 "no $net_name M7 strap over [$inst getName]"
+    }
+    set nearest ""
+    foreach centre [dict keys $straps] {
+      if {$nearest eq "" || abs($centre - $middle) < abs($nearest - $middle)} {
+        set nearest $centre
+      }
+    }
+    set strap [lindex [dict get $straps $nearest] 0]
+    set width [expr {[$strap xMax] - [$strap xMin]}]
+    # Whole tracks towards the middle, stopping half the spacing short of it
+    set reach [expr {$width / 2 + $m7_space / 2}]
+    if {$net_name eq $west} {
+      set target [expr {$middle - $reach}]
+      set dx [expr {int(floor(double($target - $nearest) / $m7_track)) * $m7_track}]
+    } else {
+      set target [expr {$middle + $reach}]
+      set dx [expr {int(ceil(double($target - $nearest) / $m7_track)) * $m7_track}]
+    }
+
+    # The net's M6 pin shapes of this copy and its M8 straps
+    set landing_boxes {M6 {} M8 {}}
+    foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {$orient eq "R0"} {
+          set x0 [expr {[$part xMin] + [$box xMin]}]
+          set x1 [expr {[$part xMin] + [$box xMax]}]
+        } else {
+          set x0 [expr {[$part xMax] - [$box xMax]}]
+          set x1 [expr {[$part xMax] - [$box xMin]}]
+        }
+        dict lappend landing_boxes M6 [list $x0 [expr {[$part yMin] + [$box yMin]}] $x1 [expr {[$part yMin] + [$box yMax]}]]
+      }
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          dict lappend landing_boxes M8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+
+    set copy [odb::dbSWire_create $net ROUTED]
+    foreach piece [dict get $straps $nearest] {
+      odb::dbSBox_create $copy $m7 [expr {[$piece xMin] + $dx}] [$piece yMin] \
+        [expr {[$piece xMax] + $dx}] [$piece yMax] STRIPE
+      incr pair_straps
+    }
+    foreach wire [$net getSWires] {
+      if {$wire eq $copy} continue
+      foreach box [$wire getWires] {
+        if {![$box isVia]} continue
+        lassign [$box getViaXY] x y
+        if {$x < [$strap xMin] || $x > [$strap xMax] || $y < [$part yMin] || $y > [$part yMax]} continue
+        lassign [via_layers $box] bottom top
+        if {$top ne $m7 && $bottom ne $m7} continue
+        set other [expr {$top eq $m7 ? [$bottom getName] : [$top getName]}]
+        set moved [list [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax]]
+        set lands 0
+        foreach landing [dict get $landing_boxes $other] {
+          lassign $landing lx0 ly0 lx1 ly1
+          if {$lx0 <= [lindex $moved 0] && $lx1 >= [lindex $moved 2] && $ly0 <= [lindex $moved 1] && $ly1 >= [lindex $moved 3]} {
+            set lands 1
+            break
+          }
+        }
+        if {!$lands} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        odb::dbSBox_create $copy $via [expr {$x + $dx}] $y STRIPE
+        incr pair_vias
+      }
+    }
+  }
+}
+utl::info FLW 983 "$pair_straps M7 strap pieces astride the partitions' middles, $pair_vias vias with them"
+
 # VDD_SW tracks across the centre channel, south to north, and the channel's
 # middle
 set switched_tracks [lsort -integer [lmap track [dict keys [strap_lines [$block findNet VDD_SW] \
@@ -566,3 +688,48 @@ dict for {box bands} $cuts {
   }
 }
 utl::info FLW 979 "[dict size $cuts] straps cut back from partition pins, $vias vias with them"
+
+# Merged strap width
+# Two straps of one net on M8 or M9 that overlap along their length on
+# different tracks merge into metal wider than either. A VSS pair on M9
+# merged into 2.08 um in the east-west channel (design review G9), over the
+# kit's 2 um on both layers, which the deck's width rule does not see. The
+# build stops on one.
+set max_width [expr {2 * $dbu}]
+foreach net_name {VDD VSS VDD_SW} {
+  set net [$block findNet $net_name]
+  foreach layer_name {M8 M9} {
+    set layer [$tech findLayer $layer_name]
+    set horizontal [expr {$layer_name eq "M8"}]
+    set straps {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {$horizontal} {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across0 across1 along0 along1
+        } else {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across0 across1 along0 along1
+        }
+        # Bridges run across the layer's direction
+        if {$along1 - $along0 <= $across1 - $across0} continue
+        lappend straps [list $across0 $across1 $along0 $along1]
+      }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set count [llength $straps]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $straps $i] a0 a1 l0 l1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $straps $j] b0 b1 m0 m1
+        if {$b0 >= $a1} break
+        if {$m0 > $l1 || $m1 < $l0} continue
+        if {max($a1, $b1) - min($a0, $b0) <= $max_width} continue
+        utl::error FLW 944 "$net_name straps on $layer_name merge into\
+          [expr {(max($a1, $b1) - min($a0, $b0)) / double($dbu)}] um across\
+          [expr {min($a0, $b0) / double($dbu)}] to [expr {max($a1, $b1) / double($dbu)}] um,\
+          along [expr {max($l0, $m0) / double($dbu)}] um"
+      }
+    }
+  }
+}
+utl::info FLW 945 "no VDD, VSS or VDD_SW straps on M8 or M9 merge wider than 2 um"
