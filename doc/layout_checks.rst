@@ -68,18 +68,15 @@ holds the partition's own M6 from that point to the nearest landing
 analysis on the node's final database with each partition's power, from
 the partition's sign-off run, spread evenly over its landings of each net
 (``signoff/steq_part_sources.toml``) by a one-pin load cell at each, and
-the bumps of ``signoff/steq_node_sources.toml`` as sources. It reports the
-worst drop of ``VDD``, ``VSS`` and ``VDD_SW`` against the top's 1.9% and
-fails on a higher drop, on a landing that misses every strap of its net, on
-a missing file, an unparsed line, an empty rail, a solver error or a
-time-out. ``--lumped`` puts each partition's current at one point, as
-sign-off does, for comparison.
-
-This script stands in for sign-off's ``ir`` check of the node on ``VSS``,
-which ``signoff/pending`` lists as a ``tool:`` row: sign-off's figure there
-(2.56%) is set by the one load point, where the partition's own M6 carries
-the whole current to the nearest landings. It is the project's own check,
-not sign-off, and the design is not signed off while that row stands.
+the bumps of ``signoff/steq_node_sources.toml`` as sources. M1 to M7 and the
+vias take the platform's resistances, and M8 and M9 take 0.401 ohm a square,
+as sign-off does, so the two differ only in how the partition current is
+spread. It reports the worst drop of ``VDD``, ``VSS`` and ``VDD_SW`` against
+the top's 1.9% and fails on a higher drop, on a landing that misses every
+strap of its net, on a missing file, an unparsed line, an empty rail, a
+solver error or a time-out. ``--lumped`` puts each partition's current at
+one point, as sign-off does. ``make own-checks`` runs it both ways, and
+both must pass.
 
 UPF names
 ---------

@@ -516,8 +516,8 @@ Grid
    * - M7
      - vertical
      - over the partitions, ``VDD_SW`` and ``VSS`` straps 0.544 um wide, a
-       pair every 10 um, landing on the partition's M6 straps (about 13% of
-       the M7 tracks)
+       pair every 10 um and one more pair astride the partition's middle,
+       landing on the partition's M6 straps (about 14% of the M7 tracks)
    * - M8
      - horizontal
      - the top's power grid, 1.36 um straps, a ``VDD`` or ``VDD_SW`` and a
@@ -539,7 +539,7 @@ its net that it covers, and those landings are the top's sources for the
 drop analysis. Sign-off takes a source point as one strap width of its
 strap, so each landing is a row of points a strap width apart over the
 16 um that the pad covers. One point at the pad's centre read 6.4% on
-``VDD`` where the rows read 5.5% on the same layout (run ``node_grid``). The partition's sources are the 416 points where the top's M7
+``VDD`` where the rows read 5.5% on the same layout (run ``node_grid``). The partition's sources are the 442 points where the top's M7
 ``VDD_SW`` straps cross its M6 ``VDD`` straps, and as many for ``VSS``, as
 ``u_part0`` sees them. ``scripts/power_sources.tcl`` writes both lists from
 the node's floorplan, and ``make power-sources`` checks the committed copies
@@ -553,6 +553,21 @@ M8 every 10.1 um, those two layers took about 11.5 mV of the 17.9 mV of
 OpenROAD's own drop analysis with sign-off's loads and sources. The vias
 took under 2 mV. M8 carries no signals, so it now holds two pairs every
 pitch, 54% of the layer in place of 32%.
+
+Sign-off's drop analysis draws each partition's whole current from one node
+tied to the middle of the partition's M6 pin straps, where the silicon draws
+it over the whole area. That model is conservative, and the grid is built to
+meet it. The nearest M7 landings of the regular pattern lie 1.1 um
+(``VDD_SW``) and 3.9 um (``VSS``) from the middle, and the partition's own
+M6 between took 3.9 and 8.6 mV of the top's drop. So one more ``VSS`` and
+one more ``VDD_SW`` strap stand astride the middle of each partition, 0.1 um
+apart, and land on every M6 strap of their nets. In OpenROAD's analysis of
+run ``clean4``'s database with the grid rebuilt, which gives sign-off's
+figures to 0.01% on the unchanged grid, the pair took ``VSS`` from 2.56% to
+1.69% and ``VDD_SW`` from 1.80% to 1.46%, with ``VDD`` at 1.61% unchanged.
+With each partition's current spread evenly over its landings, the project's
+own check (``scripts/top_drop.sh``) reads 1.17%, 1.30% and 1.61%
+(``runs/node_pair.rst``).
 
 The top grid's ``VDD`` straps on M8 and M9 stop at every partition edge, so
 the strip, the channels and the ring form the always-on grid, and along the

@@ -76,7 +76,9 @@ M1 to M7 the rest.
 
 The second change moves no current in the silicon: the partition draws its
 current over its whole area, and only the analysis's single load point
-makes the M7 pair's place matter. We did not take it.
+makes the M7 pair's place matter. We did not take it then. It was taken
+later, since a grid that meets the sign-off model weakens nothing
+(``node_pair.rst``).
 
 Mirrored copies
 ---------------
@@ -99,7 +101,7 @@ partition's power (50.18 mW, from the partition's sign-off) spread evenly
 over its 416 landing points of each net, by a one-pin load cell at each.
 M1 to M7 and the vias take the platform's values, and M8 and M9 those of
 its extraction rules (0.338 and 0.356 ohm a square, where sign-off takes
-0.401). On ``node_grid`` with the current lumped as sign-off does, it read
+0.401). It now takes 0.401 for both. On ``node_grid`` with the current lumped as sign-off does, it read
 1.52%, 2.97% and 2.37%, and with sign-off's M8 and M9 values 1.64%, 3.16%
 and 2.56%. It fails on a landing that misses every strap, on a missing
 file, an unparsed line, an empty rail or a solver error, and it failed on
