@@ -1053,3 +1053,136 @@ database that raises DRT-1231, the timing effect of routing clock nets
 again, and the source of the installed OpenROAD. We read the public source
 of DRT-1231 and of the incremental router, and saw the router's behaviour
 only in our own session.
+
+Review of the M7 pair at the partitions' middles and the grid's width guard
+---------------------------------------------------------------------------
+
+Commit ``f5ae92c`` adds a ``VSS`` and a ``VDD_SW`` M7 strap (0.544 um) astride
+the middle of every partition, so that both supplies land on the line where
+sign-off's drop analysis draws the partition's current. It also counts the
+MY copies' M9 offset from ``u_part1``'s corner, and stops the build (FLW-0944)
+where two straps of one net on M8 or M9 merge wider than 2 um. We read the
+change in ``pdn.tcl`` and ``supplies_join.tcl`` and worked cases through the
+rebuilt floorplan (clean4's floorplan with the new grid) against clean4's own
+floorplan, in OpenROAD sessions of our own. We listed the straps, vias and
+partition pins round the pair, ran ``check_power_grid`` and the guard's code
+on its own, converted two windows round the pair to GDS with KLayout's DEF
+reader and ran the kit's deck on them, and read the global route, guides and
+detailed-route report of the trial build trial18, which finished routing
+within the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 51 22
+
+   * - id
+     - case
+     - finding
+     - fix
+   * - G29
+     - Pin access at the pair
+     - The partition's signal pins are on M5, 203 at the north edge (master
+       x 101.568 to 153.792 um) and 26 at the south edge (150.816 to
+       153.984 um), and 8 scan pins are on M4 at the inner edge. No pin is on
+       M7. The nearest, ``bist_en`` at x 101.568 um, is 20.1 um from the
+       pair's east edge in every copy. The pair runs from 1.45 um inside the
+       south edge to 2.38 um inside the north edge, so neither it nor its
+       vias reaches the 2 um routing halo. The pin exit section cuts only
+       straps on a pin's own layer, so it never sees the pair. It reports
+       24 straps and 24 vias cut, as in clean4's grid rebuilt without the
+       pair.
+     - None needed.
+   * - G30
+     - Landings in the MY copies
+     - In all four copies, counted from the master's origin, ``VSS`` stands
+       at x 80.520 um and ``VDD_SW`` at 81.232 um, on the right net and
+       running the full length of the strap it copies (77.0 and 82.0 um).
+       Each new strap has 26 M6-M7 vias, one on every M6 pin strap of its
+       net, at the same heights as the original's, and the original's 27
+       (``VSS``) and 28 (``VDD_SW``) M7-M8 vias. No via was left off. The
+       total is 8 pieces and 428 vias, as FLW-0983 says. The sources file's
+       two new columns (26 points each) match these places.
+     - None needed.
+   * - G31
+     - M7 tracks and routing over the partitions
+     - Between the neighbouring straps at 77.0 and 82.0 um, 67 M7 tracks
+       were open and 45 are left, so the pair takes 22 tracks in each copy,
+       against roughly 1,900 open over a partition (L19). In trial18's
+       global route no layer overflows and M7 carries 22,797 of 1,408,062
+       (1.62%). No M7 guide comes within 5 um of the pair. The nearest are
+       9.55 um away over ``u_part3`` (``net5775``) and 9.83 um over
+       ``u_part1`` (``net7015``), and the buses over ``u_part2`` stand
+       41.6 um east of it. Clean4's global route has the same nearest
+       guides. Trial18's detailed route ended at 0 violations and its
+       ``5_route_drc.rpt`` is empty.
+     - None needed.
+   * - G32
+     - Width, spacing and the deck
+     - The pair's gap is 0.168 um, and the new ``VDD_SW`` strap is 0.224 um
+       from the one it copies, against 0.072 um for M7 wider than 0.033 um.
+       The width 0.544 um is in the width table. The end-of-line rule
+       covers only narrow wire ends. Most of the partition grid's M7 straps
+       are off the M7 tracks by up to 0.016 um, and each copy keeps its
+       original's offset because it moves by whole tracks, so the pair
+       breaks RIGHTWAYONGRIDONLY no more than the grid already does.
+       Different-net V6 cuts are 0.243 um apart at the nearest. The deck ran
+       on 11 by 143.5 um windows over ``u_part0`` and ``u_part1`` of the
+       rebuilt floorplan and reported only ``V6.M7.AUX.2`` (28) and
+       ``V7.M8.AUX.2`` (126), the same counts as on the same windows of
+       clean4's floorplan. No M7 width, spacing or enclosure rule fired.
+     - None needed.
+   * - G33
+     - The merged-width guard
+     - Run alone, the guard stops on clean4's floorplan with FLW-0944 at
+       x 280.316 to 282.396 um and passes the rebuilt floorplan (FLW-0945).
+       The 70 ``VDD`` M9 bridges of the centre channel (1.28 um wide and
+       2 um long, 3.28 um of metal with the strap on each side) pass, but
+       only because straps that abut are never compared. The check that
+       skips pieces shorter along the layer than across does not skip them.
+       On the rebuilt floorplan, held in memory, a 2 um ``VSS`` M9 piece 10 um
+       long added against a ``VSS`` strap (4 um of metal) passed, and the
+       same piece moved 0.08 um onto the strap (2.08 um) stopped the build.
+     - Minor. Compare abutting straps too, and stop where the merged metal
+       is wider than 2 um over more than 2 um of length, so that the
+       bridges still pass. Not applied: the release build was already
+       running on the floorplan script, and a change there reruns the node.
+       The grid as built holds no such abutment (G35).
+   * - G34
+     - Supply connectivity and shorts
+     - ``check_power_grid`` reports every shape of ``VSS``, ``VDD_SW`` and
+       ``VDD`` connected (PSM-0040) on the rebuilt floorplan, as on clean4's.
+       Within 1.5 um of the pair over all four partitions, no shape of one
+       supply overlaps another's on M6 (partition pins included), M7, M8,
+       M9 or the cuts between them. The closest different-net M8 shapes are
+       1.12 um apart.
+     - None needed.
+   * - G35
+     - M9 over the MY copies
+     - Each MY copy holds 17 ``VSS`` and 17 ``VDD_SW`` M9 straps, and all 68
+       now stand on the track of the same net's strap beyond the partition.
+       In clean4's floorplan 3 ``VSS`` straps of each MY copy stood 0.08 um
+       east of the top's (three merges of 2.08 um, at x 280.316, 289.836 and
+       299.356 um, of which the guard names the first), and 3 ``VDD_SW``
+       straps of each had no bridge beyond the partition. The ``VDD_SW``
+       gaps left open fell from 7 to 4 (FLW-0980).
+     - None needed.
+   * - G36
+     - ``VSS`` M8 off track in the centre channel
+     - Six top-grid ``VSS`` M8 pieces (x 175.596 to 179.168 um, 3.572 um
+       long) stand 0.08 um south of the bridge on the partitions' track, at
+       y 175.436, 180.476, 220.876, 225.916, 261.276 and 266.316 um, all in
+       the north half. Each pair merges into 1.44 um. They are the same in
+       clean4's floorplan. The merged width is under 2 um and in the same
+       row of the spacing table as 1.36 um, the 0.08 um ledge is wider than
+       the 0.04 um minimum step, and the nearest ``VDD`` stub is 1.12 um
+       away with no parallel run. Electrically the two are one piece.
+     - None needed.
+
+Not checked: the deck on ``u_part2`` and ``u_part3`` and on trial18's final
+GDS, and with the partition's M6 pins drawn (the DEF reader left them out,
+and the windows cut M8 and M9 at their edges). We did not read clean4's
+signal wires near the pair in the node with the new grid, nor trial18's
+routed wires, nor its ECO, timing or drop. Sign-off and the drop with the
+pair were not run, and the cause of G36's offset in the north half was not
+traced. The other parts of the commit (``top_drop.tcl``, the clock-tree arcs
+of the node's Liberty and the node's sources file) were not reviewed.
