@@ -1146,7 +1146,6 @@ within the review.
        is wider than 2 um over more than 2 um of length, so that the
        bridges still pass. Not applied: the release build was already
        running on the floorplan script, and a change there reruns the node.
-       The grid as built holds no such abutment (G35).
    * - G34
      - Supply connectivity and shorts
      - ``check_power_grid`` reports every shape of ``VSS``, ``VDD_SW`` and
