@@ -65,4 +65,13 @@ straps of one net on M8 or M9 merge wider than 2 um. Rebuilt with the old
 grid passes. Narrower off-track overlaps of ``VSS`` on M8 in the centre
 channel (1.44 um merged) remain and are within the limit.
 
-Sign-off's figures for the built node are in the release record.
+Run ``trial18`` took the node with the change from its floorplan through
+its ECO (``make eco-node FLOW_CORES=5`` on a copy of ``clean4``'s build,
+commit ``f5ae92c``, partition stages up to date). Global routing ended with
+no overflow, and M7 demand stayed at 22,797 of 1,408,062 (1.62%) against
+1,415,252 resources in ``clean4``. Detailed routing and the ECO ended with
+0 violations, and the flow's final report gives a worst setup slack of
++15.1 ps at SS. Sign-off's ``power`` and ``ir`` checks alone on that node
+(1.6d, ``--only power,ir``, a folder of their own) passed with ``VDD``
+1.61%, ``VDD_SW`` 1.46% and ``VSS`` 1.69%, as the analysis above gave, and
+221.99 mW. The full sign-off of the built node is in the release record.

@@ -66,3 +66,4 @@ ir_retry_1.6d,steq_node,signoff,,,,,,,,signoff 1.6d run again on 2026-12-23 with
 ecotest,steq_node,eco,,,,0,0,,22869,make eco-node FLOW_CORES=8 at 9e25b23 (ECO access retry changed) on a copy of clean4's build; final and eco stages redone; ECO log equal to clean4's apart from paths and threads (415 cells; 751 nets; 0 markers); 6_final.def and 6_final.v identical
 grid18,steq_node,ir-study,,,,,,,,top_drop.sh lumped and spread on clean4's final node with the grid rebuilt by the old and new pdn.tcl and supplies_join.tcl (M7 pair at partition middles; MY M9 offset); lumped VDD/VDD_SW/VSS 1.61/1.80/2.56% old and 1.61/1.46/1.69% new; spread 1.61/1.36/1.21% old and 1.61/1.30/1.17% new; 1.52 um M8 variant left VDD_SW unconnected (PSM-0069) and was not taken
 libfix,steq_node,views,,,,,,,,handoff_timing_model.tcl with full clock-tree latency on clean4's database: SS clk max 204.90 -> 461.43 ps (rise) and 218.16 -> 499.27 ps (fall) above min 343.69/373.83; FF unchanged (SRAM is the latest pin); check_clock_tree_arcs.py fails on clean4's old SS view
+trial18,steq_node,eco,15.1,0,,0,0,,,make eco-node FLOW_CORES=5 at f5ae92c (M7 pair; MY M9 offset) on a copy of clean4's build; grt 0 overflow (M7 1.62%); route and ECO 0 violations; signoff 1.6d --only power,ir: VDD 1.61% VDD_SW 1.46% VSS 1.69% pass; 221.99 mW
