@@ -917,9 +917,12 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        counters.
      - R12, S1
    * - bist
-     - BIST through the TAP with the partitions on and off, with
-       ``test_mode`` high from power-on, and with a fault forced in one
-       memory of each type. The BIST registers, and no pass during the run.
+     - BIST through the TAP with the partitions on and off, and with
+       ``test_mode`` high from power-on. The BIST registers, and no pass
+       during the run. No fault is forced in a memory: the memory models
+       never fail, and sign-off's bench may not reach inside the design, so
+       a collar's fail detection is seen only through isolation, which
+       forces the result. This is an open gap in the bench.
      - R15, S3
    * - packets
      - Register writes (with unknown addresses), tap writes back to back,

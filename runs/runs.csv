@@ -67,3 +67,5 @@ ecotest,steq_node,eco,,,,0,0,,22869,make eco-node FLOW_CORES=8 at 9e25b23 (ECO a
 grid18,steq_node,ir-study,,,,,,,,top_drop.sh lumped and spread on clean4's final node with the grid rebuilt by the old and new pdn.tcl and supplies_join.tcl (M7 pair at partition middles; MY M9 offset); lumped VDD/VDD_SW/VSS 1.61/1.80/2.56% old and 1.61/1.46/1.69% new; spread 1.61/1.36/1.21% old and 1.61/1.30/1.17% new; 1.52 um M8 variant left VDD_SW unconnected (PSM-0069) and was not taken
 libfix,steq_node,views,,,,,,,,handoff_timing_model.tcl with full clock-tree latency on clean4's database: SS clk max 204.90 -> 461.43 ps (rise) and 218.16 -> 499.27 ps (fall) above min 343.69/373.83; FF unchanged (SRAM is the latest pin); check_clock_tree_arcs.py fails on clean4's old SS view
 trial18,steq_node,eco,15.1,0,,0,0,,,make eco-node FLOW_CORES=5 at f5ae92c (M7 pair; MY M9 offset) on a copy of clean4's build; grt 0 overflow (M7 1.62%); route and ECO 0 violations; signoff 1.6d --only power,ir: VDD 1.61% VDD_SW 1.46% VSS 1.69% pass; 221.99 mW
+clean6,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,release 1.0: make signoff from empty at d5426e7 in one go (3 h 06 min at 13 threads); SIGNOFF PASS 27; --release SIGNOFF PASS 28; drop VSS 0.37% VDD 0.33%; 50.31 mW; mutants 26/30 all and 18/20 control
+clean6,steq_node,signoff,43.2,0,6.3,0,0,124341,22869,release 1.0: same run; SIGNOFF PASS 28; --release SIGNOFF PASS 29; drop VDD 1.61% VDD_SW 1.46% VSS 1.69%; own top drop spread 1.61/1.30/1.17% and lumped 1.61/1.46/1.69%; flat +15.0/+6.3 ps; 222.0 mW; cells 238,553 open

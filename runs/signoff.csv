@@ -8,14 +8,14 @@ steq_node,core_area_um2,122822
 steq_node,die_area_um2,124341
 steq_node,excepted_endpoints,914
 steq_node,exceptions,13
-steq_node,hold_slack_ns,0.006651
+steq_node,hold_slack_ns,0.006333
 steq_node,max_delays_ns,10.941
 steq_node,period_ns,0.941
-steq_node,power_mw,221.995
-steq_node,setup_slack_ns,0.043188
+steq_node,power_mw,221.994
+steq_node,setup_slack_ns,0.043183
 steq_node,synth_cells,16728
 steq_node,timed_endpoints,26627
-steq_node,wire_length_um,298742
+steq_node,wire_length_um,298739
 steq_part,bench_cycles,51924
 steq_part,bench_err_latency_cycles,2
 steq_part,bench_msps_per_antenna,16.6
