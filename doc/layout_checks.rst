@@ -98,8 +98,8 @@ them again and compares them with the committed copies.
 What was run
 ------------
 
-In run ``clean4``, inside ``make signoff`` on the final databases of both
-levels after their ECOs (``runs/clean4.rst``):
+In run ``clean6`` (release 1.0), inside ``make signoff`` on the final
+databases of both levels after their ECOs (``runs/clean6.rst``):
 
 ::
 
@@ -112,18 +112,33 @@ levels after their ECOs (``runs/clean4.rst``):
     ok   drop along the channel straps: 1.587% of 0.7 V (at most 1.9%)
     check_targets: FAIL, 1 targets missed
 
-    FLAT func SS setup 15.0 ps tns 0.0 ps hold 7.0 ps tns 0.0 ps
-    FLAT func FF setup 226.5 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
-    FLAT shift SS setup 3820.5 ps tns 0.0 ps hold 7.0 ps tns 0.0 ps
-    FLAT shift FF setup 3898.8 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
-    FLAT mbist SS setup 15.0 ps tns 0.0 ps hold 7.0 ps tns 0.0 ps
-    FLAT mbist FF setup 226.5 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    FLAT func SS setup 15.0 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    FLAT func FF setup 226.5 ps tns 0.0 ps hold 6.3 ps tns 0.0 ps
+    FLAT shift SS setup 3820.5 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    FLAT shift FF setup 3898.8 ps tns 0.0 ps hold 6.3 ps tns 0.0 ps
+    FLAT mbist SS setup 15.0 ps tns 0.0 ps hold 6.7 ps tns 0.0 ps
+    FLAT mbist FF setup 226.5 ps tns 0.0 ps hold 6.3 ps tns 0.0 ps
     flat_timing: PASS, 3 modes at SS and FF
 
-    TOP DROP VDD     10.67 mV  1.52% (within 1.9%) at (178.470, 248.130) um, clkbuf_2_2_0_clk, current 29.6 mA
-    TOP DROP VDD_SW   8.44 mV  1.21% (within 1.9%) at (11.744, 298.209) um, landing 15 of u_part2 (VDD, VDD_SW), current 287.5 mA
-    TOP DROP VSS      7.83 mV  1.12% (within 1.9%) at (178.632, 199.260) um, clkbuf_3_3_0_clk, current 317.1 mA
+The top drop with each partition's current spread over its landings::
+
+    TOP DROP VDD     11.29 mV  1.61% (within 1.9%) at (178.470, 248.130) um, clkbuf_2_2_0_clk, current 29.6 mA
+    TOP DROP VDD_SW   9.13 mV  1.30% (within 1.9%) at (11.744, 298.209) um, landing 16 of u_part2 (VDD, VDD_SW), current 287.5 mA
+    TOP DROP VSS      8.20 mV  1.17% (within 1.9%) at (16.744, 11.337) um, landing 441 of u_part0 (VSS, VSS), current 317.1 mA
     TOP DROP PASS
+
+and with ``--lumped``, each partition's current drawn at the middle of its
+M6 pins as sign-off draws it, which gave sign-off's own figures of the same
+run (1.61%, 1.46% and 1.69%)::
+
+    TOP DROP VDD     11.29 mV  1.61% (within 1.9%) at (178.470, 248.130) um, clkbuf_2_2_0_clk, current 29.6 mA
+    TOP DROP VDD_SW  10.21 mV  1.46% (within 1.9%) at (90.609, 79.221) um, u_part0, current 287.5 mA
+    TOP DROP VSS     11.80 mV  1.69% (within 1.9%) at (262.071, 78.837) um, u_part1, current 317.1 mA
+    TOP DROP PASS
+
+In run ``clean4``, on the grid without the M7 pair, the spread figures were
+1.52%, 1.21% and 1.12%, with the extraction rules' M8 and M9 resistances in
+place of sign-off's 0.401 ohm a square.
 
 The cell count is the one target missed (``signoff/pending``). In run
 ``clean2``, before the node's flow constraints gave the partition clock pins

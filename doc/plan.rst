@@ -567,7 +567,15 @@ figures to 0.01% on the unchanged grid, the pair took ``VSS`` from 2.56% to
 1.69% and ``VDD_SW`` from 1.80% to 1.46%, with ``VDD`` at 1.61% unchanged.
 With each partition's current spread evenly over its landings, the project's
 own check (``scripts/top_drop.sh``) reads 1.17%, 1.30% and 1.61%
-(``runs/node_pair.rst``).
+(``runs/node_pair.rst``). Sign-off of the release run ``clean6`` read the same:
+``VSS`` 1.69%, ``VDD_SW`` 1.46% and ``VDD`` 1.61%, with the spread check at
+1.17%, 1.30% and 1.61% (``runs/clean6.rst``).
+
+We also tried wider M8 straps, 1.52 um in place of 1.36 um (the most that
+two pairs a pitch allow at the kit's wide-metal spacing), to take more of
+the drop on that layer. That variant left ``VDD_SW`` unconnected in
+OpenROAD's analysis (PSM-0069), so it was not taken, and the cause was not
+traced. With the pair every rail meets the top's 1.9% without it.
 
 The top grid's ``VDD`` straps on M8 and M9 stop at every partition edge, so
 the strip, the channels and the ring form the always-on grid, and along the
