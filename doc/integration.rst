@@ -137,7 +137,9 @@ partition's ``clk``. The derates are left out. The views are written with the
 flow constraints (``flow/sdc/steq_node_flow.sdc``), not the func-mode ones of
 the table above, which stays the cross-reference for the spread. In run
 ``libfix`` on ``clean4``'s database the arcs read as follows (ps, the ``tck``
-edges from the pin to the registers' clock pins).
+edges from the pin to the registers' clock pins). The views of the release
+run ``clean6`` give the same ``clk`` arcs within 0.1 ps, and
+``scripts/check_clock_tree_arcs.py`` passed on its four views.
 
 .. list-table::
    :header-rows: 1
