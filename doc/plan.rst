@@ -925,12 +925,13 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        counters.
      - R12, S1
    * - bist
-     - BIST through the TAP with the partitions on and off, and with
-       ``test_mode`` high from power-on. The BIST registers, and no pass
-       during the run. No fault is forced in a memory: the memory models
-       never fail, and sign-off's bench may not reach inside the design, so
-       a collar's fail detection is seen only through isolation, which
-       forces the result. This is an open gap in the bench.
+     - BIST through the TAP with ``test_mode`` high from power-on, with the
+       partitions off and on, and cut by a supply trip in the 256x64 March,
+       with a clean run after it. The BIST registers after every run. No
+       fault is forced in a memory, since the memory models never fail and
+       sign-off's bench may not reach inside the design. A wrapper's fail
+       logic is therefore reached only through the trip, and only in the
+       256x64 wrappers, and whether a pass starts during BIST is not checked.
      - R15, S3
    * - packets
      - Register writes (with unknown addresses), tap writes back to back,

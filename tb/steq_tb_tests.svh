@@ -522,9 +522,11 @@
     regulator_auto = 1;
   endtask
 
-  // BIST in test mode from power-on, then with the partitions off and on
+  // BIST in test mode from power-on, then with the partitions off and on,
+  // then cut by a supply trip and once more clean
   task automatic run_bist();
-    watchdog(70000);
+    longint trip;
+    watchdog(120000);
     load_scenario("basic");
     bench_init();
     test_mode = 1;
@@ -557,6 +559,36 @@
     write_register(PWR_TIMING, FAST_TIMING);
     write_register(CTRL, POWER_ON);
     wait_powered(64);
+    start_bist();
+    finish_bist(1, 32'h0, 32'h0);
+
+    // Supply trip in the 256x64 March
+    // The start lands about one tck before start_bist returns, and the
+    // 256x128 type takes the first 2,560 cycles. We trip the supply in the
+    // 256x64 type's fourth element (down r0, w1) and the partitions are back
+    // about 900 cycles later, in its last (up r0). Their upper words miss the
+    // fifth element's writes, so the run ends on a failed compare in every
+    // 256x64 memory of the partitions.
+    start_bist();
+    trip = cycle + 2560 + 1440;
+    at(trip);
+    regulator_auto = 0;
+    pwr_good = 0;
+    at(trip + 100);
+    regulator_auto = 1;
+
+    // Power-good comes back about 800 cycles after the trip. Outside these
+    // bounds the partitions are back before the fifth element has written
+    // the top word or after the last element has read it, and the run no
+    // longer ends on a failed compare.
+    while (pwr_good !== 1'b1 && cycle < trip + 1500)
+      @(negedge clk);
+    if (cycle < trip + 300 || cycle > trip + 1000)
+      fail($sformatf("power-good back %0d cycles after the trip in the BIST run, not 300 to 1000", cycle - trip));
+    finish_bist(0, 32'h00ff_ffff, 32'h00ff_ffff);
+    check_register(STATUS, 32'h0000_004e, 32'h0000_00ff, "STATUS after the trip");
+
+    // A clean run must not see what the broken one left behind.
     start_bist();
     finish_bist(1, 32'h0, 32'h0);
   endtask

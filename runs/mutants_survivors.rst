@@ -1,0 +1,168 @@
+Node mutants: the six survivors
+===============================
+
+Sign-off's mutation check at the node passed its bars but left six mutants
+alive: 26 of 30 caught over all modules (86.7%) and 18 of 20 in control logic
+(90%). We took each survivor back to the Akimiski-STEQ interface and the plan
+to find the behaviour it breaks. One breaks a behaviour that the bench never
+drove, and the ``bist`` run now drives it. The other five change nothing that
+can be seen at the node's ports for any input that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 52 30
+
+   * - mutant
+     - draw
+     - change
+     - outcome
+   * - 4
+     - all
+     - reset value of the BIST controller's last-access flag inverted
+     - equivalent at the ports
+   * - 11
+     - all
+     - ``u_part2`` ring memory 0 collar takes its fail flag in the cycles
+       without a compare
+     - caught by the ``bist`` run
+   * - 21
+     - all
+     - ``u_part0`` read pair counter toggles its phase bit 1 while idle
+     - equivalent at the ports
+   * - 26
+     - all
+     - ``u_part3`` registered ``err_ok`` stuck at 1
+     - equivalent at the ports
+   * - 98
+     - control
+     - ``u_part0`` takes its output parity in every cycle with output count 0
+       and no sum, not in the cycle of pair 0's sum
+     - equivalent at the ports
+   * - 100
+     - control
+     - ``u_part3`` loads its read parity in every cycle but the read start
+     - equivalent at the ports
+
+BIST after a broken run
+-----------------------
+
+A collar keeps the mismatch flags of its last compare until the next compare
+loads them, and its fail bit may take them only in the cycle that goes with
+that compare. Mutant 11 takes them in the other cycles, so it reports a fail
+whenever a run starts while the flags still hold a mismatch from an earlier
+run. No bench run ever ended on a failed compare, because the memory models
+never fail and the bench reaches only the ports. The interface says that a
+memory passes only when its wrapper reports the March completed with no
+mismatch, and a clean run that follows a broken one has none.
+
+The ``bist`` run now adds two BIST runs after its three. In the fourth the
+supply trips in the 256x64 type's fourth March element (down r0, w1) and comes
+back in its last (up r0), so the upper words of every 256x64 memory in the
+partitions miss the fifth element's writes and the run ends on failed
+compares. It must report the partitions untested and failed, and the
+sequencer must be back on. The fifth run is clean and must pass every memory.
+The bench also checks that power-good returns 300 to 1,000 cycles after the
+trip, since outside that window the partitions come back too early or too late
+for the run to end on a failed compare. The ``bist`` run's own lines on the
+RTL::
+
+   [61276] BIST done, pass 0
+   [64252] register 16 BIST_FAIL reads 00ffffff
+   [67227] register 17 BIST_UNTESTED reads 00ffffff
+   [70203] register 11 STATUS after the trip reads 0000004e
+   [80830] BIST done, pass 1
+   [83805] register 16 BIST_FAIL reads 00000000
+   [86781] register 17 BIST_UNTESTED reads 00000000
+   BENCH PASS
+
+The run grows from 48 to 86 us of simulated time, about 0.4 s of wall time.
+
+Survivors left
+--------------
+
+Mutant 4 sets the BIST controller's last-access flag (``bist_last``) high
+while ``rst_n`` holds the controller and in the first cycle after. A collar
+sets its done bit only when the last access is also a compare, and the
+controller sends no compare in those cycles. The compare and last-access lines
+pass through the same register stages to every collar, and the collars are
+reset with the core, so no done or fail bit and no register read through the
+TAP can change.
+
+Mutant 21 changes the held phase of partition 0's read pair counter while no
+pass is reading. Every use of that phase (the read strobe, the tap and lane
+stages, the bin transfer, the first and last term of a pair, the last-pair
+flag) is qualified by the counter's active flag or the valid bits behind it,
+and a pass start loads the phase with 0.
+
+Mutant 26 lets partition 3's lanes use every error word that arrives, whether
+``err_ok`` is set or not. The node's error store sends the word as zero
+whenever it sends ``err_ok`` low (a word not stored in time, no accepted
+header, ``update_enable`` clear), and a zero error gives a zero gradient, a
+zero step and a tap written back unchanged. At the partition's own ports the
+mutant would show with a nonzero word and ``err_ok`` low, but no input to the
+node produces that, and the partition is tested only inside the node.
+
+Mutants 98 and 100 move the moment at which a partition takes the parity for
+its tags. The read parity changes only at a pass's read start, 13 cycles after
+the pass start is accepted, and it is used only in the cycle in which pair 0's
+partial leaves, about 30 cycles after that accept. Mutant 98 takes it a cycle
+early, which differs only when a read start falls in that cycle. Mutant 100
+takes it at the accept, which differs only when pair 0 of a pass leaves within
+13 cycles of the next accept. Both need two passes about 15 to 30 cycles
+apart, and the interface requires at least ``512*C`` cycles (the partition's
+own assertion fails on less).
+
+A probe build of the bench, which reached inside the node and was not kept,
+gave the same picture over all eleven runs. Partition 3 received an error
+word with ``err_ok`` low in 20,135 cycles, every time as zero. Partition 0
+sent 57 pair-0 partials, none in a cycle in which its read parity had just
+changed, and partition 3 sent none within 13 cycles of an accepted pass start.
+
+Results
+-------
+
+The bench passed first at both levels (13 of 13 bench items for
+``steq_part`` and 15 of 15 for ``steq_node``). Then ``signoff run
+signoff/steq_node.toml --only lock,design,bench,mutants`` gave::
+
+   PASS  bench        15 of 15 items passed, 117 s
+   PASS  mutants      2 of 2 items passed, 306 s
+
+and its report gives the two draws as::
+
+   all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Mutant 11 is caught by ``test=bist``. Every other mutant has the verdict of
+the last full run, and the survivors are the five above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - node mutants
+     - before
+     - after
+   * - all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 4, 11, 21, 26, 98, 100
+     - 4, 21, 26, 98, 100
+
+Not checked
+-----------
+
+No memory fault can be forced, because the bench drives only the node's
+ports, so a collar's fail path is reached only through the supply trip above,
+and only for the 256x64 memories of the partitions. The plan's row for the
+``bist`` run also named a forced fault in each memory type and a check that no
+pass starts during BIST. The run does neither, and the row now says what it
+does. The trip is placed by the bench's own count from the TAP's update, so a
+change to the March length, the TAP or the regulator model moves it, which
+the power-good window above catches. The bench ran on the RTL at both levels.
+Gate-level simulation, coverage and the partition's own mutation check were
+not run.
