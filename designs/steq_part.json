@@ -75,7 +75,8 @@
       "+test=upstream",
       "+test=bist",
       "+test=packets",
-      "+test=start"
+      "+test=start",
+      "+test=smoothing"
     ]
   },
   "spec": "doc/plan.rst",

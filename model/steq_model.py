@@ -492,6 +492,8 @@ def scenarios():
                  update_again=7, loud=(1,), square=(8, 9), quiet=(4, 5, 6)),
         scenario("frames", 4, blocks=10, tap_pairs=64, frames=[0, 1, 1, 2, 3, 0, 4, 3, 0],
                  start_delay=3, step_value=0x302, floor_value=20, update_from=0, loud=(3,)),
+        scenario("smoothing", 5, blocks=5, tap_pairs=64, frames=[0, 1, 1, 1], start_delay=7,
+                 step_value=0x804, update_from=0),
     ]
 
 

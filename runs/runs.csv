@@ -70,3 +70,4 @@ trial18,steq_node,eco,15.1,0,,0,0,,,make eco-node FLOW_CORES=5 at f5ae92c (M7 pa
 clean6,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,release 1.0: make signoff from empty at d5426e7 in one go (3 h 06 min at 13 threads); SIGNOFF PASS 27; --release SIGNOFF PASS 28; drop VSS 0.37% VDD 0.33%; 50.31 mW; mutants 26/30 all and 18/20 control
 clean6,steq_node,signoff,43.2,0,6.3,0,0,124341,22869,release 1.0: same run; SIGNOFF PASS 28; --release SIGNOFF PASS 29; drop VDD 1.61% VDD_SW 1.46% VSS 1.69%; own top drop spread 1.61/1.30/1.17% and lumped 1.61/1.46/1.69%; flat +15.0/+6.3 ps; 222.0 mW; cells 238,553 open
 mutants_survivors,steq_node,mutants,,,,,,,,signoff 1.6d --only lock design bench mutants after the bist run gained a supply trip in the 256x64 March and a clean run after it; all 26 -> 27 of 30 (86.7 -> 90%); control 18 of 20 (90%) unchanged; mutant 11 caught by test=bist; 4 21 26 98 100 survive and are equivalent at the ports; bench passes at both levels
+mutants_partition,steq_part,mutants,,,,,,,,signoff 1.6d mutation check with the new run smoothing (STEP 0x804): all 27 of 30 (90.0%) and control 18 of 20 (90.0%) against 26 of 30 (86.7%) and 18 of 20 on clean6; mutant 28 caught; 6 11 16 91 107 survive since no specified input shows them at the node's ports with fault-free memories

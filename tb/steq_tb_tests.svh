@@ -776,7 +776,28 @@
       "packets": run_packets();
       "start": run_start();
       "stale": run_stale();
+      "smoothing": run_smoothing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end
+
+  // Power estimates with pwr_shift at 8, the top bit of its field. Pass 2 is
+  // the first to update, from block 0's spectra, so the sums of pass 3 carry
+  // steps taken from those estimates.
+  task automatic run_smoothing();
+    watchdog(30000);
+    load_scenario("smoothing");
+    bringup(1, FAST_TIMING);
+    load_taps(0, tap_pairs);
+    link_idle();
+    start_node(POWER_ON | UPDATE_ENABLE, blocks - 1);
+    fork
+      drive_beats(0, passes - 1);
+      drive_frames(1, passes - 1);
+    join_none
+    at(T(passes - 1) + BLOCK + 300);
+    if (beats_checked != passes * PAIRS)
+      fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
+    check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT (pass 0 skipped)");
+  endtask
