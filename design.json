@@ -46,7 +46,8 @@
       "+test=bist",
       "+test=packets",
       "+test=start",
-      "+test=stale"
+      "+test=stale",
+      "+test=smoothing"
     ]
   },
   "spec": "doc/plan.rst",

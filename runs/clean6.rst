@@ -185,3 +185,9 @@ alive (``mutants/mutants.csv`` of each level's run):
        sequence
 
 Partition mutant 106 was proved equivalent.
+
+After this run, two bench runs were added for these survivors: the ``bist``
+run now cuts a BIST with a supply trip and runs a clean one after it, which
+catches node mutant 11, and ``smoothing`` sets a power shift of 8, which
+catches partition mutant 28 (``mutants_survivors.rst``,
+``mutants_partition.rst``). Both levels then catch 27 of 30.

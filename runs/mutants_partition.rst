@@ -123,3 +123,21 @@ included, without a difference. The run is in the partition's list only. The
 node's list holds 11 of the 12 runs that sign-off allows, and the node's
 mutation check was not run here. The lock check is not applicable in this
 checkout.
+
+After the merge
+---------------
+
+This run was merged with the node's ``bist`` change of
+``mutants_survivors.rst`` (a supply trip in the 256x64 March, then a clean
+run), and ``smoothing`` was added to the node's list too, its twelfth run.
+On the merged testbench both mutation checks ran again (``--only
+lock,design,bench,mutants``, in the working checkout, where lock passes)::
+
+    steq_part  PASS  bench  14 of 14 items;  mutants all 27 of 30 (90%), control 18 of 20 (90%, 1 equivalent)
+    steq_node  PASS  bench  16 of 16 items;  mutants all 27 of 30 (90%, 1 equivalent), control 18 of 20 (90%)
+
+The partition's survivors stay 6, 11, 16, 91 and 107, and the node's 4, 21,
+26, 98 and 100. The trip now gives the 256x64 wrappers failed compares, but
+mutant 11 still survives, since the trip also fails the other bit groups of
+the same words, and the fail bit is set either way. A fault in bits 31:16
+alone would still need a memory that fails by itself.
