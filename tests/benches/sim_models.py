@@ -11,6 +11,7 @@ SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b[^\n]*\n", re.M | re.S)
 DELAYED = re.compile(r"\bdelayed_(\w+)\b")
 OR_WRITE = re.compile(r"mem\[addr_in\]\s*<=\s*\(wd_in\)\s*\|\s*\(mem\[addr_in\]\);")
 WARNING = re.compile(r'in fakeram\w*", we_in, addr_in\)')
+INPUT = re.compile(r"^\s*input\s+(\[[^\]]*\])?\s*(\w+)\s*;", re.M)
 VARIANTS = ("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")
 HEADER = re.compile(r"^\s*(?:module|primitive)\s+\w+\s*\(([^)]*)\)\s*;", re.S)
 DIRECTION = re.compile(r"^\s*(input|output)\s+([^;]*);", re.M)
@@ -45,8 +46,25 @@ def simplify(body):
         body = body[:closing] + assigns + body[closing:]
     # The platform's memory models OR new data into the word, and name only
     # the model when an unknown write enable wipes them.
+    memory = OR_WRITE.search(body)
     body = WARNING.sub('in %m", we_in, addr_in)', body)
-    return OR_WRITE.sub("mem[addr_in] <= wd_in;", body)
+    body = OR_WRITE.sub("mem[addr_in] <= wd_in;", body)
+    return hold_inputs(body) if memory else body
+
+
+def hold_inputs(body):
+    # Behind a clock gate the macro's edge comes one event after the edge of
+    # the ungated flops, so with zero delays it would take the inputs that
+    # those flops launch on the same edge. We hold every input 1 ps past the
+    # edge, the hold that sign-off's timing checks at the macro's pins.
+    start = body.rindex("\n", 0, body.index("always @(posedge clk)")) + 1
+    held = [(width + " " if width else "", pin) for width, pin in INPUT.findall(body) if pin != "clk"]
+    wires = "".join(f"   wire {width}#(0.001) {pin}_held = {pin};\n" for width, pin in held)
+    names = re.compile(r"\b(%s)\b" % "|".join(pin for _, pin in held))
+    pieces = body[start:].split('"')
+    for index in range(0, len(pieces), 2):
+        pieces[index] = names.sub(r"\1_held", pieces[index])
+    return body[:start] + wires + "\n" + '"'.join(pieces)
 
 
 # Three-valued logic, with Z read as X as a gate input does
