@@ -36,6 +36,7 @@ proc set_driving_cell {args} {
 set ::env(SDC_FOLDER) [file normalize flow/sdc]
 set ::clock_tree_built 1
 read_spef $::env(MODEL_SPEF)
+set ::input_hold_margin 0
 read_sdc flow/sdc/steq_node_flow.sdc
 # The flow's uncertainties on the partitions' clock pins are margins of the
 # node's own repair against the partition views; the clock's own stand here.

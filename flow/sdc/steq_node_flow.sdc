@@ -9,6 +9,18 @@ set tck_period 40000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 
+# Input hold margin
+# Hold repair on one input's path moves its wire, and the neighbouring port
+# wires lose their coupling to it. In run clean7, cfg_pwr_shift[3] lost
+# 5.5 fF in the partition's ECO and arrived 6.3 ps earlier at FF, and
+# psum_in_data[17] lost 4.1 fF and 8.3 ps at the node, which then missed
+# hold at sign-off. Repair gives every data input 10 ps of hold beyond the
+# clock's margin. A session that writes timing views sets the margin to 0
+# first, since a view carries no input delay.
+if {![info exists input_hold_margin]} {
+  set input_hold_margin 10
+}
+
 # scan_en and test_mode stay free here, so that repair also sees the shift
 # paths; the sign-off modes hold them by case analysis.
 source [file join $::env(SDC_FOLDER) steq_node_io.sdc]

@@ -20,6 +20,13 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Input hold margin
+# The flow SDCs set input_hold_margin, and the sign-off modes leave it at 0.
+if {![info exists input_hold_margin]} {
+  set input_hold_margin 0
+}
+set input_min [expr {-$input_hold_margin}]
+
 # Core clock ports, from the mean clock arrival
 # The link budgets hold at speed. In scan shift every port has 40% of the
 # period, like the ports that have no budget of their own.
@@ -37,23 +44,23 @@ if {$mode eq "shift"} {
 
 # Samples from the adjacent front end
 set_input_delay {*}$outside -max $sample_budget [get_ports sample_*]
-set_input_delay {*}$outside -min 0 [get_ports sample_*]
+set_input_delay {*}$outside -min $input_min [get_ports sample_*]
 
 # Partial-sum links, through the chain transceivers at the die edge
 set_input_delay {*}$outside -max $psum_budget [get_ports psum_in_*]
-set_input_delay {*}$outside -min 0 [get_ports psum_in_*]
+set_input_delay {*}$outside -min $input_min [get_ports psum_in_*]
 set_output_delay {*}$outside -max $psum_budget [get_ports psum_out_*]
 set_output_delay {*}$outside -min 0 [get_ports psum_out_*]
 
 # Error links, through the chain transceivers at the die edge
 set_input_delay {*}$outside -max $err_budget [get_ports err_in_*]
-set_input_delay {*}$outside -min 0 [get_ports err_in_*]
+set_input_delay {*}$outside -min $input_min [get_ports err_in_*]
 set_output_delay {*}$outside -max $err_budget [get_ports err_out_*]
 set_output_delay {*}$outside -min 0 [get_ports err_out_*]
 
 # Supply request, test control and scan
 set_input_delay {*}$outside -max $other_budget [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min $input_min [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$outside -max $other_budget [get_ports {pwr_req scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {pwr_req scan_out*}]
 
@@ -61,7 +68,7 @@ set_output_delay {*}$outside -min 0 [get_ports {pwr_req scan_out*}]
 set tap_side [at_mean_arrival tck]
 set tap_budget [expr {0.4 * $tck_period}]
 set_input_delay {*}$tap_side -max $tap_budget [get_ports {tms tdi}]
-set_input_delay {*}$tap_side -min 0 [get_ports {tms tdi}]
+set_input_delay {*}$tap_side -min $input_min [get_ports {tms tdi}]
 set_output_delay {*}$tap_side -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap_side -min 0 [get_ports tdo]
 

@@ -21,6 +21,12 @@ set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Input hold margin
+# The flow SDC sets input_hold_margin, and the sign-off modes leave it at 0.
+if {![info exists input_hold_margin]} {
+  set input_hold_margin 0
+}
+
 # Port budgets
 # Both sides of the boundary are registered. The top gets half of the period
 # for its register, the isolation clamps and the wire through the channels,
@@ -28,6 +34,6 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 set budget [expr {0.5 * $clk_period}]
 set_input_delay {*}$outside -max $budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] $data_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -56,15 +56,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
-# Global routing gets the layers and adjustments of the base run, with M8 as
-# its top layer at no capacity, and detailed routing M7 back (grt_pre.tcl).
-remove_fillers
-source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 
-# Port registers near their mean arrival, on the extracted parasitics
-source [file join [file dirname [info script]] port_clocks.tcl]
+# Passes
+# Each pass opens incremental global routing with M8 as the top layer, as
+# grt_pre.tcl set it for the first, and routes on M7 again afterwards.
+proc eco_pass_start {} {
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
+}
 
 # Repair buffers that land over a partition are moved off it at once, and
 # repair runs again on what the move left: in run node_closure2 a BUFx2
@@ -81,156 +90,178 @@ source [file join [file dirname [info script]] port_clocks.tcl]
 # where the net had been within the limit before the ECO. The repair
 # therefore takes only buffers of BUFx12 and up; hold repair below may use
 # them all again.
-set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_*}]
-set_dont_use $weak_buffers
-repair_design -slew_margin 10 -cap_margin 10
-node_off_partitions
-repair_design -slew_margin 10 -cap_margin 10
-node_off_partitions
-unset_dont_use $weak_buffers
-set_dont_use $::env(DONT_USE_CELLS)
-# Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
-# or buffer is legalized among locked cells, wherever a site is free, and
-# its nets are then longer than repair assumed: in run part_sram_leaf a
-# clone on the FFT's rotator select took the partition from -3.4 ps before
-# the ECO to -27.4 ps after it.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# New and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+#
+# A closing pass runs repair_design only for a slew or capacitance
+# violation. In a trial on run clean7's node, the second pass stopped in it
+# with RSZ-0074 (no tree from the global routes of place5923's net), since
+# detailed routing had routed nets whose wires the access retry destroyed
+# without new guides.
+proc eco_pass_repair {{design 1}} {
+  if {$design} {
+    set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_*}]
+    set_dont_use $weak_buffers
+    repair_design -slew_margin 10 -cap_margin 10
+    node_off_partitions
+    repair_design -slew_margin 10 -cap_margin 10
+    node_off_partitions
+    unset_dont_use $weak_buffers
+    set_dont_use $::env(DONT_USE_CELLS)
   }
-}
-utl::info FLW 990 "[llength $changed] cells new or resized"
-
-# Only those cells move in legalization, after leaving the partitions
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-node_off_partitions
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  # Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
+  # or buffer is legalized among locked cells, wherever a site is free, and
+  # its nets are then longer than repair assumed: in run part_sram_leaf a
+  # clone on the FFT's rotator select took the partition from -3.4 ps before
+  # the ECO to -27.4 ps after it.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
-# Their nets, the marked ones and the clock nets of moved port registers
-# are routed again
-set nets [dict merge $marked $::port_clock_nets]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-proc destroy_wires {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-destroy_wires $nets
-utl::info FLW 991 "[dict size $nets] nets routed again"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set eco_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+# Legalization and routing of a pass
+proc eco_pass_route {before stem {extra_nets {}}} {
+  set block [ord::get_db_block]
 
-# Pins without an access point
-# detailed_route can stop with DRT-1231 on a pin that the ECO did not touch,
-# where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
-# node_closure4). The wires of every net on a standard cell within 3 um of
-# that cell are then destroyed too, and routing starts again in the nets'
-# old guides. Macros and partitions would bring hundreds of nets, and clock
-# nets stay unless the failing cell is on one, since the port clocks were
-# balanced on their routed parasitics. No global route runs here: it would
-# rebuild its grid with M7 closed over the partitions and routes nothing
-# whose wire was only destroyed.
-set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {detailed_route -output_drc $eco_report -verbose 1} message]} {
-    break
-  }
-  # The pin's name is in the log, not in the error's message
-  set inst_name {}
-  set log_file [file join $::env(LOG_DIR) 6_eco.tmp.log]
-  if {![file exists $log_file]} {
-    set log_file [file join $::env(LOG_DIR) 6_eco.log]
-  }
-  if {[string match *DRT-1231* $message] && [file exists $log_file]} {
-    set stream [open $log_file]
-    foreach line [split [read $stream] "\n"] {
-      regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> inst_name
-    }
-    close $stream
-  }
-  if {$inst_name eq {}} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set own_clocks {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      dict set own_clocks [$net getName] 1
+  # New and resized cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
     }
   }
-  set box [$inst getBBox]
-  set crowded {}
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock]} continue
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-    foreach iterm [$other getITerms] {
+  utl::info FLW 990 "[llength $changed] cells new or resized"
+
+  # Only those cells move in legalization, after leaving the partitions
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  node_off_partitions
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Their nets and the extra ones are routed again
+  set nets $extra_nets
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getSigType] eq "CLOCK" && ![dict exists $own_clocks [$net getName]]} continue
-      dict set crowded [$net getName] $net
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-  utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it routed again"
-  destroy_wires $crowded
-}
-if {$attempt == 4} {
-  utl::error FLW 997 "detailed routing still finds pins without access after 4 attempts"
-}
+  destroy_wires $nets
+  utl::info FLW 991 "[dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set eco_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 
-# A second pass for nets that still have a violation
-set marked [violating_nets $eco_report]
-if {[dict size $marked] > 0} {
-  utl::info FLW 994 "[dict size $marked] nets with violations after the ECO's routing, routed again"
-  destroy_wires $marked
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_again.rpt -verbose 1
-  set stream [open $::env(REPORTS_DIR)/6_eco_drc_again.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-  if {$markers > 0} {
-    # The router's own check also marks false violations at its tile edges,
-    # so the stage goes on and sign-off's routing check judges what is left.
-    set left [violating_nets $::env(REPORTS_DIR)/6_eco_drc_again.rpt]
-    utl::warn FLW 998 "$markers router markers left after the second pass, on nets [join [lrange [dict keys $left] 0 9] { }]"
+  # Pins without an access point
+  # detailed_route can stop with DRT-1231 on a pin that the ECO did not touch,
+  # where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
+  # node_closure4). The wires of every net on a standard cell within 3 um of
+  # that cell are then destroyed too, and routing starts again in the nets'
+  # old guides. Macros and partitions would bring hundreds of nets, and clock
+  # nets stay unless the failing cell is on one, since the port clocks were
+  # balanced on their routed parasitics. No global route runs here: it would
+  # rebuild its grid with M7 closed over the partitions and routes nothing
+  # whose wire was only destroyed.
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $eco_report -verbose 1} message]} {
+      break
+    }
+    # The pin's name is in the log, not in the error's message
+    set inst_name {}
+    set log_file [file join $::env(LOG_DIR) 6_eco.tmp.log]
+    if {![file exists $log_file]} {
+      set log_file [file join $::env(LOG_DIR) 6_eco.log]
+    }
+    if {[string match *DRT-1231* $message] && [file exists $log_file]} {
+      set stream [open $log_file]
+      foreach line [split [read $stream] "\n"] {
+        regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> inst_name
+      }
+      close $stream
+    }
+    if {$inst_name eq {}} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set own_clocks {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set own_clocks [$net getName] 1
+      }
+    }
+    set box [$inst getBBox]
+    set crowded {}
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $own_clocks [$net getName]]} continue
+        dict set crowded [$net getName] $net
+      }
+    }
+    utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it routed again"
+    destroy_wires $crowded
   }
+  if {$attempt == 4} {
+    utl::error FLW 997 "detailed routing still finds pins without access after 4 attempts"
+  }
+
+  # A second pass for nets that still have a violation
+  set marked [violating_nets $eco_report]
+  if {[dict size $marked] > 0} {
+    utl::info FLW 994 "[dict size $marked] nets with violations after the ECO's routing, routed again"
+    destroy_wires $marked
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc_again.rpt -verbose 1
+    set stream [open $::env(REPORTS_DIR)/${stem}_drc_again.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    if {$markers > 0} {
+      # The router's own check also marks false violations at its tile edges,
+      # so the stage goes on and sign-off's routing check judges what is left.
+      set left [violating_nets $::env(REPORTS_DIR)/${stem}_drc_again.rpt]
+      utl::warn FLW 998 "$markers router markers left after the second pass, on nets [join [lrange [dict keys $left] 0 9] { }]"
+    }
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Repair
+# Global routing gets the layers and adjustments of the base run, with M8 as
+# its top layer at no capacity, and detailed routing M7 back (grt_pre.tcl).
+remove_fillers
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+
+# Port registers near their mean arrival, on the extracted parasitics
+source [file join [file dirname [info script]] port_clocks.tcl]
+
+eco_pass_repair
+
+# New and resized cells, the marked nets and the clock nets of moved port
+# registers are routed again, and then the closing passes
+eco_pass_route $before 6_eco [dict merge $marked $::port_clock_nets]
+source [file join [file dirname [info script]] .. eco_close.tcl]
 
 # Slack after the ECO is read from the final report's extraction.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

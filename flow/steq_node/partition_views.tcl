@@ -38,6 +38,7 @@ set routed [info exists ::env(PART_SPEF)]
 if {$routed} {
   set ::clock_tree_built 1
 }
+set ::input_hold_margin 0
 read_sdc flow/sdc/steq_part_flow.sdc
 
 # Clock slew at the pin

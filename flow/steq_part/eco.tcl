@@ -30,6 +30,78 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Passes
+proc eco_pass_start {} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Repair of a pass
+proc eco_pass_repair {{design 1}} {
+  if {$design} {
+    repair_design
+  }
+  # Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
+  # or buffer is legalized among locked cells, wherever a site is free, and
+  # its nets are then longer than repair assumed: in run part_sram_leaf a
+  # clone on the FFT's rotator select took the partition from -3.4 ps before
+  # the ECO to -27.4 ps after it.
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# Legalization and routing of a pass
+proc eco_pass_route {before stem} {
+  set block [ord::get_db_block]
+
+  # New and resized cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  utl::info FLW 990 "[llength $changed] cells new or resized"
+
+  # Only those cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Their nets are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 991 "[dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
@@ -111,68 +183,9 @@ foreach late $late_clocks {
   incr skew_buffers
 }
 
-repair_design
-# Setup is repaired by sizing, threshold swaps and pin swaps only. A clone
-# or buffer is legalized among locked cells, wherever a site is free, and
-# its nets are then longer than repair assumed: in run part_sram_leaf a
-# clone on the FFT's rotator select took the partition from -3.4 ps before
-# the ECO to -27.4 ps after it.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# New and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-utl::info FLW 990 "[llength $changed] cells new or resized"
-
-# Only those cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Their nets are routed again
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 991 "[dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-estimate_parasitics -global_routing
-puts "After the ECO, on estimates for the nets routed again"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_pass_repair
+eco_pass_route $before 6_eco
+source [file join [file dirname [info script]] .. eco_close.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
