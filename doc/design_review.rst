@@ -1391,3 +1391,50 @@ Release 1.1 keeps only the SRAM gates of that commit, behind the wrapper of
 C5, and the stitching's guard of C2 (run ``part_gating3``). C7, C8 and C10
 hold for it as written. C9's SRAM cases hold, and its FFT case no longer
 arises.
+
+Release 1.1 closure review
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``clean7`` left a hold miss at the node and a failing power-down run on
+the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C11
+     - major
+     - The ECOs repair hold on the parasitics of the database that they
+       start from, and their routing then moves wires that nothing times
+       again. Hold buffers on port inputs move those nets' wires, and their
+       neighbours in the port bundle lose coupling: ``psum_in_data[17]``
+       lost 4.1 fF and its path went from +11.5 to -1.6 ps at the node
+       (-4.3 ps at sign-off), ``cfg_pwr_shift[3]`` from +10.1 to +0.6 ps
+       in the partition.
+     - Closing passes at the end of both ECOs: extract, time both corners,
+       repair and route again, at most three passes, and stop the stage
+       on a violation left (``flow/eco_close.tcl``).
+     - Partition trial on ``clean7``: pass 1 found -2.68 ps at fast, pass 2
+       none. Node: not yet seen to pass.
+   * - C12
+     - minor
+     - Port hold depends on the register that the SDC takes as reference,
+       which sign-off picks at one corner and the flow over both (2.7 ps
+       apart at the node), and on coupling that later routing removes.
+     - 10 ps of hold margin on every data input in the flow SDCs.
+     - Not yet covered by a run.
+   * - C13
+     - minor (own check)
+     - Behind an SRAM clock gate, the zero-delay netlist simulation
+       clocked the macro one event after the flops, so it read the next
+       cycle's enable and address and lost writes (own power-down run,
+       4,132 errors).
+     - The own simulations' memory models hold their inputs 1 ps past the
+       clock edge.
+     - Power-down run on ``clean7``'s netlists passes, and fails with one
+       gate's enable tied to 0.

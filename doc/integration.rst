@@ -594,6 +594,70 @@ cycles (9.6 us) when the link carries nothing else. With error frames on the
 link at full rate (513 words a block) it takes about a third longer at one
 lane and twice as long at two.
 
+Power on the workload
+---------------------
+
+Sign-off's power check on the workload gives the figures below (mW, typical
+corner), from run ``clean7`` for release 1.1 and from run ``base`` for
+release 1.0. The SRAMs' part rests on the fakerams' typical-only views, so
+every figure with a macro in it is an estimate. The node's figures include
+its four partitions. The views charge an SRAM's clock pin on every edge,
+so the saving of the SRAM gates lies almost wholly in the macro row. A
+compiled SRAM draws much less with its chip enable off, so on silicon both
+the release 1.0 figure and the saving would be smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition 1.0
+     - partition 1.1
+     - node 1.0
+     - node 1.1
+   * - total
+     - 50.31
+     - 34.69
+     - 222.0
+     - 154.07
+   * - internal
+     - 34.19
+     - 18.75
+     - 14.42
+     - 9.06
+   * - switching
+     - 6.83
+     - 6.65
+     - 3.59
+     - 3.55
+   * - leakage
+     - 0.89
+     - 0.89
+     - 0.33
+     - 0.33
+   * - clock tree
+     - 8.18
+     - 8.04
+     - 5.47
+     - 5.46
+   * - sequential
+     - 10.06
+     - 10.03
+     - 5.31
+     - 5.32
+   * - combinational
+     - 5.68
+     - 5.52
+     - 1.53
+     - 1.47
+   * - macros
+     - 26.40
+     - 11.10
+     - 209.68
+     - 141.83
+
+Release 1.1 is not yet signed off at the node (section Release of the
+README), so its figures are those of the candidate run.
+
 Memory BIST
 -----------
 

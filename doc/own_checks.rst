@@ -220,6 +220,31 @@ directory, one for each scenario. On the RTL the four-state run takes about
 6 s and the power-down run about 20 s. On the final netlists of run
 ``clean4`` they took 189 s and 819 s.
 
+Clock-gated memories
+--------------------
+
+Release 1.1 clocks every SRAM through an ``ICGx5`` gate. The power-down run
+on the final netlists of commit ``7522ca4`` (run ``clean7``) failed with
+4,132 errors, every ``psum_out`` beat unknown from cycle 5,704, while the RTL
+passed. The gate's model was not at fault: its latch matches the Liberty
+statetable, goes to X when the rail returns and takes the enable again on
+the next low phase of ``clk``, as on the RTL. The fault lay in the order of
+events. With zero delays the gate's output reached the macro one event
+after the edge that reached the ungated flops, so the macro read the enable,
+write enable and address that those flops had just launched for the next
+cycle. An access whose enable fell on that edge was lost, and the first lost
+write was word 0 of the sample buffer at 2,977.794 ns.
+
+The memory models that ``tests/benches/sim_models.py`` writes now hold every
+input 1 ps past the clock edge, which is the hold that sign-off's timing
+guarantees at the macro pins. With that change the run passes on the same
+netlists (4,608 beats, 1,250 s). A copy of the partition netlist with the
+sample buffer gate's ``ENA`` tied to 0 fails with 4,132 errors. Sign-off's
+bench did not see the problem, because it runs in Verilator with two-state
+values and its own cell models, and it never makes the partitions'
+registers unknown. The four-state and scan runs on the netlists have not
+been repeated with the change.
+
 What was run
 ------------
 

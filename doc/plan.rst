@@ -427,6 +427,18 @@ carry 30 ps of setup and 10 ps of hold uncertainty, and cells and nets carry
 5% on-chip variation. The fakerams have only a typical view, so their arcs
 carry 10% instead, and every timing figure through a macro is an estimate.
 
+Input ports are timed against the register nearest the mean clock arrival,
+with no minimum input delay at sign-off. The implementation flow gives every
+data input 10 ps more hold than that. An input's hold slack is its wire and
+input buffer against the capture register's skew to the reference, and both
+move after repair: hold buffers on one input of a bundle take their wires
+away from the neighbours, which then lose 4 to 6 fF of coupling and 6 to
+8 ps at FF, and sign-off picks the reference at each corner alone, where the
+flow picks it over both (2.7 ps apart at the node in run ``clean7``). The
+ECOs end with closing passes that extract, time and repair again, so that
+what their routing moves is timed before sign-off
+(``runs/release11_closure.rst``).
+
 Partition ports are registered on both sides of the boundary, so a path that
 crosses it runs from a register to a register with only wire between them,
 and a clamp on the partition's outputs. The partition's own constraints give
