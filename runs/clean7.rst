@@ -52,7 +52,7 @@ the RTL; the UPF check and the views (49 files) pass. The node's
 partition's sinks (``scripts/clock_skew.sh`` on the early sign-off of the
 same database): registers 248.4 to 290.3 ps at SS (mean 260.8, release 1.0
 251.4), SRAMs 286.4 to 304.3 ps; worst enable check +303.1 ps setup at SS,
-+89.4 ps hold at FF. The node's skew run was not made.
++89.4 ps hold at FF. The node's skew run was made later, with the closure record.
 
 The node's hold miss and the power-down failure of this run were traced
 afterwards, in ``runs/release11_closure.rst``.
