@@ -127,6 +127,13 @@ for the node.
        capacitance violation. Started at 14:35 UTC; see the end of this
        record.
 
+The stop was seen once on a bad input: the closing passes, set to a single
+pass, were run on ``clean7``'s final partition database (the ECO's result,
+timed with the new 10 ps input margin), and stopped the session::
+
+    [INFO FLW-0970] pass 1, flow mode (func, shift and mbist paths), fast: setup 162.32 ps, hold -9.37 ps
+    [ERROR FLW-0974] violations left after 1 passes: cfg_pwr_shift[3] to pwr_shift_q[3]$_DFF_P_/D (-9.37 ps); 0 slew and 0 capacitance violations
+
 The pass 1 figures confirm the cause at both levels: without the closing
 passes both ECOs would have handed on a database with a hold miss at FF.
 
