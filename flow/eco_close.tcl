@@ -11,17 +11,34 @@
 #
 # The level's ECO defines three procs before it sources this file:
 # eco_pass_start (fillers out, incremental global routing opened),
-# eco_pass_repair DESIGN (with repair_design where DESIGN is 1) and
+# eco_pass_repair DESIGN SETUP HOLD (each repair where its flag is 1) and
 # eco_pass_route BEFORE STEM (legalize the cells that differ from BEFORE,
 # route their nets, fill).
 #
 # scan_en and test_mode are free in the flow's SDC, so that repair sees the
 # shift paths, but every sign-off mode holds them by case analysis and no
-# mode times a path from them. Their paths are left out of the verdict.
+# mode times a path from them. Their paths are left out of the verdict, and
+# of the passes' repairs by a false path: in a trial on run clean7's node,
+# the first pass's setup repair took 245 endpoints, most of them scan enable
+# pins at -45.6 ps in the flow's view, where the verdict without scan_en
+# read +8.4 ps at the slow corner. The false path lives in this session only
+# (the stage's SDC is the base run's, copied).
+#
+# A pass repairs only what its verdict found: setup where setup is
+# violated, hold where hold is, and slew and capacitance where they are.
+#
+# The passes' repairs keep the extracted parasitics of the nets that they
+# leave alone and estimate those that they change from placement. The
+# global routes are no source here: the ECO's access retry routes nets
+# again in their old guides, and in the same trial the first pass stopped
+# with RSZ-0074 (no tree from the global routes of place5923's net, a route
+# to 1 of 32 pins). Every net that a pass changes is routed again, globally
+# first, by eco_pass_route.
 
 set eco_close_passes 3
 set ::eco_close_untimed {scan_en test_mode}
 define_process_corner -ext_model_index 0 X
+set_false_path -from [get_ports $::eco_close_untimed]
 
 # Worst path of a corner, without the static test inputs
 proc eco_close_worst {corner side} {
@@ -57,6 +74,8 @@ for {set pass 1} {1} {incr pass} {
 
   # Verdict
   set violated 0
+  set setup_violated 0
+  set hold_violated 0
   set worst {}
   foreach corner $::env(CORNERS) {
     lassign [eco_close_worst $corner max] setup setup_path
@@ -65,10 +84,12 @@ for {set pass 1} {1} {incr pass} {
       $pass $corner $setup $hold]
     if {$setup < 0} {
       set violated 1
+      set setup_violated 1
       lappend worst [list $setup $setup_path]
     }
     if {$hold < 0} {
       set violated 1
+      set hold_violated 1
       lappend worst [list $hold $hold_path]
     }
   }
@@ -97,7 +118,10 @@ for {set pass 1} {1} {incr pass} {
 
   # Repair and routing
   eco_pass_start
+  est::set_parasitics_src placement
   set before [eco_close_cells]
-  eco_pass_repair [expr {$slews > 0 || $capacitances > 0}]
+  set design_violated [expr {$slews > 0 || $capacitances > 0}]
+  utl::info FLW 975 "pass $pass repairs: design $design_violated, setup $setup_violated, hold $hold_violated"
+  eco_pass_repair $design_violated $setup_violated $hold_violated
   eco_pass_route $before 6_eco_pass$pass
 }

@@ -91,12 +91,12 @@ proc eco_pass_start {} {
 # therefore takes only buffers of BUFx12 and up; hold repair below may use
 # them all again.
 #
-# A closing pass runs repair_design only for a slew or capacitance
-# violation. In a trial on run clean7's node, the second pass stopped in it
-# with RSZ-0074 (no tree from the global routes of place5923's net), since
-# detailed routing had routed nets whose wires the access retry destroyed
-# without new guides.
-proc eco_pass_repair {{design 1}} {
+# A closing pass runs each repair only for its own kind of violation
+# (eco_close.tcl). In a trial on run clean7's node, the first pass ran all
+# of them on a hold miss alone, and its setup repair stopped with RSZ-0074
+# (no tree from the global routes of place5923's net), since the access
+# retry had routed nets again in their old guides, without a global route.
+proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
   if {$design} {
     set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_*}]
     set_dont_use $weak_buffers
@@ -112,8 +112,12 @@ proc eco_pass_repair {{design 1}} {
   # its nets are then longer than repair assumed: in run part_sram_leaf a
   # clone on the FFT's rotator select took the partition from -3.4 ps before
   # the ECO to -27.4 ps after it.
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  if {$setup} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering
+  }
+  if {$hold} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
 }
 
 # Legalization and routing of a pass

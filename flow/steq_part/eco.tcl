@@ -37,7 +37,7 @@ proc eco_pass_start {} {
 }
 
 # Repair of a pass
-proc eco_pass_repair {{design 1}} {
+proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
   if {$design} {
     repair_design
   }
@@ -46,8 +46,12 @@ proc eco_pass_repair {{design 1}} {
   # its nets are then longer than repair assumed: in run part_sram_leaf a
   # clone on the FFT's rotator select took the partition from -3.4 ps before
   # the ECO to -27.4 ps after it.
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  if {$setup} {
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering
+  }
+  if {$hold} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
 }
 
 # Legalization and routing of a pass
