@@ -439,6 +439,15 @@ ECOs end with closing passes that extract, time and repair again, so that
 what their routing moves is timed before sign-off
 (``runs/release11_closure.rst``).
 
+Output ports get no such margin. Their hold slack at FF runs from a port
+register through its output buffer and the port wire, with no input
+register's skew in it, and in run ``clean7`` the worst output hold at FF
+was +52.3 ps at the node (``psum_out_data[20]``) and +46.0 ps in the
+partition (``bist_fail[0]``), in each of ``func``, ``shift`` and ``mbist``,
+read from sign-off's timing facts of that run. A loss of 4 to 8 ps of
+coupling leaves those far above zero, so a margin there would only add hold
+buffers.
+
 Partition ports are registered on both sides of the boundary, so a path that
 crosses it runs from a register to a register with only wire between them,
 and a clamp on the partition's outputs. The partition's own constraints give

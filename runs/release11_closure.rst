@@ -119,13 +119,21 @@ for the node.
      - 539 cells new or resized, 1,013 nets routed again, access retry on
        ``u_store.buffer_data[25]`` (271 nets), 162 router markers left after
        the second routing pass. Pass 1: setup +8.44 ps (slow), hold
-       +24.35 ps (slow) and -1.74 ps (fast). The repair of pass 1 stopped
-       in ``repair_design`` with RSZ-0074 (no tree from the global routes of
-       ``place5923``'s net), so the stage failed.
+       +24.35 ps (slow) and -1.74 ps (fast). Pass 1 then ran every repair:
+       ``repair_design`` changed nothing, and the setup repair took 245
+       endpoints (worst -45.59 ps, on the scan enable pin of
+       ``u_tap.read_copy[17]``) and stopped in its first iteration with
+       RSZ-0074 (no tree from the global routes of ``place5923``'s net, a
+       route to 1 of 32 pins), so the stage failed. The first version of
+       this record named ``repair_design`` as the step that stopped; the
+       log (``6_eco.log``, lines 8,406 to 8,413) shows ``repair_timing
+       -setup``.
    * - node ECO, second try
      - ``repair_design`` runs in a closing pass only for a slew or
-       capacitance violation. Started at 14:35 UTC; see the end of this
-       record.
+       capacitance violation. Started at 14:35 UTC; it ended with the
+       session in the ECO's second detailed routing pass, before pass 1.
+   * - node ECO, third try
+     - See "Closing passes that repair what they found" below.
 
 The stop was seen once on a bad input: the closing passes, set to a single
 pass, were run on ``clean7``'s final partition database (the ECO's result,
