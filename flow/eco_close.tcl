@@ -8,6 +8,8 @@
 # Where setup, hold, slew or capacitance is violated, the pass repairs,
 # legalizes the changed cells and routes their nets again, and the next pass
 # extracts once more. A violation left after the last pass stops the stage.
+# Extraction runs on a written copy of the database in a session of its own
+# (eco_extract.tcl), since OpenRCX rewrites the wires that it extracts.
 #
 # The level's ECO defines three procs before it sources this file:
 # eco_pass_start (fillers out, incremental global routing opened),
@@ -37,7 +39,7 @@
 
 set eco_close_passes 3
 set ::eco_close_untimed {scan_en test_mode}
-define_process_corner -ext_model_index 0 X
+set eco_close_dir [file dirname [file normalize [info script]]]
 set_false_path -from [get_ports $::eco_close_untimed]
 
 # Worst path of a corner, without the static test inputs
@@ -64,10 +66,24 @@ proc eco_close_cells {} {
 }
 
 for {set pass 1} {1} {incr pass} {
-  # Extraction
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Extraction, on a written copy in a session of its own, since OpenRCX
+  # rewrites the wires of the database that it extracts (eco_extract.tcl)
+  set pass_odb $::env(RESULTS_DIR)/6_eco_pass$pass.odb
   set spef $::env(RESULTS_DIR)/6_eco_pass$pass.spef
-  write_spef $spef
+  file delete -force $spef
+  write_db $pass_odb
+  set openroad openroad
+  if {[info exists ::env(OPENROAD_EXE)]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  set ::env(ECO_EXTRACT_ODB) $pass_odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec $openroad -no_init -exit -threads $::env(NUM_CORES) $eco_close_dir/eco_extract.tcl \
+    >& $::env(LOG_DIR)/6_eco_pass${pass}_extract.log
+  if {![file exists $spef]} {
+    utl::error FLW 976 "pass $pass: no SPEF from $pass_odb"
+  }
+  file delete $pass_odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
