@@ -1438,3 +1438,27 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
        clock edge.
      - Power-down run on ``clean7``'s netlists passes, and fails with one
        gate's enable tied to 0.
+   * - C14
+     - major (flow)
+     - A closing pass ran every repair on a hold miss alone. Its setup
+       repair took scan enable paths that no sign-off mode times (worst
+       -45.59 ps) and stopped with RSZ-0074 on a net that the access retry
+       had routed again in its old guides (node trial on ``clean7``).
+     - Each repair runs only for its own kind of violation, paths from
+       ``scan_en`` and ``test_mode`` are false in the pass's session, and
+       changed nets are estimated from placement, not from global routes.
+     - Node trial on ``clean7``: pass 1 repaired 6 hold endpoints with 7
+       buffers and routed 14 nets again, without RSZ-0074.
+   * - C15
+     - major (flow)
+     - OpenRCX rewrites the wires of the database that it extracts, and the
+       closing passes extracted in the ECO's session and then wrote it: the
+       partition of run ``clean8`` at ``18b2e69`` failed sign-off's routing,
+       DRC and LVS checks (2,731 M3 corner-spacing markers, 15,444 V1
+       enclosures, 6 wires missing from the GDS) after a clean detailed
+       route.
+     - Each pass extracts a written copy in a session of its own
+       (``flow/eco_extract.tcl``) and reads back only the SPEF.
+     - Partition of ``clean8`` at ``a6d9723``: sign-off's routing check
+       passes (6 of 6 items). The full sign-off of that run is in
+       ``runs/clean8.rst``.

@@ -145,6 +145,77 @@ timed with the new 10 ps input margin), and stopped the session::
 The pass 1 figures confirm the cause at both levels: without the closing
 passes both ECOs would have handed on a database with a hold miss at FF.
 
+Closing passes that repair what they found
+------------------------------------------
+
+In the node's first trial, pass 1 found only a hold miss at FF (-1.74 ps)
+but ran every repair, and the setup repair took 245 endpoints whose worst
+was a scan enable pin at -45.59 ps, a path that no sign-off mode times. It
+stopped on RSZ-0074: the resizer estimated the changed nets from their
+global routes, and ``place5923``'s net, which the access retry had routed
+again in its old guides, had a route to 1 of its 32 pins. Since commit
+``18b2e69`` a pass
+
+- runs each repair only for its own kind of violation (FLW-0975 logs which),
+- sets paths from ``scan_en`` and ``test_mode`` false in its session, so
+  that its repairs see what its verdict sees, and
+- estimates the nets that its repairs change from placement
+  (``est::set_parasitics_src placement``) and keeps the extracted
+  parasitics of the rest; each changed net is then routed again, globally
+  first.
+
+On ``clean7``'s partition, setting the source this way left the worst
+slacks on the read SPEF unchanged (hold +0.63, setup +5.04 ps).
+
+The node's third trial ran with this change on a copy of ``clean7``'s
+routed node, at 4 threads, from 16:10 UTC. The ECO took the same path as the
+first trial up to pass 1, which read the same figures::
+
+    [INFO FLW-0970] pass 1, flow mode (func, shift and mbist paths), slow: setup 8.44 ps, hold 24.35 ps
+    [INFO FLW-0970] pass 1, flow mode (func, shift and mbist paths), fast: setup 194.47 ps, hold -1.74 ps
+    [INFO FLW-0971] pass 1: 0 slew and 0 capacitance violations
+    [INFO FLW-0975] pass 1 repairs: design 0, setup 0, hold 1
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    [INFO FLW-0990] 7 cells new or resized
+    [INFO FLW-0991] 14 nets routed again
+
+The repair went through without RSZ-0074. The trial was stopped at 18:38
+UTC in pass 1's routing, before pass 2, when the fault below was found in
+the release run; its pass 2 was not seen.
+
+In-session extraction rewrote the wires
+---------------------------------------
+
+Run ``clean8`` (commit ``18b2e69``) built both levels, and both ECOs passed
+their first closing pass without a violation (partition: setup +6.11 ps,
+hold +5.54 ps; node: setup +5.33 ps, hold +3.44 ps, flow view with the
+10 ps input margin). Sign-off then failed the partition on routing, DRC and
+LVS::
+
+    fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 98.616 15.615 um, ...
+    fail rule/M3.S.6: 919 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    fail rule/V1.M2.EN.2: 15444 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    fail rules/Corner_Spacing/M3: 2731 in .../routing/violations.txt ...
+    SIGNOFF FAIL steq_part (not signed off): 24 passed; failed: routing, drc, lvs
+
+The ECO's own detailed route had ended with 0 violations. The closing pass
+ran ``extract_parasitics`` in the ECO's session and the stage then wrote that
+database. OpenRCX rewrites the wire of every net that it extracts: on
+``clean7``'s final partition, before and after ``extract_parasitics`` in one
+session, the wires went from 2,197,708 to 401,363 shapes and 54,106 nets
+changed (count and length of each ``dbWire``). ORFS's final report extracts
+too, but never writes the database afterwards, so no earlier run showed it.
+The partition trial of the previous record was judged by sign-off's slack
+check alone, on such a database; its figures are timing only.
+
+Since commit ``a6d9723`` a pass writes a copy of the database, extracts it in
+an OpenROAD session of its own (``flow/eco_extract.tcl``, FLW-0976 when no
+SPEF comes back) and reads only the SPEF. On ``clean7``'s final partition
+that session took 16 s at 4 threads, and its SPEF equalled the final
+report's byte for byte, apart from the date line. ``make signoff`` in
+``clean8``'s clone then ran again at ``a6d9723``; see ``runs/clean8.rst``.
+
 Power-down run on the gated netlists
 ------------------------------------
 
