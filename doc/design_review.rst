@@ -1420,14 +1420,17 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
        repair and route again, at most three passes, and stop the stage
        on a violation left (``flow/eco_close.tcl``).
      - Partition trial on ``clean7``: pass 1 found -2.68 ps at fast, pass 2
-       none. Node: not yet seen to pass.
+       none. Run ``clean8``: pass 1 clean at both levels, sign-off hold
+       +9.0 ps (partition) and +9.7 ps (node).
    * - C12
      - minor
      - Port hold depends on the register that the SDC takes as reference,
        which sign-off picks at one corner and the flow over both (2.7 ps
        apart at the node), and on coupling that later routing removes.
      - 10 ps of hold margin on every data input in the flow SDCs.
-     - Not yet covered by a run.
+     - Run ``clean8``: no port input misses hold at sign-off at either
+       level; the margin cost 120 hold buffers in the partition
+       (``runs/clean8.rst``).
    * - C13
      - minor (own check)
      - Behind an SRAM clock gate, the zero-delay netlist simulation

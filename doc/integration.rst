@@ -598,7 +598,7 @@ Power on the workload
 ---------------------
 
 Sign-off's power check on the workload gives the figures below (mW, typical
-corner), from run ``clean7`` for release 1.1 and from run ``base`` for
+corner), from run ``clean8`` for release 1.1 and from run ``base`` for
 release 1.0. The SRAMs' part rests on the fakerams' typical-only views, so
 every figure with a macro in it is an estimate. The node's figures include
 its four partitions. The views charge an SRAM's clock pin on every edge,
@@ -618,17 +618,17 @@ the release 1.0 figure and the saving would be smaller.
      - 50.31
      - 34.69
      - 222.0
-     - 154.07
+     - 154.16
    * - internal
      - 34.19
      - 18.75
      - 14.42
-     - 9.06
+     - 9.10
    * - switching
      - 6.83
      - 6.65
      - 3.59
-     - 3.55
+     - 3.56
    * - leakage
      - 0.89
      - 0.89
@@ -638,7 +638,7 @@ the release 1.0 figure and the saving would be smaller.
      - 8.18
      - 8.04
      - 5.47
-     - 5.46
+     - 5.45
    * - sequential
      - 10.06
      - 10.03
@@ -648,15 +648,12 @@ the release 1.0 figure and the saving would be smaller.
      - 5.68
      - 5.52
      - 1.53
-     - 1.47
+     - 1.54
    * - macros
      - 26.40
      - 11.10
      - 209.68
-     - 141.83
-
-Release 1.1 is not yet signed off at the node (section Release of the
-README), so its figures are those of the candidate run.
+     - 141.85
 
 Memory BIST
 -----------

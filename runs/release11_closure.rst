@@ -5,7 +5,7 @@ Run ``clean7`` (commit ``7522ca4``) met both power goals with the SRAM clock
 gates and signed the partition off, but the node failed sign-off on hold
 (-4.3 ps at FF in every mode) and the own power-down run failed on the final
 netlists. This record gives the causes, the changes made for them, and the
-trials that were run. No clean release run was made after the changes.
+trials that were run, and the release run ``clean8`` that followed them.
 
 Hold at the node's port inputs
 ------------------------------
@@ -422,12 +422,26 @@ the node. Release 1.0 has no clock gate. A partition's internal latency is
 not in the node's figures, because the node reads each partition through
 its timing view.
 
+Release run
+-----------
+
+Run ``clean8`` made release 1.1 with these changes and the two fixes above
+(``runs/clean8.rst``): both levels pass sign-off and ``signoff run
+--release``. The node's hold is +9.7 ps at FF (``clean7``: -4.3 ps) and the
+partition's +9.0 ps (+1.5 ps); setup is +45.9 and +6.1 ps (+47.0 and
++5.0 ps). The node's slack row is gone from ``signoff/pending``. The input
+margin's cost in hold buffers is in ``runs/clean8.rst``, section Hold
+buffers.
+
+The worst output hold at FF in ``clean7`` was +52.3 ps at the node
+(``psum_out_data[20]``) and +46.0 ps in the partition (``bist_fail[0]``) in
+every mode, read from sign-off's timing facts, so outputs got no margin
+(``doc/plan.rst``).
+
 Not done
 --------
 
-No clean ``make signoff`` was run with these changes, so release 1.1 is not
-made. The node's hold miss stays in ``signoff/pending`` until such a run
-passes. The closing passes have not yet been seen to pass on the node, the
-partition's trial was run through sign-off's slack check only, and the port margin's cost in hold buffers and area at placement
-was not measured. Outputs were not given the margin, since no output hold
-path was near its limit in ``clean7``; that was not measured either.
+The node's third trial was stopped before its pass 2, so a closing pass
+that repairs and routes again has been seen at the node only up to its
+routing; in ``clean8`` no pass needed a repair at either level. No run has
+yet shown a pass that repairs setup or slew.

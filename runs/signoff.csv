@@ -3,32 +3,32 @@ steq_node,bench_cycles,51924
 steq_node,bench_err_latency_cycles,2
 steq_node,bench_msps_per_antenna,16.6
 steq_node,bench_psum_latency_cycles,3
-steq_node,cell_area_um2,3509.25
+steq_node,cell_area_um2,3530.47
 steq_node,core_area_um2,122822
 steq_node,die_area_um2,124341
 steq_node,excepted_endpoints,914
 steq_node,exceptions,13
-steq_node,hold_slack_ns,-0.004331
+steq_node,hold_slack_ns,0.009688
 steq_node,max_delays_ns,10.941
 steq_node,period_ns,0.941
-steq_node,power_mw,154.074
-steq_node,setup_slack_ns,0.047004
+steq_node,power_mw,154.159
+steq_node,setup_slack_ns,0.04588
 steq_node,synth_cells,17315
 steq_node,timed_endpoints,26633
-steq_node,wire_length_um,301972
+steq_node,wire_length_um,300591
 steq_part,bench_cycles,51924
 steq_part,bench_err_latency_cycles,2
 steq_part,bench_msps_per_antenna,16.6
 steq_part,bench_psum_latency_cycles,3
-steq_part,cell_area_um2,7369.2
+steq_part,cell_area_um2,7377.82
 steq_part,core_area_um2,22274.4
 steq_part,die_area_um2,22925.2
 steq_part,excepted_endpoints,0
 steq_part,exceptions,3
-steq_part,hold_slack_ns,0.001487
+steq_part,hold_slack_ns,0.009032
 steq_part,period_ns,0.941
-steq_part,power_mw,34.6859
-steq_part,setup_slack_ns,0.005041
+steq_part,power_mw,34.6931
+steq_part,setup_slack_ns,0.006115
 steq_part,synth_cells,49205
 steq_part,timed_endpoints,42693
-steq_part,wire_length_um,247974
+steq_part,wire_length_um,248142
