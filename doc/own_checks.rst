@@ -242,8 +242,9 @@ netlists (4,608 beats, 1,250 s). A copy of the partition netlist with the
 sample buffer gate's ``ENA`` tied to 0 fails with 4,132 errors. Sign-off's
 bench did not see the problem, because it runs in Verilator with two-state
 values and its own cell models, and it never makes the partitions'
-registers unknown. The four-state and scan runs on the netlists have not
-been repeated with the change.
+registers unknown. In release 1.1's run ``clean8`` (``runs/clean8.rst``)
+the power-down, four-state and scan-shift runs passed on the final netlists
+with the changed models.
 
 What was run
 ------------
