@@ -5,7 +5,7 @@ kit = "asap7"
 # Planned size of this level alone, about 16,000 cells, taken twice as a ceiling
 cells = 32000
 
-# Static drop of 3% per rail at 1.25 times full-rate power is 2.4% at the workload's power.
+# Static drop of 3% per rail at 1.25 times full-rate power is 2.4% at full-rate power.
 # The top and the partitions share it, 1.9% here and 0.5% in each partition. The split
 # was 1.6% and 0.8% until the routed partition read 0.34% on VDD and 0.38% on VSS.
 [limits]
@@ -15,6 +15,12 @@ ir_drop_pct = 1.9
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# Power and static drop at full-rate adaptation (every antenna, user and lane busy): the
+# workload's window of full-rate passes alone, which the workload marks by these two figures
+[power]
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"
 
 # SRAM power as the specification takes it
 [power.macro_mw]

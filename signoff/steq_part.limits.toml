@@ -5,7 +5,7 @@ kit = "asap7"
 # Planned size of one partition, about 29,000 cells, taken twice as a ceiling
 cells = 58000
 
-# A partition's share of the 2.4% static drop at the workload's power (3% at 1.25 times it)
+# A partition's share of the 2.4% static drop at full-rate power (3% at 1.25 times it)
 [limits]
 ir_drop_pct = 0.5
 
@@ -13,6 +13,12 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Power and static drop at full-rate adaptation (every antenna, user and lane busy): the
+# workload's window of full-rate passes alone, which the workload marks by these two figures
+[power]
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"
 
 # SRAM power as the specification takes it
 [power.macro_mw]
