@@ -140,6 +140,17 @@
     $display("FIGURE msps_per_antenna %.2f", msps);
   endtask
 
+  // Window of back-to-back full-rate passes for power and static drop. Pass 0
+  // has no error frame and skips its update, so the window starts at pass 1.
+  task automatic mark_full_rate(input int first, input int last);
+    realtime from;
+    at(T(first));
+    from = $realtime;
+    at(T(last) + BLOCK);
+    $display("FIGURE full_rate_from_ns %.1f", from);
+    $display("FIGURE full_rate_to_ns %.1f", $realtime);
+  endtask
+
   // Full-rate workload: every stream, pair and lane busy, updates on, error
   // frames for every pass. Passes 0 to 6 add to upstream beats; after one idle
   // block period passes 7 to 9 run in chain_first mode, where their beats are
@@ -159,6 +170,7 @@
       drive_beats(0, params[11] - 1);
       drive_frames(1, passes - 1);
       expect_paced(params[11], passes - 1);
+      mark_full_rate(1, params[11] - 1);
     join_none
     at(T(params[11] - 1) + 2600);
     write_register(CTRL, POWER_ON | UPDATE_ENABLE | START | CHAIN_FIRST);
