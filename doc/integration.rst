@@ -199,14 +199,16 @@ and 256.5 ps inside), and the FF maximum is the error store's SRAM.
        off), the node address back to 62, the counters to 0, and the supply
        sequencer to off, so the partitions are isolated and reset and
        ``pwr_req`` falls. The TAP, and the last value read into
-       ``REG_DATA``, are not affected. The node takes no sample, beat or
-       link word while ``rst_n`` is low or in the cycle it rises, and after
-       it forwards and decodes nothing on the error link until the next word
-       with ``sop``. The documents give no minimum width; the bench's pulses
-       are 10 cycles in mid-traffic and 20 at power-up, and no shorter pulse
-       has been simulated. After a node's ``rst_n`` the host enumerates the
-       chain again (every node takes its old address again) and rewrites that
-       node's registers, and its taps once the partitions are ready.
+       ``REG_DATA``, are not affected. The words on ``err_in``, ``psum_in``
+       and the sample pins that the node still takes around the reset are
+       given edge by edge in the interface (section Resets), and after it the
+       node forwards and decodes nothing on the error link until the next
+       word with ``sop``. The documents give no minimum width; the bench's
+       pulses are 10 cycles in mid-traffic and 20 at power-up, and no shorter
+       pulse has been simulated. After a node's ``rst_n`` the host
+       enumerates the chain again (every node takes its old address again)
+       and rewrites that node's registers, and its taps once the partitions
+       are ready.
    * - ``trst_n``
      - Asynchronous, active low. It puts the TAP in Test-Logic-Reset at once
        and leaves the core alone; TAP requests are refused while it is low.

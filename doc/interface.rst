@@ -259,6 +259,10 @@ by ``T(m) + C*j - 24`` and impossible for one that reaches it at ``T(m) + C*j
 + 44`` or later. A pair whose word was not stored is not updated, and
 counts once in the unwritten counter. A pass with ``update_enable`` set and no
 accepted header updates nothing and counts once in the skipped-pass counter.
+``update_enable`` is read at each pair's error read, so a change during a pass
+acts on the pairs read after it. A register write acts on pair ``j`` of pass
+``m`` when its data word reaches ``err_in`` by ``T(m) + C*j + 4``. The
+skipped-pass counter takes the value at the pass's first read.
 The accepted header passes to its pass at that pass's first error read, and
 is forgotten when the pass ends.
 
@@ -267,11 +271,14 @@ Taps and tap writes
 
 Taps are 16-bit I and Q in Q1.15, held in the partitions, and come back as
 zero after power-up. A tap write always takes effect while ``update_enable`` is
-clear. While it is set, a tap written during the pass that reads it ends as
-either the written value (the write lands after the word's read) or the written
-value plus that pass's update (it lands before the read). Tap writes may follow
-each other in every cycle of the link. A tap write cut short by a header is
-dropped, and one that arrives before the partitions are ready is ignored.
+clear. While it is set, a tap write to pair ``j`` ends as the written value
+plus the update of pass ``n`` when it lands before that pass reads the word,
+and as the written value when it lands after the read. It lands before when
+its last word reaches ``err_in`` by ``T(n) + C*j + 11``, and after when that
+word reaches ``err_in`` at ``T(n) + C*j + 13`` or later. At ``T(n) + C*j +
+12`` either may happen. Tap writes may follow each other in every cycle of the
+link. A tap write cut short by a header is dropped, and one that arrives before
+the partitions are ready is ignored.
 
 Registers
 ---------
@@ -304,7 +311,8 @@ Counters stop at their largest value, and a write of any value clears them.
      - ``STEP``
      - 11:0
      - 0x40a
-     - bits 3:0 ``mu_shift``, bits 11:8 ``pwr_shift``
+     - bits 3:0 ``mu_shift``, bits 11:8 ``pwr_shift``; bits 7:4 are not
+       stored and read as zero
    * - 0x03
      - ``PWR_FLOOR``
      - 31:0
@@ -336,7 +344,9 @@ Counters stop at their largest value, and a write of any value clears them.
      - ``LINK_COUNT``
      - 31:0
      - 0
-     - bits 15:0 ignored syncs, bits 31:16 discarded frame headers
+     - bits 15:0 ignored syncs, bits 31:16 discarded frame headers; every
+       one counts, including a sync before block 0 or while ``start`` is
+       clear, and a frame header before the first window or during BIST
    * - 0x14
      - ``UPDATE_COUNT``
      - 31:0
@@ -375,6 +385,14 @@ ignored and counted. The node expects the next block to begin one measured
 block period after the last (``512*C`` cycles before it has measured one), and
 ignores a sync before block 0 too. Clearing ``start`` stops the block count,
 the pass countdown and any pending sync, and a pass already running finishes.
+
+Setting ``start`` again does not give the partitions a first start, because
+clearing it leaves their sample buffer and spectrum ring as they are. The
+window of the new block 0 begins with the samples of the block the partitions
+recorded last (samples of it that never came keep those of an older block),
+and passes 0 and 1 take X(n-2) (Akimiski-STEQ plan, section Filter and update)
+from the spectra the ring holds from before. Only a partition reset gives the
+zero window and zero X(n-2) of a first start.
 
 Supply sequencing
 -----------------
@@ -423,9 +441,15 @@ Resets
      - effect
    * - ``rst_n``
      - every register of the node to its reset value, the sequencer to off, the
-       partitions reset and isolated; the TAP is not affected. The node takes
-       no sample, beat or link word while ``rst_n`` is low or in the cycle it
-       rises; the first word after it is taken.
+       partitions reset and isolated; the TAP is not affected. Let edge A be
+       the first rising edge of ``clk`` that sees ``rst_n`` low and edge B the
+       first that sees it high again. On ``err_in`` the word sampled at edge A
+       is still taken, none from the next edge up to and including edge B is,
+       and the word sampled at the edge after B is taken. On ``psum_in`` and
+       the sample pins the last word taken is the one sampled at the edge
+       before A. Beats are taken again from the edge after B, and samples
+       only once ``start`` is set again. A change of ``rst_n`` close to an
+       edge may act one edge later.
    * - ``trst_n``
      - the TAP to test-logic-reset, asynchronously; the core is not affected,
        and TAP requests are refused while it is low. It must stay low for at

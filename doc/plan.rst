@@ -48,8 +48,11 @@ Overlap-save window
 
 For block ``b`` and antenna ``a`` the window is the 64 samples ``x[i]``, ``i =
 0..63``, made of the 32 samples of block ``b-1`` followed by the 32 of block
-``b``. Samples of a block that the partition did not record (before its first
-block, or before it was ready) read as zero.
+``b``. A partition records a block only when it is ready at the block's first
+word, so a block that began before reads as zero, as does every block before
+the first one it records after a partition reset. After ``start`` is cleared
+and set again the window of block 0 begins with samples held from before
+(Akimiski-STEQ interface, section Block parity and sync).
 
 FFT
 ~~~
@@ -118,8 +121,10 @@ the wrapped sum of its partitions' partials. When the pair's update is allowed
     W  = sat16(W + D)
 
 The write-back carries ``W`` unchanged when the update is not allowed. Blocks
-are numbered from the node's first block, and ``X(a,k; n-2)`` for ``n < 2`` is
-zero.
+are numbered from the node's first block. ``X(a,k; n-2)`` for ``n < 2`` is zero
+after a partition reset, and after ``start`` is set again it is what the
+spectrum ring holds from before (Akimiski-STEQ interface, section Block parity
+and sync).
 
 Schedule
 --------
