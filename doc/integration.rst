@@ -211,9 +211,9 @@ and 256.5 ps inside), and the FF maximum is the error store's SRAM.
      - Asynchronous, active low. It puts the TAP in Test-Logic-Reset at once
        and leaves the core alone; TAP requests are refused while it is low.
        It must stay low for at least 4 ``clk`` cycles. A read whose
-       ``REG_ADDR`` update is followed by ``trst_n`` within one ``tck``
-       period is lost. Hold ``trst_n`` low at power-up, whether ``tck`` runs
-       or not.
+       ``REG_ADDR`` update is followed by ``trst_n`` before the third rising
+       edge of ``tck`` after it may be lost. Hold ``trst_n`` low at power-up,
+       whether ``tck`` runs or not.
    * - partition reset
      - Not a pin: the supply sequencer drives it (see Regulator). It resets
        the partitions' registers; they then clear their memories in 256
@@ -559,12 +559,10 @@ added, errors are forwarded, and a ``chain_first`` node keeps sending its
 paced beats. The partitions' taps are lost. With ``power_on`` still set, the
 node requests the supply again once the synchronized ``pwr_good`` has been
 low for the minimum off time, and the partitions come back with zero taps.
-The node keeps no record of the trip once it is on again, so the host learns
-of it from the regulator or by reading ``STATUS``, then clears
-``update_enable``, reloads the taps and sets ``update_enable`` again, as in a
-power-up. The interface says that ``update_enable`` is cleared whenever the
-partition reset is asserted, but the frozen RTL clears it only on ``rst_n``
-and on a write (``rtl/steq_regs.v``), so the host must clear it itself.
+The partition reset also clears ``update_enable``, so no pass updates the
+cleared taps. The host learns of the trip from the regulator, or by reading
+``STATUS`` or ``CTRL``, then reloads the taps and sets ``update_enable`` again,
+as in a power-up.
 
 Powering the partitions down and up
 -----------------------------------

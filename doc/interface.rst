@@ -469,8 +469,12 @@ The TAP has a 4-bit instruction register (capture value 0b0101).
      - 1
      - bypass; also every unlisted code
 
-A read whose ``REG_ADDR`` update is followed by ``trst_n`` within one ``tck``
-period is lost, and ``REG_DATA`` keeps the value read before it.
+A read whose ``REG_ADDR`` update is followed by ``trst_n`` before the third
+rising edge of ``tck`` after the update (2.5 periods) may be lost, and
+``REG_DATA`` then keeps the value read before it. With a later ``trst_n`` the
+read completes. A read whose ``REG_ADDR`` update comes while ``rst_n`` holds
+the core in reset is not made, and ``REG_DATA`` keeps the value read before
+it, with no sign of the missed read.
 
 A BIST run runs March C- at speed on every memory, one type at a time, and
 takes about 8,000 cycles. It overwrites every memory, so the partitions must

@@ -208,6 +208,7 @@ module steq_node (
   steq_regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .part_rst_n(part_rst_n),
     .wr_valid(reg_wr_valid),
     .wr_addr(reg_wr_addr),
     .wr_data(reg_wr_data),

@@ -2,6 +2,7 @@
 module steq_regs (
   input clk,
   input rst_n,
+  input part_rst_n,
   input wr_valid,
   input [7:0] wr_addr,
   input [31:0] wr_data,
@@ -85,6 +86,13 @@ module steq_regs (
         ADDR_PWR_TIMING: timing <= wr_data;
         default: ;
       endcase
+    end
+
+    // The partition reset also holds update_enable clear, so that the taps
+    // that a trip or a power-down has cleared are never updated before the
+    // host has reloaded them.
+    if (!part_rst_n) begin
+      control[1] <= 1'b0;
     end
   end
 

@@ -50,6 +50,7 @@ module steq_tap (
   reg [3:0] instruction;
   reg [31:0] dr_shift;
   reg [7:0] read_address;
+  reg address_loaded;
   reg read_toggle;
   reg bist_toggle;
   reg done_seen;
@@ -121,7 +122,7 @@ module steq_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE: dr_shift <= IDCODE_VALUE;
-        REG_ADDR: dr_shift <= {24'd0, read_address};
+        REG_ADDR: dr_shift <= {24'd0, read_address & {8{address_loaded}}};
         REG_DATA: dr_shift <= read_copy;
         default: dr_shift <= 32'd0;
       endcase
@@ -138,17 +139,27 @@ module steq_tap (
   // Requests to the clk side
   always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      read_address <= 8'd0;
+      address_loaded <= 1'b0;
       read_toggle <= 1'b0;
       bist_toggle <= 1'b0;
     end else if (state == UPDATE_DR) begin
       if (instruction == REG_ADDR) begin
-        read_address <= dr_shift[7:0];
+        address_loaded <= 1'b1;
         read_toggle <= ~read_toggle;
       end
       if (instruction == BIST && dr_shift[0]) begin
         bist_toggle <= ~bist_toggle;
       end
+    end
+  end
+
+  // The address has no reset, because a trst_n just after an update must
+  // not change it while the bridge may still take it for that toggle. Until
+  // the first update after trst_n its capture reads zero, so tdo is never
+  // unknown.
+  always @(negedge tck) begin
+    if (state == UPDATE_DR && instruction == REG_ADDR) begin
+      read_address <= dr_shift[7:0];
     end
   end
 

@@ -76,7 +76,7 @@ reason = "register-read and BIST-start requests from tck, sent as toggles"
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.read_address"]
-reason = "held on the tck side until the read toggle has crossed, and sampled only on that toggle"
+reason = "not reset by trst_n and written only by a REG_ADDR update, so held on the tck side until the read toggle has crossed, and sampled only on that toggle"
 
 [[crossing]]
 scheme = "synchroniser"

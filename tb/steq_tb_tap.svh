@@ -179,9 +179,10 @@
                      expected));
   endtask
 
-  // A read whose address update is followed by trst_n within one tck period
-  // is lost, and REG_DATA keeps the value read before it. A read after the
-  // test reset then returns the new value.
+  // With the read-done toggle low, as the test reset before leaves it, a
+  // read whose address update is followed by trst_n one tck period later is
+  // lost, and REG_DATA keeps the value read before it. A read after the test
+  // reset then returns the new value.
   task automatic check_read_lost(input int register, input logic [31:0] last, input logic [31:0] later);
     logic [31:0] unused;
     logic [31:0] value;
@@ -204,4 +205,47 @@
     read_register(register, value);
     if (value !== later)
       fail($sformatf("register %02h reads %h after the test reset, expected %h", register, value, later));
+  endtask
+
+  // A read whose REG_ADDR update is followed by trst_n within one tck period
+  // may be lost, and REG_DATA then keeps the value read before it. It must
+  // never read another register. We read `earlier` first, so that REG_DATA
+  // holds earlier_value, then update REG_ADDR with `register` and pull trst_n
+  // low delay_ns after the update, for 6 clk cycles. With reads set to 2 the
+  // read-done toggle rests low before the update, with 1 high.
+  task automatic check_read_cut(input int earlier, input logic [31:0] earlier_value, input int register,
+                                input logic [31:0] value_read, input real delay_ns, input int reads);
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic out;
+    tap_instruction(REG_ADDR);
+    for (int i = 0; i < reads; i++) begin
+      reads_since_reset++;
+      tap_data(8, earlier, unused);
+    end
+
+    // Update-DR, then trst_n
+    reads_since_reset++;
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    for (int i = 0; i < 8; i++)
+      tap_step(i == 7, register[i], out);
+    tap_move(1);
+    @(negedge tck);
+    tms = 1;
+    #(delay_ns);
+    trst_n = 0;
+    #(6 * period_ns);
+    trst_n = 1;
+    tap_move(0);
+
+    tap_instruction(REG_DATA);
+    tap_data(32, 0, value);
+    if (value !== earlier_value && value !== value_read)
+      fail($sformatf("REG_DATA %h after a read of %02h cut off by trst_n %.1f ns after its update, expected %h or %h",
+                     value, register, delay_ns, earlier_value, value_read));
+    else
+      $display("[%0d] REG_DATA %h after a read of %02h cut off by trst_n %.1f ns after its update", cycle, value,
+               register, delay_ns);
   endtask

@@ -522,9 +522,11 @@
     regulator_auto = 1;
   endtask
 
-  // BIST in test mode from power-on, then with the partitions off and on,
-  // then cut by a supply trip and once more clean
+  // BIST in test mode from power-on, register reads cut off by trst_n, BIST
+  // with the partitions off and on, then cut by a supply trip that must also
+  // clear update_enable, and once more clean
   task automatic run_bist();
+    real cut_delays [] = '{1.3, 1.8, 2.3, 2.8};
     longint trip;
     watchdog(120000);
     load_scenario("basic");
@@ -545,6 +547,16 @@
     start_bist();
     finish_bist(1, 32'h0, 32'h0);
 
+    // Reads cut off by trst_n
+    // In test mode the partition reset follows rst_n, so CTRL keeps 0x3.
+    write_register(START_DELAY, 32'h0f7);
+    write_register(CTRL, CHAIN_FIRST | UPDATE_ENABLE);
+    link_idle();
+    check_register(CTRL, 32'h3, 32'hf, "CTRL before the cut reads");
+    foreach (cut_delays[i])
+      check_read_cut(NODE_ADDR, 32'h3e, START_DELAY, 32'h0f7, cut_delays[i], 1);
+    check_read_cut(NODE_ADDR, 32'h3e, START_DELAY, 32'h0f7, 2.3, 2);
+
     // Partitions off
     test_mode = 0;
     regulator_auto = 1;
@@ -561,6 +573,11 @@
     wait_powered(64);
     start_bist();
     finish_bist(1, 32'h0, 32'h0);
+
+    // update_enable set when the supply trips
+    write_register(CTRL, POWER_ON | UPDATE_ENABLE);
+    link_idle();
+    check_register(CTRL, 32'ha, 32'hf, "CTRL before the trip");
 
     // Supply trip in the 256x64 March
     // The start lands about one tck before start_bist returns, and the
@@ -587,6 +604,7 @@
       fail($sformatf("power-good back %0d cycles after the trip in the BIST run, not 300 to 1000", cycle - trip));
     finish_bist(0, 32'h00ff_ffff, 32'h00ff_ffff);
     check_register(STATUS, 32'h0000_004e, 32'h0000_00ff, "STATUS after the trip");
+    check_register(CTRL, 32'h8, 32'hf, "CTRL after the trip");
 
     // A clean run must not see what the broken one left behind.
     start_bist();
