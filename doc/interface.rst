@@ -139,40 +139,44 @@ modulo 2^19 and are never saturated.
 
 The node's local sum for a tag is the wrapped sum of its four partitions'
 partials for that bin and user (see the plan). The combiner keeps up to 32
-local sums in a queue in tag order. For each upstream beat with tag ``T``:
+local sums in a queue in tag order. For each upstream beat with tag ``T``,
+every queued sum of tag ``T`` or earlier leaves the queue. The beat takes the
+sum of tag ``T`` when no earlier sum was queued, and otherwise leaves
+unchanged and counts one miss. A local sum whose tag is equal to or earlier
+than the tag of the last beat that left is dropped as it arrives. A local sum
+that arrives at a full queue drops the oldest entry. Every dropped sum counts
+once in the drop counter.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+From the start of each of the node's own passes to its 64th pair (from about
+``T(n)`` to ``T(n) + 64*C``), "earlier" in these rules means 1 to 63 tags
+earlier. After a sync that gives two blocks one parity, the first sums of
+pass ``n`` are queued while the last beats of pass ``n-1`` still arrive, and
+those beats carry the same tags about 480 ahead of the new sums. The shorter
+distance keeps the two passes apart. It changes nothing for a beat in its
+window, which is never more than 28 pairs behind its own sum or 32 entries
+ahead of the oldest one queued.
 
-   * - queue head
-     - outcome
-   * - tag equal to ``T``
-     - beat leaves with the local sum added, the head is removed
-   * - empty, or earlier than ``T``
-     - beat leaves unchanged, every queued sum whose tag is ``T`` or earlier is
-       dropped, the miss counter counts one
-   * - later than ``T``
-     - beat leaves unchanged, the queue is kept, the miss counter counts one
+When no beat has arrived for 128 cycles (64 at two lanes), the record of the
+last tag is cleared, and every sum that was already queued at the previous
+such time leaves the queue, counted as drops. This repeats every 128 cycles
+(64) for as long as no beat arrives, and the count runs from ``rst_n``. A sum
+therefore waits for its beat through at least one full interval of silence
+and at most two, which covers its whole window at either lane count.
 
-A local sum whose tag is equal to or earlier than the tag of the last beat that
-left is dropped as it arrives. A local sum that arrives at a full queue drops
-the oldest entry. Every dropped sum counts once in the drop counter. When no
-upstream beat has arrived for 128 cycles (64 at two lanes) the queue is
-emptied, counted as drops, and the record of the last tag is cleared. This
-repeats every 128 cycles (64) for as long as no beat arrives. With the
-partitions isolated no local sum is queued, and beats leave unchanged without a
-count.
+While the partitions are isolated or under BIST no local sum is queued. Sums
+queued before still meet their beats, and a beat that takes no sum leaves
+unchanged and counts no miss.
 
 Beats leave ``psum_out`` at most 5 cycles after they reach ``psum_in``, in
 arrival order. Local sum ``j`` of pass ``n`` is in the queue by ``T(n) + C*j +
 40``. An upstream beat that arrives after that time and no later than ``T(n) +
-C*j + 40 + 28*C`` meets its local sum.
+C*j + 40 + 28*C`` meets its local sum, whatever the idle time between passes.
 
 With ``chain_first`` set the node ignores ``psum_in`` and sends beat ``j`` of
-pass ``n`` at ``psum_out`` in cycle ``T(n) + C*j + 48``, with the local sum, or
-zero when the queue head does not carry that tag. The node sends these beats
-for every pass, with the partitions on or off.
+pass ``n`` at ``psum_out`` in cycle ``T(n) + C*j + 48``, with its local sum,
+or zero when it takes none. These paced beats count as upstream beats for the
+rules above, for the flush and for the miss and drop counters. The node sends
+them for every pass, with the partitions on or off.
 
 Error link
 ~~~~~~~~~~

@@ -54,7 +54,10 @@ the tag space away counts as later; the interface's definition leaves that
 distance in neither relation. A beat and a local sum in the same cycle act in
 the RTL as if the beat came first, so interleaving the two covers it. Each
 sum and beat carries its slot number modulo 32, which tells a sum of the
-right block from a stale one with the same tag.
+right block from a stale one with the same tag. The flush forgets the last
+tag and removes the sums that were already queued at the flush before, as
+the RTL does with one mark bit per entry, so a sum queued during a silence
+stays until the second flush after it.
 
 We first used 8 tags with a half window of 3, as small as collisions allow.
 With the latest beat and the flush time that window is too short: a fresh sum
@@ -64,7 +67,8 @@ chip, with 60 of 511, cannot see. 16 tags keep the ratio right.
 Checks: no beat lost, duplicated or reordered; a sum is added only to the beat
 of its own slot; at most one queued sum carries the beat's tag; the drop count
 equals the sums that left the queue without being added; queued sums lie
-within half the tag space of each other; no deadlock; and, for the case S1 of
+within half the tag space of each other; no flush removes a sum whose beat can
+still come; no deadlock; and, for the case S1 of
 the Akimiski-STEQ design review (section Second review), a beat that finds its
 own sum queued may miss it only when it follows a gap (a counter of such
 misses in a row stays at 1). A Rumur liveness property also asks that from
@@ -74,7 +78,8 @@ Left out: ``chain_first`` set (its paced beats are a gapless upstream with a
 fixed lag, a subset of what the model sends), isolation and BIST (a slot
 without a sum stands for them), the miss counter, the sums' values, two-lane
 timing, beats earlier than their sum's slot or later than the latest time,
-and a reset of this node with a beat in flight.
+a reset of this node with a beat in flight, and passes and syncs, so the
+shorter "earlier" of a pass's first 64 pairs is not modelled.
 
 Error frames
 ------------
@@ -121,10 +126,14 @@ reset. The counterexamples are found in under a second.
      -
    * - ``chain.m`` as the RTL, ``FLUSH_REPEAT=true``
      - every check holds
-     - 377,496, 4 s
+     - 2,014,552, 18 s
    * - same, in spec
      - every check holds
-     - 360,226, 3 s
+     - 1,986,658, 14 s
+   * - same, ``FLUSH_SPARES_NEW=false`` (every flush empties the queue),
+       also in spec
+     - fails: a flush removes a sum whose beat is still due
+     -
    * - same, in spec, ``FIX_DROP_SAME=false``
      - fails: S1 case
      -
@@ -133,7 +142,7 @@ reset. The counterexamples are found in under a second.
      -
    * - same, in spec
      - every check holds
-     - 360,226, 3 s
+     - 1,986,658, 15 s
    * - ``frames.m`` (head up to one pass late)
      - every check holds
      - 382,780, 1 s

@@ -3,9 +3,9 @@
 // We add the four partitions' partials into a local sum and keep up to 32
 // local sums in tag order. Each upstream beat (or, at the chain's first node,
 // each paced beat) is compared with every queued tag in one cycle: it takes
-// the local sum when the oldest entry carries its tag, and every entry with
-// its tag or an earlier one leaves the queue. The sum is added in the next
-// cycle, so a beat leaves psum_out three cycles after it reaches psum_in.
+// the local sum of its tag when no queued entry is earlier, and every entry
+// with its tag or an earlier one leaves the queue. The sum is added in the
+// next cycle, so a beat leaves psum_out three cycles after it reaches psum_in.
 `include "steq_config.vh"
 
 module steq_combiner (
@@ -23,6 +23,8 @@ module steq_combiner (
   input [151:0] part_data,
   input isolated,
   input bist_active,
+  input pass_open,
+  input pass_settled,
   output miss,
   output [5:0] drops
 );
@@ -47,6 +49,7 @@ module steq_combiner (
   reg last_valid;
   reg [9:0] last_tag;
   reg [7:0] quiet;
+  reg opening;
   reg mid_valid;
   reg mid_match;
   reg [47:0] mid_data;
@@ -68,6 +71,7 @@ module steq_combiner (
   wire [ENTRIES-1:0] same;
   wire [ENTRIES-1:0] not_later;
   wire [ENTRIES-1:0] remove;
+  wire [ENTRIES-1:0] expire;
   wire [38*ENTRIES-1:0] masked_data;
   wire [37:0] selected;
   wire hit;
@@ -76,10 +80,10 @@ module steq_combiner (
   wire [9:0] after_last;
   wire [9:0] after_beat;
   wire late;
+  wire tick;
   wire offered;
   wire write;
   wire full;
-  wire flush;
   wire [18:0] total_i;
   wire [18:0] total_q;
 
@@ -133,6 +137,7 @@ module steq_combiner (
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
       reg entry_valid_q;
+      reg entry_old_q;
       reg [9:0] entry_tag_q;
       reg [37:0] entry_data_q;
       wire [9:0] distance;
@@ -142,8 +147,16 @@ module steq_combiner (
           entry_valid_q <= 1'b0;
         end else if (write && tail[entry]) begin
           entry_valid_q <= 1'b1;
-        end else if (flush || remove[entry]) begin
+        end else if (expire[entry] || remove[entry]) begin
           entry_valid_q <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n || (write && tail[entry])) begin
+          entry_old_q <= 1'b0;
+        end else if (tick) begin
+          entry_old_q <= 1'b1;
         end
       end
 
@@ -155,9 +168,10 @@ module steq_combiner (
       end
 
       assign entry_valid[entry] = entry_valid_q;
+      assign expire[entry] = tick & entry_old_q;
       assign distance = tag - entry_tag_q;
       assign same[entry] = entry_valid[entry] & (entry_tag_q == tag);
-      assign not_later[entry] = entry_valid[entry] & ~distance[9];
+      assign not_later[entry] = entry_valid[entry] & (opening ? (distance[9:6] == 4'd0) : ~distance[9]);
       assign masked_data[38*entry+37:38*entry] = entry_data_q & {38{same[entry]}};
     end
   endgenerate
@@ -181,29 +195,51 @@ module steq_combiner (
 
   assign selected = merge(masked_data);
 
+  // Opening of a pass
+  // After a sync two passes of one parity can share the queue: the first
+  // sums of pass n arrive while the last beats of pass n-1 still pass, about
+  // 480 tags ahead of them. Until the error read of pair 64 we therefore take
+  // "earlier" as at most 63 tags earlier. A beat in its window is never more
+  // than 28 pairs behind its sum or 32 entries ahead of the oldest, and the
+  // last beat of pass n-1 has left by then at either lane count. Outside the
+  // opening the whole half of the tag space counts, so sums far behind the
+  // beats still leave at the next beat.
+  always @(posedge clk) begin
+    if (!rst_n || pass_settled) begin
+      opening <= 1'b0;
+    end else if (pass_open) begin
+      opening <= 1'b1;
+    end
+  end
+
   // Arrival of a local sum
   // A sum not later than the last beat, or than the beat decided in this
   // cycle, can never be used and is dropped as it arrives.
   assign after_last = last_tag - local_tag;
   assign after_beat = tag - local_tag;
-  assign late = (last_valid & ~after_last[9]) | (beat & ~after_beat[9]);
+  assign late = opening ? (last_valid & (after_last[9:6] == 4'd0)) | (beat & (after_beat[9:6] == 4'd0))
+                        : (last_valid & ~after_last[9]) | (beat & ~after_beat[9]);
   assign offered = local_valid & ~isolated & ~bist_active;
   assign write = offered & ~late;
-  assign full = |(entry_valid & ~remove & tail) & ~flush;
+  assign full = |(entry_valid & ~remove & ~expire & tail);
 
   // Flush after a quiet upstream link
-  // The flush repeats for as long as the link stays quiet. A single flush
-  // would let sums queued after it wait for a beat of the same tag one full
-  // turn of the tags later.
+  // Every 128 cycles without a beat (64 at two lanes) the last tag is
+  // forgotten and every sum that was already queued at the previous tick
+  // leaves. A sum is queued by T(n) + C*j + 34 and its latest beat is decided
+  // at T(n) + C*j + 41 + 28*C, at most 119 cycles later (63 at two lanes),
+  // and the first tick after its arrival only marks it. A sum therefore
+  // stays for at least one full interval and at most two intervals of
+  // silence, so none is left for a beat of its tag one turn later.
   always @(posedge clk) begin
-    if (!rst_n || beat || flush) begin
+    if (!rst_n || beat || tick) begin
       quiet <= 8'd0;
     end else begin
       quiet <= quiet + 8'd1;
     end
   end
 
-  assign flush = ~beat & (quiet == QUIET_LIMIT - 8'd1);
+  assign tick = ~beat & (quiet == QUIET_LIMIT - 8'd1);
 
   // Queue tail, one-hot
   always @(posedge clk) begin
@@ -215,7 +251,7 @@ module steq_combiner (
   end
 
   always @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || tick) begin
       last_valid <= 1'b0;
     end else if (beat) begin
       last_valid <= 1'b1;
@@ -269,7 +305,7 @@ module steq_combiner (
       drop_count <= 6'd0;
     end else begin
       miss_pulse <= beat & ~match & ~isolated & ~bist_active;
-      removed <= flush ? entry_valid : remove;
+      removed <= remove | (entry_valid & expire);
       arrival_drop <= (offered & late) | (write & full);
       dropped <= removed & {ENTRIES{~mid_match}};
       dropped_arrival <= arrival_drop;

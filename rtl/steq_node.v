@@ -355,6 +355,8 @@ module steq_node (
     .part_data(strip_psum_data),
     .isolated(isolated),
     .bist_active(bist_active),
+    .pass_open(read_first),
+    .pass_settled(read_valid & (read_pair == 9'd64)),
     .miss(miss),
     .drops(drops)
   );

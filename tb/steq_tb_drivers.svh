@@ -77,6 +77,7 @@
   int gap_pass;
   int gap_pair;
   bit fixed_delay;
+  int fixed_base;
 
   function automatic int beat_delay(input int n, input int j);
     int g;
@@ -84,7 +85,7 @@
     int top;
     g = n * PAIRS + j;
     if (fixed_delay)
-      return 20 + ((g % 8 < 4) ? g % 8 : 7 - g % 8);
+      return fixed_base + ((g % 8 < 4) ? g % 8 : 7 - g % 8);
     top = (28 * C - 1) / (C / 2);
     phase = g % (2 * top);
     return 1 + (C / 2) * ((phase < top) ? phase : 2 * top - phase);

@@ -39,6 +39,7 @@
     gap_pass = -1;
     gap_pair = 0;
     fixed_delay = 0;
+    fixed_base = 20;
     resume_missed = 0;
     epoch = 0;
     stream_base = 0;
@@ -175,12 +176,17 @@
 
   // chain_first with the partitions on, then powered down in the middle of pass 2.
   // Each block's words come every 2.5 cycles from its first, so block n+1 is
-  // transformed while pass n starts and must not be taken for block n.
+  // transformed while pass n starts and must not be taken for block n. Blocks
+  // start 131 cycles further apart than at full rate, so the last paced beat
+  // of a pass leaves 87 cycles before the next pass (85 at two lanes) and the
+  // link's silence ends just after the first sums of that pass are queued.
   task automatic run_chain();
     watchdog(30000);
     load_scenario("basic");
     bringup(1, FAST_TIMING);
     word_halves = 5;
+    for (int b = 0; b <= MAX_PASSES; b++)
+      lag[b] = 131 * b;
     load_taps(0, tap_pairs);
     link_idle();
     contribution[3] = ZERO;
@@ -675,29 +681,38 @@
   endtask
 
   // Start bit and start delay, first from power-on with loud samples before
-  // block 0 that must not reach its window, then after a reset in mid-traffic
+  // block 0 that must not reach its window, then after a reset in mid-traffic.
+  // In the first part a sync in the middle of block 2 gives block 3 the parity
+  // of block 2, as when a node is moved by one block, so the first sums of
+  // pass 3 are queued while the last paced beats of pass 2, with the same
+  // tags, still leave. Every paced beat of both passes must carry its sum.
   task automatic run_start();
     longint fall;
     int first;
     int checked;
-    watchdog(35000);
+    watchdog(40000);
     load_scenario("basic");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
     link_idle();
     prestart_loud = 1;
-    for (int n = 2; n < MAX_PASSES; n++)
+    for (int n = 4; n < MAX_PASSES; n++)
       contribution[n] = ZERO;
-    start_node(POWER_ON | CHAIN_FIRST, 12);
+    for (int n = 3; n < MAX_PASSES; n++)
+      parity[n] = (n + 1) % 2;
+    start_node(POWER_ON | CHAIN_FIRST, 14);
     fork
-      expect_paced(0, 1);
+      expect_paced(0, 3);
     join_none
-    fall = T(1) + 1500;
+    send_word(F(2) + BLOCK / 2, 1, header(5, SELF, parity[2]));
+    fall = T(3) + 1500;
     pulse_reset(fall, 10);
 
     // chain_first alone must not start passes
-    for (int n = 0; n < MAX_PASSES; n++)
+    for (int n = 0; n < MAX_PASSES; n++) begin
       contribution[n] = ZERO;
+      parity[n] = n % 2;
+    end
     send_word(fall + 11, 1, header(2, SELF, CTRL));
     send_word(fall + 11, 0, CHAIN_FIRST);
     ctrl_shadow = CHAIN_FIRST;
@@ -727,7 +742,10 @@
   // then stops them, and they come up again only after pass 3 has begun, so
   // they skip it. The link returns in pass 3, whose tags repeat those of pass
   // 1. No beat may carry a sum of pass 1, and every beat of pass 3 misses. The
-  // drops depend on the cycle in which the trip cuts the pass.
+  // drops depend on the cycle in which the trip cuts the pass. Upstream beats
+  // come 40 cycles after their sums are due, and blocks start 150 cycles
+  // further apart than at full rate, so the link's silence before pass 1
+  // ends between the arrival of its first sums and their beats.
   task automatic run_stale();
     int misses;
     watchdog(30000);
@@ -737,8 +755,11 @@
     link_idle();
     for (int n = 2; n < MAX_PASSES; n++)
       contribution[n] = ZERO;
+    for (int b = 0; b <= MAX_PASSES; b++)
+      lag[b] = 150 * b;
     start_node(POWER_ON, blocks - 1);
     fixed_delay = 1;
+    fixed_base = 40;
     quiet.push_back('{T(1) + C * 60 + 40, T(3) + C * 50 + 40});
     fork
       drive_beats(0, passes - 1);

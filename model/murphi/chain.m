@@ -24,6 +24,10 @@ const
   -- the RTL. Set to false, it shows the stale-sum trace of a single flush.
   FLUSH_REPEAT : true;
 
+  -- The flush removes only the sums that were queued at the previous flush,
+  -- as in the RTL. Set to false, every flush empties the queue.
+  FLUSH_SPARES_NEW : true;
+
   NODE_RESET : true;        -- this node may be reset between beats
   BEAT_AFTER_SUM : false;   -- beats only after their slot's sum, as in spec
 
@@ -35,6 +39,7 @@ type
     valid : boolean;
     tag : tag_t;
     data : abs_t;
+    old : boolean;          -- queued at the last flush
   end;
 
 var
@@ -98,6 +103,7 @@ end;
 procedure clear_entry(i : slot_t);
 begin
   q[i].valid := false;
+  q[i].old := false;
   undefine q[i].tag;
   undefine q[i].data;
 end;
@@ -106,8 +112,13 @@ procedure flush();
 begin
   for i : slot_t do
     if q[i].valid then
-      clear_entry(i);
-      ledger := ledger - 1;
+      if !FLUSH_SPARES_NEW | q[i].old then
+        assert adist(q[i].data, now) >= LAG "flush removes a sum whose beat is still due";
+        clear_entry(i);
+        ledger := ledger - 1;
+      else
+        q[i].old := true;
+      end;
     end;
   end;
   last_valid := false;
@@ -158,6 +169,7 @@ begin
     q[tail].valid := true;
     q[tail].tag := t;
     q[tail].data := now;
+    q[tail].old := false;
     tail := (tail + 1) % QMAX;
   end;
 end;
