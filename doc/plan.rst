@@ -989,8 +989,9 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        throughput and latency figures and writes the activity for power.
      - R2, R10
    * - chain_first
-     - ``chain_first`` set, partitions on and then off. Beat ``j`` of every
-       pass at its cycle, with the local sum or zero.
+     - ``chain_first`` set, partitions on and then off, blocks 131 cycles
+       further apart than ``512*C``. Beat ``j`` of every pass at its cycle,
+       with the local sum or zero.
      - R1
    * - power
      - Power-down in mid-traffic, a quick mute and unmute, ``pwr_good``
@@ -1013,7 +1014,9 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
      - R11, R16, S4
    * - silent
      - A gap of 10 upstream beats at full rate, the upstream link silent for
-       3,500 cycles, and a full queue. Every later beat and the combiner
+       3,500 cycles, and a full queue. Stale sums after a supply trip, with
+       upstream beats 40 cycles into their window and blocks 150 cycles
+       further apart than ``512*C``. Every later beat and the combiner
        counters.
      - R12, S1
    * - bist
@@ -1032,8 +1035,10 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        every forwarded word.
      -
    * - start
-     - A reset in mid-traffic, samples before ``start``, then ``START_DELAY``
-       and ``start``. The first block and every pass time after it.
+     - A sync in block 2 that repeats its parity, a reset in mid-traffic,
+       samples before ``start``, then ``START_DELAY`` and ``start``. Every
+       paced beat of passes 2 and 3 with its sum, the first block and every
+       pass time after it.
      - S5
 
 Sign-off runs the testbench on RTL and netlists, mutants from the first
