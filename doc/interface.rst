@@ -113,8 +113,9 @@ words per stream, and ``sample_first`` is high with the block's first word
 (antenna 0, sample 0). The four streams must raise ``sample_first`` in the same
 cycle, and blocks must start at least ``512*C`` cycles apart. At the full rate
 of one MAC lane a stream carries one word every 16 cycles and a block every
-2,048 cycles, which is 16.60 Msps per antenna. The port never stalls. Words
-received before the node's first block (see ``start`` below) are ignored.
+2,048 cycles, which is 16.60 Msps per antenna. The port never stalls, and
+words may come in consecutive cycles. Words received before the node's first
+block (see ``start`` below) are ignored.
 
 Let ``F(b)`` be the cycle in which ``sample_first[0]`` is high at the pins for
 block ``b``, counted from 0 at the first block after ``start`` is set. The node
@@ -124,8 +125,10 @@ begins pass ``n`` over block ``n`` at the reference cycle
 
 and every other time on this page counts from ``T(n)``. The last word of block
 ``n+1`` must reach the pins no earlier than ``T(n) - 300``, because its
-transform must not be complete when pass ``n`` begins. A stream that spreads
-its words evenly over the block meets this with any start delay.
+transform starts with that word, or once pass ``n-1`` has fetched its last
+spectra if that is later, and must not be complete when pass ``n`` begins. A
+stream that spreads its words evenly over the block meets this with any start
+delay.
 
 Partial-sum link
 ~~~~~~~~~~~~~~~~

@@ -51,6 +51,11 @@ For block ``b`` and antenna ``a`` the window is the 64 samples ``x[i]``, ``i =
 ``b``. Samples of a block that the partition did not record (before its first
 block, or before it was ready) read as zero.
 
+The sample buffer is a single-port memory, and the window reads take every
+other cycle while a block is transformed. Each sample pair therefore waits in
+a three-entry queue for a free cycle, which is enough for words in consecutive
+cycles.
+
 FFT
 ~~~
 
@@ -119,7 +124,9 @@ the wrapped sum of its partitions' partials. When the pair's update is allowed
 
 The write-back carries ``W`` unchanged when the update is not allowed. Blocks
 are numbered from the node's first block, and ``X(a,k; n-2)`` for ``n < 2`` is
-zero.
+zero. ``X(a,k; n-2)`` is read from the ring slot that block ``n+2`` will
+overwrite, so the windows of that block are read, and its transform started,
+only once its last word is in and pass ``n`` has fetched bin 63.
 
 Schedule
 --------
@@ -135,10 +142,13 @@ write-back has not replaces the data of that write-back.
 
 Passes follow each other with no gap at full rate: ``T(n) = F(n+1) + 512 +
 start_delay``, so at one lane pass ``n+1`` reads its first word in the cycle
-after pass ``n`` reads its last. The FFT of block ``n+1`` runs during pass
-``n`` and writes the free ring slot. The four slots hold block ``n+1`` (being
-written), ``n`` (filtered), ``n-1`` (waiting) and ``n-2`` (used for the
-update).
+after pass ``n`` reads its last. The FFT of block ``n+1`` writes the ring slot
+from which pass ``n-1`` took ``X(n-3)``. The four slots hold block ``n+1``
+(being written), ``n`` (filtered), ``n-1`` (waiting) and ``n-2`` (used for the
+update). Pass ``n-1`` fetches bin 63 within ``496*C + 22`` cycles of its start
+at the partition, and the transform is done 338 cycles later. At full rate
+that is 296 cycles after pass ``n`` has taken its slots and 1,752 cycles
+before pass ``n+1`` needs them (328 and 696 at two lanes).
 
 Memories
 --------

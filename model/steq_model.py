@@ -494,6 +494,8 @@ def scenarios():
                  start_delay=3, step_value=0x302, floor_value=20, update_from=0, loud=(3,)),
         scenario("smoothing", 5, blocks=5, tap_pairs=64, frames=[0, 1, 1, 1], start_delay=7,
                  step_value=0x804, update_from=0),
+        scenario("early", 6, blocks=5, tap_pairs=512, frames=normal, start_delay=200,
+                 step_value=0, update_from=0, chain_from=0),
     ]
 
 

@@ -1,7 +1,7 @@
 // Sample buffer and FFT of one partition
 //
 // The buffer records the partition's sample stream and, once a block is complete, streams
-// its four 64-sample windows into the FFT. We label each output word with the block's ring
+// its four 64-sample windows into the FFT, once no pass needs the slot it overwrites. We label each output word with the block's ring
 // slot, the antenna and the bin, and mark the end of the block.
 module steq_front (
   input clk,
@@ -16,6 +16,8 @@ module steq_front (
   output [4:0] fft_bin,
   output [63:0] fft_data,
   output fft_block_done,
+  input update_fetch,
+  input [1:0] update_slot,
   input bist_en,
   input bist_ce,
   input bist_we,
@@ -50,6 +52,8 @@ module steq_front (
     .window_start(window_start),
     .window_data(window_data),
     .window_slot(window_slot),
+    .update_fetch(update_fetch),
+    .update_slot(update_slot),
     .bist_en(bist_en),
     .bist_ce(bist_ce),
     .bist_we(bist_we),

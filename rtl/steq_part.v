@@ -143,6 +143,7 @@ module steq_part (
   wire [1:0] prefetch_antenna;
   wire [5:0] prefetch_bin;
   wire part_idle;
+  wire fetching;
 
   steq_part_ctrl u_ctrl (
     .clk(clk),
@@ -168,6 +169,7 @@ module steq_part (
     .prefetch_read(prefetch_read),
     .prefetch_antenna(prefetch_antenna),
     .prefetch_bin(prefetch_bin),
+    .fetching(fetching),
     .idle(part_idle)
   );
 
@@ -180,6 +182,7 @@ module steq_part (
   wire fft_block_done;
   wire front_bist_fail;
   wire front_bist_done;
+  wire [1:0] old_slot;
 
   steq_front u_front (
     .clk(clk),
@@ -194,6 +197,8 @@ module steq_part (
     .fft_bin(fft_bin),
     .fft_data(fft_data),
     .fft_block_done(fft_block_done),
+    .update_fetch(fetching),
+    .update_slot(old_slot),
     .bist_en(bist_medium),
     .bist_ce(bist_ce_q),
     .bist_we(bist_we_q),
@@ -229,6 +234,7 @@ module steq_part (
     .read_bin(prefetch_bin),
     .current_spectrum(current_spectrum),
     .old_spectrum(old_spectrum),
+    .old_slot(old_slot),
     .bist_en({2{bist_medium}}),
     .bist_ce(bist_ce_q),
     .bist_we(bist_we_q),

@@ -30,6 +30,7 @@ module steq_part_ctrl (
   output prefetch_read,
   output [1:0] prefetch_antenna,
   output [5:0] prefetch_bin,
+  output fetching,
   output idle
 );
 
@@ -203,6 +204,20 @@ module steq_part_ctrl (
     end
   end
 
+  // Ring reads of the pass, up to its last bin
+  reg pass_fetching;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pass_fetching <= 1'b0;
+    end else if (accept) begin
+      pass_fetching <= 1'b1;
+    end else if (fetch_active && fetch_bin == 6'd63 && fetch_antenna == 2'd3) begin
+      pass_fetching <= 1'b0;
+    end
+  end
+
+  assign fetching = pass_fetching;
   assign prefetch_read = fetch_active;
   assign prefetch_antenna = fetch_antenna;
   assign prefetch_bin = fetch_bin;

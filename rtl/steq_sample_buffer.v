@@ -1,10 +1,12 @@
 // Sample buffer of one partition, recording four antennas and replaying overlap windows
 //
-// We hold each antenna's even sample until the odd one arrives and write the pair as one
+// We hold each antenna's even sample until the odd one arrives and queue the pair for one
 // word at {block mod 4, sample / 2, antenna}. When the 128th word of a block is in, we read
 // its four windows (16 words of the previous block, then 16 of this one, per antenna) on
-// every other cycle and stream them out one sample a cycle. Sample writes take the cycles
-// between reads. After reset the memory is written with zeros before ready rises.
+// every other cycle and stream them out one sample a cycle, and the queued pairs are written
+// in the cycles between reads. The reads wait while a pass still fetches the old spectra
+// from the ring slot that this block's transform will overwrite. After reset the memory is
+// written with zeros before ready rises.
 module steq_sample_buffer (
   input clk,
   input rst_n,
@@ -16,6 +18,8 @@ module steq_sample_buffer (
   output window_start,
   output [23:0] window_data,
   output [1:0] window_slot,
+  input update_fetch,
+  input [1:0] update_slot,
   input bist_en,
   input bist_ce,
   input bist_we,
@@ -38,10 +42,11 @@ module steq_sample_buffer (
   reg [6:0] word_count;
   reg [23:0] even_sample [0:3];
 
-  reg write_pending;
-  reg [7:0] write_address;
-  reg [47:0] write_pair;
+  reg [1:0] queue_count;
+  reg [55:0] queue_entry [0:2];
+  reg [47:0] memory_pair;
 
+  reg waiting;
   reg reading;
   reg read_turn;
   reg [6:0] read_count;
@@ -69,6 +74,9 @@ module steq_sample_buffer (
   wire [1:0] antenna;
   wire odd_sample;
   wire block_complete;
+  wire pair_ready;
+  wire [55:0] pair_entry;
+  wire window_hold;
   wire read_go;
   wire write_go;
   wire [1:0] read_block;
@@ -125,37 +133,73 @@ module steq_sample_buffer (
     end
   end
 
+  // Pair write queue
+  // Words in consecutive cycles bring four pairs in four cycles, once every eight cycles,
+  // against window reads on every other cycle. With the pair queued in the cycle after its
+  // odd sample, three entries are taken at the worst phase (reads on the 2nd and 4th cycles
+  // of the four) and the queue is empty again before the next four arrive.
+  assign pair_ready = block_word & odd_sample;
+  assign pair_entry = {block_slot, word_index[6:3], antenna, sample_data, even_sample[antenna]};
+
   always @(posedge clk) begin
-    if (block_word & odd_sample) begin
-      write_address <= {block_slot, word_index[6:3], antenna};
-      write_pair <= {sample_data, even_sample[antenna]};
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + pair_ready - write_go;
     end
   end
 
-  // A pending write waits at most one cycle, for a read, and the next odd sample of
-  // any antenna comes four words later.
+  always @(posedge clk) begin
+    if (write_go) begin
+      queue_entry[0] <= (pair_ready && queue_count == 2'd1) ? pair_entry : queue_entry[1];
+      queue_entry[1] <= (pair_ready && queue_count == 2'd2) ? pair_entry : queue_entry[2];
+      queue_entry[2] <= pair_entry;
+    end else if (pair_ready) begin
+      queue_entry[queue_count] <= pair_entry;
+    end
+  end
+
+  // Check arming
+  // The check starts only after a reset has loaded this pattern, so that a
+  // netlist simulation from random or all-ones flops does not fire it
+  // before the reset reaches the partition. Nothing of it is synthesized.
+  reg [15:0] check_armed;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pending <= 1'b0;
-    end else if (block_word & odd_sample) begin
-      write_pending <= 1'b1;
-    end else if (write_go) begin
-      write_pending <= 1'b0;
+      check_armed <= 16'h5a3c;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
+      assert (!(pair_ready && queue_count == 2'd3 && !write_go));
     end
   end
 
   // Window reads
+  // The reads wait while a pass that has not fetched its last bin may still need the old
+  // spectra in the slot that this block's transform writes. Pass n-1, started at the
+  // partition in cycle S, fetches bin 63 by S + 496*C + 22, and the transform is done
+  // 338 cycles later, in S + 2345 at one lane and S + 1353 at two. At full rate pass n
+  // takes its slots in S + 2049 (S + 1025) and pass n+1 in S + 4097 (S + 2049).
+  assign window_hold = update_fetch & (update_slot == run_slot);
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      waiting <= 1'b0;
       reading <= 1'b0;
       read_turn <= 1'b0;
       read_count <= 7'd0;
       run_slot <= 2'd0;
     end else if (block_complete & ~reading) begin
+      waiting <= 1'b1;
+      run_slot <= block_slot;
+    end else if (waiting & ~window_hold) begin
+      waiting <= 1'b0;
       reading <= 1'b1;
       read_turn <= 1'b1;
       read_count <= 7'd0;
-      run_slot <= block_slot;
     end else if (reading) begin
       read_turn <= ~read_turn;
       if (read_turn) begin
@@ -168,7 +212,7 @@ module steq_sample_buffer (
   end
 
   assign read_go = reading & read_turn;
-  assign write_go = write_pending & ~read_go;
+  assign write_go = (queue_count != 2'd0) & ~read_go;
   assign read_block = read_count[4] ? run_slot : run_slot - 2'd1;
   assign read_address = {read_block, read_count[3:0], read_count[6:5]};
 
@@ -191,11 +235,17 @@ module steq_sample_buffer (
     end else if (read_go) begin
       memory_address <= read_address;
     end else begin
-      memory_address <= write_address;
+      memory_address <= queue_entry[0][55:48];
     end
   end
 
-  assign memory_wdata = memory_zero ? 64'd0 : {8'd0, write_pair[47:24], 8'd0, write_pair[23:0]};
+  always @(posedge clk) begin
+    if (write_go) begin
+      memory_pair <= queue_entry[0][47:0];
+    end
+  end
+
+  assign memory_wdata = memory_zero ? 64'd0 : {8'd0, memory_pair[47:24], 8'd0, memory_pair[23:0]};
 
   steq_sram_256x64 u_buffer (
     .clk(clk),

@@ -23,6 +23,7 @@ module steq_spectrum_ring (
   input [5:0] read_bin,
   output [31:0] current_spectrum,
   output [31:0] old_spectrum,
+  output [1:0] old_slot,
   input [1:0] bist_en,
   input bist_ce,
   input bist_we,
@@ -55,6 +56,8 @@ module steq_spectrum_ring (
       end
     end
   end
+
+  assign old_slot = current_slot - 2'd2;
 
   // Write queue
   reg [1:0] queue_count;

@@ -10,6 +10,14 @@
   int min_low_cycles;
   // Spacing of a stream's words, in half cycles
   int word_halves;
+  // Word times of each node block, EVEN_WORDS at word_halves unless a run sets them
+  int word_plan [0:MAX_PASSES];
+
+  localparam int EVEN_WORDS = 0;
+  localparam int LATE_END = 1;
+  localparam int FIRST_BURST = 2;
+  localparam int LAST_BURST = 3;
+  localparam int EARLY_END = 4;
 
   // Sample streams
 
@@ -27,19 +35,46 @@
     return samples_mem[(b * 4 + p) * 128 + w];
   endfunction
 
+  // Cycle of word w of stream block s. Every plan but EVEN_WORDS sends word 0 in
+  // cycle F(b) and, except LATE_END, ends the block exactly at T(b-1) - 300.
+  //   LATE_END     words 1 to 127 three cycles apart, the last 4 cycles before F(b+1)
+  //   FIRST_BURST  words 1 to 95 two cycles apart, the rest six apart
+  //   LAST_BURST   words 1 to 127 in consecutive cycles
+  //   EARLY_END    words 1 to 127 three cycles apart
+  function automatic longint word_time(input int s, input int w);
+    int b;
+    longint first;
+    longint last;
+    b = s - node_offset;
+    first = stream_F(s);
+    last = first + 512 + start_delay - 300;
+    if (b < 0 || b > MAX_PASSES || word_plan[b] == EVEN_WORDS || w == 0)
+      return first + word_halves * w / 2;
+    case (word_plan[b])
+      LATE_END: return stream_F(s + 1) - 4 - 3 * (127 - w);
+      FIRST_BURST: return (w < 96) ? first + 2 * w : last - 6 * (127 - w);
+      LAST_BURST: return last - (127 - w);
+      default: return last - 3 * (127 - w);
+    endcase
+  endfunction
+
   task automatic drive_samples(input int first, input int last);
     longint t;
+    longint next;
     for (int s = first; s <= last; s++)
       for (int w = 0; w < 128; w++) begin
-        t = stream_F(s);
-        at(t + word_halves * w / 2);
+        t = word_time(s, w);
+        at(t);
         sample_valid = 4'hf;
         sample_first = (w == 0) ? 4'hf : 4'h0;
         for (int p = 0; p < 4; p++)
           sample_data[24*p +: 24] = sample_word(s - node_offset, p, w);
-        at(t + word_halves * w / 2 + 1);
-        sample_valid = 4'h0;
-        sample_first = 4'h0;
+        next = (w < 127) ? word_time(s, w + 1) : word_time(s + 1, 0);
+        if (next > t + 1 || (w == 127 && s == last)) begin
+          at(t + 1);
+          sample_valid = 4'h0;
+          sample_first = 4'h0;
+        end
       end
   endtask
 

@@ -48,8 +48,10 @@
     err_latency_max = 0;
     beats_checked = 0;
     words_forwarded = 0;
-    for (int b = 0; b <= MAX_PASSES; b++)
+    for (int b = 0; b <= MAX_PASSES; b++) begin
       lag[b] = 0;
+      word_plan[b] = EVEN_WORDS;
+    end
     for (int n = 0; n < MAX_PASSES; n++) begin
       parity[n] = n % 2;
       contribution[n] = (n < passes) ? EXACT : ZERO;
@@ -784,9 +786,9 @@
 
   // Power estimates with pwr_shift at 8, the top bit of its field. Pass 2 is
   // the first to update, from block 0's spectra, so the sums of pass 3 carry
-  // steps taken from those estimates.
+  // steps taken from those estimates. A second phase follows with early blocks.
   task automatic run_smoothing();
-    watchdog(30000);
+    watchdog(30000 + 12 * BLOCK + 12000);
     load_scenario("smoothing");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
@@ -800,4 +802,52 @@
     if (beats_checked != passes * PAIRS)
       fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
     check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT (pass 0 skipped)");
+    run_early_blocks();
+  endtask
+
+  // Blocks at full rate whose last word comes exactly at T(n) - 300, from a
+  // chain_first node with taps on every pair, STEP 0 and updates on. Block 1's
+  // first words come two cycles apart while block 0's windows are read, and
+  // block 2's words 1 to 127 in consecutive cycles. From pass 1 on, pass n-1
+  // updates while block n+1 is transformed, so the sums of pass n show which
+  // spectra the update used.
+  task automatic run_early_blocks();
+    int checked;
+    pulse_reset(cycle + 2, 10);
+    load_scenario("early");
+    for (int n = 0; n < MAX_PASSES; n++)
+      contribution[n] = (n < passes) ? EXACT : ZERO;
+    write_register(STEP, params[3]);
+    write_register(PWR_FLOOR, params[4]);
+    write_register(START_DELAY, start_delay);
+    write_register(PWR_TIMING, FAST_TIMING);
+    write_register(CTRL, POWER_ON);
+    wait_powered(64);
+    word_plan[0] = LATE_END;
+    word_plan[1] = FIRST_BURST;
+    word_plan[2] = LAST_BURST;
+    for (int b = 3; b < blocks; b++)
+      word_plan[b] = EARLY_END;
+    checked = beats_checked;
+
+    // The streams start while the tap writes are still on the link, timed so
+    // that start is set a little after the last of them, as in start_node.
+    load_taps(0, tap_pairs);
+    stream_base = cycle + 20 * tap_pairs + 100 - BLOCK - 1000;
+    node_offset = 2;
+    fork
+      drive_samples(0, blocks + 1);
+    join_none
+    at(F(-1) + 1000);
+    if (link_queue.size() != 0)
+      fail("tap writes still on the link at start");
+    write_register(CTRL, POWER_ON | UPDATE_ENABLE | CHAIN_FIRST | START);
+    fork
+      expect_paced(0, passes - 1);
+      drive_frames(1, passes - 1);
+    join_none
+    at(T(passes - 1) + BLOCK + 300);
+    if (beats_checked - checked != passes * PAIRS)
+      fail($sformatf("%0d beats checked with early blocks, expected %0d", beats_checked - checked, passes * PAIRS));
+    check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT with early blocks (pass 0 skipped)");
   endtask
