@@ -1465,3 +1465,95 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
      - Partition of ``clean8`` at ``a6d9723``: sign-off's routing check
        passes (6 of 6 items). The full sign-off of that run is in
        ``runs/clean8.rst``.
+
+Faults at the ports of release 1.1
+----------------------------------
+
+Each case below is legal input by the interface and broke a rule of the
+interface, the integration notes or the plan in release 1.1 (commit
+``2c9e9cb``). Each test fails on release 1.1's RTL and passes on release
+1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - Sample words one or two cycles apart. The sample buffer held one
+       pending pair write, which the next odd sample overwrote before a
+       window read let it out, and the memory's write data was taken a cycle
+       after its address. Pairs landed with another antenna's data, and
+       every sum of the two passes that use the block was wrong.
+     - Pair writes wait in a queue of three (address, pair) entries that
+       drains in the cycles the window reads leave free, and the write data
+       is registered with its address.
+     - smoothing run, second phase: block 1's words two cycles apart while
+       block 0's windows are read, block 2's in consecutive cycles
+   * - F2
+     - serious
+     - The silence flush counted only from the last beat and emptied the
+       whole queue, so it could fall between a sum's arrival and its beat
+       after idle time between passes (paced beat 0 with zero added at a
+       ``chain_first`` node, blocks 131 cycles further apart than
+       ``512*C``), and from reset on before the first pass.
+     - The flush forgets the last tag as before, but removes only the sums
+       already queued at the previous flush, so every sum waits at least one
+       full interval. The protocol model asserts that no flush removes a sum
+       whose beat can still come.
+     - chain run (blocks 131 cycles further apart than ``512*C``); stale run
+       (beats 40 cycles into their window, blocks 150 cycles further apart);
+       protocol check
+   * - F3
+     - moderate
+     - ``trst_n`` just after a ``REG_ADDR`` update cleared the address while
+       the read toggle was in the synchronizer, and ``REG_DATA`` then held
+       register 0.
+     - The read address has no reset and changes only on a ``REG_ADDR``
+       update, so it is held until the clk side has taken it. The interface
+       gives the window in which such a read may be lost.
+     - bist run: reads cut by ``trst_n`` 1.3 to 2.8 ns after the update,
+       with the done toggle high and low
+   * - F4
+     - serious
+     - A block whose last word came early, within the documented limit
+       ``T(n) - 300``, was transformed into ring slot ``(n+1) mod 4`` while
+       pass ``n-1`` still fetched ``X(n-3)`` from it for the update, so the
+       last bins' taps took the wrong spectrum.
+     - The window reads of a complete block wait while a pass that has not
+       yet fetched bin 63 has its slot as the old slot. The transform still
+       ends 1,752 cycles (one lane) and 696 cycles (two lanes) before the
+       pass that needs it.
+     - smoothing run, second phase: ``chain_first``, ``STEP`` 0,
+       ``START_DELAY`` 200, updates on, blocks 1 to 4 ending exactly at
+       ``T(n) - 300``
+   * - F5
+     - moderate
+     - ``update_enable`` stayed set through a partition reset (a supply
+       trip), against the ``CTRL`` row of the interface.
+     - The partition reset from the supply sequencer holds ``update_enable``
+       clear.
+     - bist run: ``CTRL`` 0xa before the supply trip, 0x8 after it
+   * - F6
+     - serious
+     - After a sync that gives two blocks one parity, the first sums of the
+       next pass were dropped as earlier than the old pass's last beats, or
+       removed by them (paced beats 0 to 2 of pass 3 with zero added).
+     - From the start of each of the node's passes to its 64th pair,
+       "earlier" means 1 to 63 tags earlier, which keeps the two passes of
+       one parity apart in the queue.
+     - start run: a sync with block 2's parity at ``F(2) + 1024``, every
+       paced beat of passes 2 and 3 with its sum
+   * - P1
+     - moderate
+     - Static drop was judged at the power of the whole workload run, of
+       which full-rate passes are only 39%, not at full-rate power.
+     - The workload prints the window of passes 1 to 6 (figures
+       ``full_rate_from_ns`` and ``full_rate_to_ns``), over which sign-off
+       takes power and drop. Pass 0 has no error frame and skips its update.
+     - sign-off power and ir at both levels, release 1.2 run

@@ -999,15 +999,17 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
      - design review
    * - workload
      - Every antenna at 16.60 Msps, every user and lane busy, error frames
-       from the model, for at least 256 blocks. Pass starts exactly ``512*C``
-       cycles apart, no ring overrun, every beat and tap. Prints the
-       throughput and latency figures and writes the activity for power.
-     - R2, R10
+       from the model, for ten passes. Pass starts exactly ``512*C`` cycles
+       apart, no ring overrun, every beat and tap. Prints the throughput and
+       latency figures and the window of full-rate passes 1 to 6
+       (``full_rate_from_ns`` to ``full_rate_to_ns``) over which power and
+       static drop are taken.
+     - R2, R10, P1
    * - chain_first
      - ``chain_first`` set, partitions on and then off, blocks 131 cycles
        further apart than ``512*C``. Beat ``j`` of every pass at its cycle,
        with the local sum or zero.
-     - R1
+     - R1, F2
    * - power
      - Power-down in mid-traffic, a quick mute and unmute, ``pwr_good``
        dropped in operation, power-up, and a tap reload with writes aimed at
@@ -1033,7 +1035,7 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        upstream beats 40 cycles into their window and blocks 150 cycles
        further apart than ``512*C``. Every later beat and the combiner
        counters.
-     - R12, S1
+     - R12, S1, F2
    * - bist
      - BIST through the TAP with ``test_mode`` high from power-on, with the
        partitions off and on, and cut by a supply trip in the 256x64 March,
@@ -1042,7 +1044,9 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        sign-off's bench may not reach inside the design. A wrapper's fail
        logic is therefore reached only through the trip, and only in the
        256x64 wrappers, and whether a pass starts during BIST is not checked.
-     - R15, S3
+       Reads whose ``REG_ADDR`` update is cut by ``trst_n`` 1.3 to 2.8 ns
+       later, and ``CTRL`` across a supply trip.
+     - R15, S3, F3, F5
    * - packets
      - Register writes (with unknown addresses), tap writes back to back,
        enumeration, broadcast and foreign addresses, unknown types, and a
@@ -1054,7 +1058,14 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        samples before ``start``, then ``START_DELAY`` and ``start``. Every
        paced beat of passes 2 and 3 with its sum, the first block and every
        pass time after it.
-     - S5
+     - S5, F6
+   * - smoothing
+     - Power estimates with ``pwr_shift`` at 8, then a ``chain_first`` phase
+       with ``STEP`` 0, ``START_DELAY`` 200, updates on and blocks that end
+       exactly at ``T(n) - 300``, with words two cycles apart during the
+       previous block's window reads and in consecutive cycles. Every paced
+       beat of passes 0 to 3 and the update counter.
+     - F1, F4
 
 Sign-off runs the testbench on RTL and netlists, mutants from the first
 landing whose testbench passes, and coverage from RTL freeze on. A mutant that
@@ -1105,3 +1116,10 @@ clock, enabled by ``macro_ce`` (section Clock gating). The partition's file
 list in ``designs/steq_part.json`` names the new file. The locked bench
 passes unchanged at both levels. The FFT's datapath gate was written and
 taken out again (run ``part_gating3``), and ``steq_fft`` is as it was.
+
+Release 1.2 changed the RTL for six faults that legal input found at the
+ports of release 1.1 (Akimiski-STEQ design review, section Faults at the
+ports of release 1.1): the sample buffer's write queue and its wait for the
+update slot, the combiner's flush and pass opening, the TAP's read address
+through ``trst_n``, and ``update_enable`` under the partition reset. Each
+fault has a test in the bench that fails on release 1.1.
