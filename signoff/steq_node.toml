@@ -9,10 +9,12 @@ gds = "build/flow/steq_node/results/asap7/steq_node/eco/6_final.gds"
 
 # The platform ships no GDS for its fakerams, and only a typical Liberty view.
 
-# Power on the workload with clock gating (release 1.1; 222.0 mW in release 1.0)
+# Power over the workload's full-rate window: four partitions at 45.0 mW, the
+# top's two SRAMs and its logic (12.3 mW over the whole run in release 1.1),
+# with the top's share taken 1.3 times higher in the window
 [[goal]]
 figure = "power_mw"
-max = 170.0
+max = 200.0
 
 [[macro]]
 name = "fakeram_256x128"

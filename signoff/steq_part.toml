@@ -9,10 +9,12 @@ gds = "build/flow/steq_part/results/asap7/steq_part/eco/6_final.gds"
 
 # The platform ships no GDS for its fakerams, and only a typical Liberty view.
 
-# Power on the workload with clock gating (release 1.1; 50.31 mW in release 1.0)
+# Power over the workload's full-rate window. Release 1.1's routed partition
+# draws 41.33 mW there (34.69 mW over the whole run); the goal leaves about 9%
+# for release 1.2's sample queue and layout spread.
 [[goal]]
 figure = "power_mw"
-max = 38.0
+max = 45.0
 
 [[macro]]
 name = "fakeram_256x128"
