@@ -195,7 +195,7 @@
   // of a pass leaves 87 cycles before the next pass (85 at two lanes) and the
   // link's silence ends just after the first sums of that pass are queued.
   task automatic run_chain();
-    watchdog(30000);
+    watchdog(40000);
     load_scenario("basic");
     bringup(1, FAST_TIMING);
     word_halves = 5;
@@ -217,6 +217,70 @@
       fail("pwr_req still high after power-down");
     if (beats_checked != passes * PAIRS)
       fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
+    restart_after_late_power_up();
+  endtask
+
+  // One block at full rate on every stream, the words of scenario block 0 or zero
+  task automatic drive_block(input longint first, input bit loud);
+    for (int w = 0; w < 128; w++) begin
+      at(first + 16 * w);
+      sample_valid = 4'hf;
+      sample_first = (w == 0) ? 4'hf : 4'h0;
+      for (int p = 0; p < 4; p++)
+        sample_data[24*p +: 24] = loud ? samples_mem[p * 128 + w] : 24'd0;
+      at(first + 16 * w + 1);
+      sample_valid = 4'h0;
+      sample_first = 4'h0;
+    end
+  endtask
+
+  // The partitions come up in the middle of a loud block, which they must
+  // not record. The next block is quiet and cut after a few words by
+  // clearing start, and after start is set again blocks 0 and 1 are quiet
+  // too. Pass 0's window then holds the cut block, whose missing words must
+  // read as zero, so with the taps of pairs 0 to 63 loaded every paced beat
+  // carries zero. The run ends after pair 127 of pass 0.
+  task automatic restart_after_late_power_up();
+    longint loud_first;
+    longint cut_first;
+    int checked;
+    for (int b = 0; b <= MAX_PASSES; b++)
+      lag[b] = 0;
+    for (int n = 0; n < MAX_PASSES; n++)
+      contribution[n] = ZERO;
+    write_register(CTRL, START | POWER_ON);
+    loud_first = cycle + 20;
+    cut_first = loud_first + BLOCK;
+    fork
+      drive_block(loud_first, 1);
+    join_none
+    wait_powered(64);
+    if (cycle > loud_first + 16 * 96)
+      fail("partitions ready too late in the loud block");
+    for (int i = 0; i < 4 * 64; i++)
+      write_taps(cycle + 1, i, i / 4, i % 4);
+    at(cut_first - 10);
+    if (link_queue.size() != 0)
+      fail("tap writes still on the link at the cut block");
+    fork
+      drive_block(cut_first, 0);
+    join_none
+    at(cut_first + 16 * 4);
+    write_register(CTRL, POWER_ON);
+    at(cut_first + 1000);
+    write_register(CTRL, START | POWER_ON | CHAIN_FIRST);
+    stream_base = cut_first + BLOCK;
+    node_offset = 0;
+    start_delay = 0;
+    checked = beats_checked;
+    fork
+      drive_block(F(0), 0);
+      drive_block(F(1), 0);
+      expect_paced(0, 0);
+    join_none
+    at(T(0) + 46 + C * 128);
+    if (beats_checked - checked != 128)
+      fail($sformatf("%0d beats checked after the restart, expected 128", beats_checked - checked));
   endtask
 
   // Power-down in mid-traffic, power-up with memory clear and a tap reload
