@@ -1008,7 +1008,10 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
    * - chain_first
      - ``chain_first`` set, partitions on and then off, blocks 131 cycles
        further apart than ``512*C``. Beat ``j`` of every pass at its cycle,
-       with the local sum or zero.
+       with the local sum or zero. Then the partitions come up in the middle
+       of a block, the next block is cut short by clearing ``start``, and
+       after ``start`` is set again pairs 0 to 127 of pass 0 must be zero,
+       since the missing words of the cut block read as zero.
      - R1, F2
    * - power
      - Power-down in mid-traffic, a quick mute and unmute, ``pwr_good``
