@@ -140,7 +140,7 @@ In run ``clean4``, on the grid without the M7 pair, the spread figures were
 1.52%, 1.21% and 1.12%, with the extraction rules' M8 and M9 resistances in
 place of sign-off's 0.401 ohm a square.
 
-The cell count is the one target missed (``signoff/pending``). In run
+The cell count is the one target missed, and the README lists it as open. In run
 ``clean2``, before the node's flow constraints gave the partition clock pins
 45 ps of setup margin, flat timing missed setup by 3.5 ps from ``scan_in[4]``
 to the SI pin of ``u_part1/sample_data_q[7]`` through three of the
