@@ -34,8 +34,11 @@
 # global routes are no source here: the ECO's access retry routes nets
 # again in their old guides, and in the same trial the first pass stopped
 # with RSZ-0074 (no tree from the global routes of place5923's net, a route
-# to 1 of 32 pins). Every net that a pass changes is routed again, globally
-# first, by eco_pass_route.
+# to 1 of 32 pins). Setting the estimator's source alone did not hold for a
+# setup repair (run clean9's partition: RSZ-0074 on net _04075_, a route to 1
+# of 5 pins), so each pass estimates every net from placement and then
+# reads its SPEF back over them. Every net that a pass changes is routed
+# again, globally first, by eco_pass_route.
 
 set eco_close_passes 3
 set ::eco_close_untimed {scan_en test_mode}
@@ -134,7 +137,10 @@ for {set pass 1} {1} {incr pass} {
 
   # Repair and routing
   eco_pass_start
-  est::set_parasitics_src placement
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
   set before [eco_close_cells]
   set design_violated [expr {$slews > 0 || $capacitances > 0}]
   utl::info FLW 975 "pass $pass repairs: design $design_violated, setup $setup_violated, hold $hold_violated"

@@ -113,7 +113,7 @@ proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
   # clone on the FFT's rotator select took the partition from -3.4 ps before
   # the ECO to -27.4 ps after it.
   if {$setup} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
   }
   if {$hold} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -47,7 +47,7 @@ proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
   # clone on the FFT's rotator select took the partition from -3.4 ps before
   # the ECO to -27.4 ps after it.
   if {$setup} {
-    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
   }
   if {$hold} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -173,18 +173,26 @@ foreach end $short {
     utl::info FLW 994 "$register: $figures, clock left as it is"
     continue
   }
-  lappend late_clocks [list $register $clock_pin [sta::sta_to_db_inst $cell] $figures]
+  # A second buffer where one is not enough (clean9: term_q_2[33] at -41.9 ps,
+  # about 21 ps a buffer at SS and under 10 at FF)
+  set count 1
+  if {$setup < -15 && [get_property $endpoint slack_min] >= 60 && [get_property $output_pin slack_max] >= 60} {
+    set count 2
+  }
+  lappend late_clocks [list $register $clock_pin [sta::sta_to_db_inst $cell] $figures $count]
 }
 set skew_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 foreach late $late_clocks {
-  lassign $late register clock_pin inst figures
+  lassign $late register clock_pin inst figures count
   set box [$inst getBBox]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
-    -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  utl::info FLW 995 "$register: $figures, clock delayed by clkbuf_skew_$skew_buffers"
-  incr skew_buffers
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+      -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    utl::info FLW 995 "$register: $figures, clock delayed by clkbuf_skew_$skew_buffers"
+    incr skew_buffers
+  }
 }
 
 eco_pass_repair
