@@ -40,7 +40,7 @@
 # reads its SPEF back over them. Every net that a pass changes is routed
 # again, globally first, by eco_pass_route.
 
-set eco_close_passes 3
+set eco_close_passes 5
 set ::eco_close_untimed {scan_en test_mode}
 set eco_close_dir [file dirname [file normalize [info script]]]
 set_false_path -from [get_ports $::eco_close_untimed]

@@ -125,14 +125,29 @@ proc eco_pass_route {before stem {extra_nets {}}} {
   set block [ord::get_db_block]
 
   # New and resized cells
+  # A threshold swap keeps the cell's outline and pins, so the cell stays
+  # where it is and its wires stand. Routing every net of such a cell again
+  # moved clock leaves and neighbours in run clean9, whose partition lost 16 to
+  # 31 ps between a pass's repair and its routed verdict.
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
       lappend changed $inst
+    } elseif {[dict get $before $name] ne $master} {
+      set old [dict get $before $name]
+      regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+      regsub {_ASAP7_75t_(R|L|SL)$} $master {} new_base
+      if {$old_base eq $new_base} {
+        incr swapped
+      } else {
+        lappend changed $inst
+      }
     }
   }
-  utl::info FLW 990 "[llength $changed] cells new or resized"
+  utl::info FLW 990 "[llength $changed] cells new or resized, $swapped threshold swaps kept in place"
 
   # Only those cells move in legalization, after leaving the partitions
   set locked {}
