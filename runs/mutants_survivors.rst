@@ -166,3 +166,52 @@ change to the March length, the TAP or the regulator model moves it, which
 the power-good window above catches. The bench ran on the RTL at both levels.
 Gate-level simulation, coverage and the partition's own mutation check were
 not run.
+
+Release 1.2's draw
+------------------
+
+Release 1.2's RTL changed the text of the sample buffer, the partition's
+control and the combiner, so the draw changed. On the merged RTL (commit
+``30d6f06``), before the new phase below, the node caught 25 of 30 (one
+further mutant proved equivalent) and 18 of 20 control mutants, one short of
+26. The survivors over all modules were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - mutant
+     - change
+     - outcome
+   * - 3
+     - reset value of the BIST controller's last-access flag inverted
+     - equivalent at the ports, as mutant 4 above
+   * - 15
+     - ``u_part1`` sample buffer sets ``recording`` on every accepted word
+     - caught by the ``chain`` run's new last phase: the partitions become
+       ready in the middle of a block, ``start`` is cleared and set again,
+       and pass 0 of the new start must carry zero sums (a block that
+       began before the partition was ready reads as zero)
+   * - 21
+     - ``u_part0`` read sequencer's phase bit 1 inverted while idle
+     - equivalent at the ports, as before
+   * - 25
+     - ``u_part1`` pass fetch flag never cleared (its compare with
+       antenna 3 never true)
+     - not equivalent, not caught: the window reads then wait on the
+       update slot until a partition reset. A test needs a block whose
+       pass never runs, a restart with updates from that block's slot and
+       a frame, about 20,000 cycles; it was not built
+   * - 26
+     - ``u_part3`` error-allowed flag stuck at 1
+     - equivalent at the ports: the error store sends a zero error word
+       whenever the update is not allowed, and a zero error gives a zero
+       step
+
+With the ``chain`` run's new phase (commit ``847bba8``) the node catches 26
+of 30 and 18 of 20. Survivors 98 and 100 of the control draw are as before.
+The partition level catches 27 of 30 (survivors 6, 11 and 16) and 17 of 20
+control mutants (survivors 91, 94 and 108), unchanged by that phase. Mutant
+94 (``u_front.u_samples.write_go`` ignores ``read_go``) lets a pair write
+take a window read's cycle; it was not traced why no partition-level run
+catches it.
