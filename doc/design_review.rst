@@ -1465,6 +1465,38 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
      - Partition of ``clean8`` at ``a6d9723``: sign-off's routing check
        passes (6 of 6 items). The full sign-off of that run is in
        ``runs/clean8.rst``.
+   * - C16
+     - major (flow)
+     - A stage's command is an AND list, and the shell's ``-e`` ignores a
+       failure inside one, so a failed stage wrote its stamp and the make
+       went on. In run ``clean9`` the partition's ECO stopped with
+       RSZ-0074, and the node was then built on the views of the
+       unrepaired partition.
+     - Each stage's command runs in a subshell, and a failure stops the
+       make without a stamp (``flow/Makefile.flow``).
+     - Run ``clean9``'s second make: the ECO's FLW-0974 stopped the make
+       with ``eco of ... failed``.
+   * - C17
+     - major (flow)
+     - A closing pass's setup repair still built trees from the global
+       routes after the estimator's source was set to placement, and
+       stopped with RSZ-0074 (run ``clean9``'s partition, net ``_04075_``,
+       a route to 1 of 5 pins). No earlier run had needed a setup repair
+       in a closing pass.
+     - Each pass estimates every net from placement and reads its SPEF back
+       over them before repair; the setup repair skips buffer removal.
+     - Run ``clean9``'s partition: three passes repaired setup without
+       RSZ-0074.
+   * - C18
+     - major (flow)
+     - Each pass routed again every net of a cell whose threshold it had
+       swapped, clock leaves included, and the routed verdict lost 16 to
+       31 ps against the repair's estimate. Three passes ended at -10.8 ps
+       on a path the rerouting had moved (run ``clean9``'s partition:
+       -30.7, -19.4, -8.7 ps).
+     - Threshold swaps keep their place and wires, and only the nets of
+       new and resized cells are routed again. Up to five passes.
+     - Run ``clean9``'s third make (``runs/clean9.rst``).
 
 Faults at the ports of release 1.1
 ----------------------------------

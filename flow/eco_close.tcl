@@ -41,6 +41,7 @@
 # again, globally first, by eco_pass_route.
 
 set eco_close_passes 5
+set ::eco_closing 1
 set ::eco_close_untimed {scan_en test_mode}
 set eco_close_dir [file dirname [file normalize [info script]]]
 set_false_path -from [get_ports $::eco_close_untimed]

@@ -113,7 +113,14 @@ proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
   # clone on the FFT's rotator select took the partition from -3.4 ps before
   # the ECO to -27.4 ps after it.
   if {$setup} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    # In a closing pass a pin swap leaves wires on the old pins for the router
+    # to mend, and in run clean9's partition the routed verdict fell 14 to
+    # 31 ps short of each pass's estimate. Threshold swaps keep every wire.
+    set swaps {}
+    if {[info exists ::eco_closing]} {
+      set swaps -skip_pin_swap
+    }
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$swaps
   }
   if {$hold} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

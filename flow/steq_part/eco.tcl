@@ -47,7 +47,14 @@ proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
   # clone on the FFT's rotator select took the partition from -3.4 ps before
   # the ECO to -27.4 ps after it.
   if {$setup} {
-    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    # In a closing pass a pin swap leaves wires on the old pins for the router
+    # to mend, and in run clean9's partition the routed verdict fell 14 to
+    # 31 ps short of each pass's estimate. Threshold swaps keep every wire.
+    set swaps {}
+    if {[info exists ::eco_closing]} {
+      set swaps -skip_pin_swap
+    }
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$swaps
   }
   if {$hold} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -189,9 +196,10 @@ foreach end $short {
     continue
   }
   # A second buffer where one is not enough (clean9: term_q_2[33] at -41.9 ps,
-  # about 21 ps a buffer at SS and under 10 at FF)
+  # about 21 ps a buffer at SS and under 10 at FF). With 45 ps of hold before
+  # it, the register keeps more than 30 ps after both.
   set count 1
-  if {$setup < -15 && [get_property $endpoint slack_min] >= 60 && [get_property $output_pin slack_max] >= 60} {
+  if {$setup < -15 && [get_property $endpoint slack_min] >= 45 && [get_property $output_pin slack_max] >= 45} {
     set count 2
   }
   lappend late_clocks [list $register $clock_pin [sta::sta_to_db_inst $cell] $figures $count]
