@@ -145,6 +145,9 @@ for {set pass 1} {1} {incr pass} {
   set before [eco_close_cells]
   set design_violated [expr {$slews > 0 || $capacitances > 0}]
   utl::info FLW 975 "pass $pass repairs: design $design_violated, setup $setup_violated, hold $hold_violated"
+  if {$setup_violated && [llength [info procs eco_pass_skew]]} {
+    eco_pass_skew
+  }
   eco_pass_repair $design_violated $setup_violated $hold_violated
   eco_pass_route $before 6_eco_pass$pass
 }

@@ -170,53 +170,65 @@ global_connect
 # gains nothing there. A register short of 5 ps of setup gets a buffer in
 # front of its clock pin, where its hold and the paths it launches both keep
 # 50 ps. Hold at its scan input is repaired below with the rest.
-set short {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max 5 -sort_by_slack] {
-  lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
-}
-set late_clocks {}
-foreach end $short {
-  lassign $end endpoint setup
-  if {[get_property $endpoint lib_pin_name] ne "D"} continue
-  set cell [get_cells -of_objects $endpoint]
-  set clock_pin {}
-  set output_pin {}
-  foreach pin [get_pins -of_objects $cell] {
-    switch [get_property $pin lib_pin_name] {
-      CLK { set clock_pin $pin }
-      QN { set output_pin $pin }
+proc eco_late_clocks {limit keep second} {
+  set block [ord::get_db_block]
+  set short {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max $limit -sort_by_slack] {
+    lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  set late_clocks {}
+  foreach end $short {
+    lassign $end endpoint setup
+    if {[get_property $endpoint lib_pin_name] ne "D"} continue
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin {}
+    set output_pin {}
+    foreach pin [get_pins -of_objects $cell] {
+      switch [get_property $pin lib_pin_name] {
+        CLK { set clock_pin $pin }
+        QN { set output_pin $pin }
+      }
+    }
+    if {$clock_pin eq {} || $output_pin eq {}} continue
+    set register [get_full_name $cell]
+    set figures [format "setup %.1f ps, hold %.1f ps, launched paths %.1f ps" $setup \
+      [get_property $endpoint slack_min] [get_property $output_pin slack_max]]
+    if {[get_property $endpoint slack_min] < $keep || [get_property $output_pin slack_max] < $keep} {
+      utl::info FLW 994 "$register: $figures, clock left as it is"
+      continue
+    }
+    # A second buffer where one is not enough (clean9: term_q_2[33] at -41.9 ps,
+    # about 21 ps a buffer at SS and under 10 at FF). With 45 ps of hold before
+    # it, the register keeps more than 30 ps after both.
+    set count 1
+    if {$second && $setup < -15 && [get_property $endpoint slack_min] >= 45 && [get_property $output_pin slack_max] >= 45} {
+      set count 2
+    }
+    lappend late_clocks [list $register $clock_pin [sta::sta_to_db_inst $cell] $figures $count]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach late $late_clocks {
+    lassign $late register clock_pin inst figures count
+    set box [$inst getBBox]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+        -buffer_name clkbuf_skew_$::skew_buffers -net_name clknet_skew_$::skew_buffers \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      utl::info FLW 995 "$register: $figures, clock delayed by clkbuf_skew_$::skew_buffers"
+      incr ::skew_buffers
     }
   }
-  if {$clock_pin eq {} || $output_pin eq {}} continue
-  set register [get_full_name $cell]
-  set figures [format "setup %.1f ps, hold %.1f ps, launched paths %.1f ps" $setup \
-    [get_property $endpoint slack_min] [get_property $output_pin slack_max]]
-  if {[get_property $endpoint slack_min] < 50 || [get_property $output_pin slack_max] < 50} {
-    utl::info FLW 994 "$register: $figures, clock left as it is"
-    continue
-  }
-  # A second buffer where one is not enough (clean9: term_q_2[33] at -41.9 ps,
-  # about 21 ps a buffer at SS and under 10 at FF). With 45 ps of hold before
-  # it, the register keeps more than 30 ps after both.
-  set count 1
-  if {$setup < -15 && [get_property $endpoint slack_min] >= 45 && [get_property $output_pin slack_max] >= 45} {
-    set count 2
-  }
-  lappend late_clocks [list $register $clock_pin [sta::sta_to_db_inst $cell] $figures $count]
 }
-set skew_buffers 0
-set dbu [$block getDbUnitsPerMicron]
-foreach late $late_clocks {
-  lassign $late register clock_pin inst figures count
-  set box [$inst getBBox]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
-      -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers \
-      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    utl::info FLW 995 "$register: $figures, clock delayed by clkbuf_skew_$skew_buffers"
-    incr skew_buffers
-  }
+
+# A closing pass that finds a setup miss delays the clock of each missing
+# register that keeps 30 ps of hold and of launched slack, before its repair:
+# in run clean9 threshold swaps alone left term_q_2[33] at -0.15 ps.
+proc eco_pass_skew {} {
+  eco_late_clocks 0 30 0
 }
+
+set ::skew_buffers 0
+eco_late_clocks 5 50 1
 
 eco_pass_repair
 eco_pass_route $before 6_eco
