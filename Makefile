@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_OUT = build/signoff_runs
 
 .PHONY: all model check-vectors lint bench mutants coverage coverage-part coverage-node ci ci-sim ci-flow signoff \
-	signoff-runs own-checks views \
+	signoff-runs signoff-part signoff-node own-checks own-checks-netlist own-checks-signoff views \
 	power-sources clean
 
 all: place-part
@@ -75,27 +75,58 @@ SIGNOFF_RUNS = build/signoff
 PART_FINAL = $(PART_ECO)/6_final
 NODE_FINAL = $(NODE_ECO)/6_final
 
-signoff: eco-part part-views eco-node power-sources
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) own-checks || status=1; \
-	  $(MAKE) views || status=1; exit $$status
+# The partition's sign-off runs beside the node's build, and the own checks
+# on the final netlists beside the node's sign-off; the checks that read the
+# sign-off runs follow them. Every check runs even when an earlier one fails.
+signoff: eco-part part-views
+	mkdir -p build
+	status=0; \
+	$(MAKE) signoff-part > build/signoff_part_make.log 2>&1 & part=$$!; \
+	built=0; $(MAKE) eco-node power-sources || built=1; \
+	wait $$part || status=1; \
+	if [ $$built -eq 0 ]; then \
+	  $(MAKE) own-checks-netlist > build/own_checks_netlist.log 2>&1 & own=$$!; \
+	  $(MAKE) signoff-node || status=1; \
+	  $(MAKE) own-checks-signoff || status=1; \
+	  wait $$own || status=1; \
+	  cat build/own_checks_netlist.log; \
+	  $(MAKE) views || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff-runs:
+signoff-runs: signoff-part signoff-node
+
+signoff-part:
 	signoff run signoff/steq_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/steq_part 2>&1 | tee build/signoff_part.log || true
+	grep -q '^SIGNOFF PASS' build/signoff_part.log
+
+signoff-node:
 	signoff run signoff/steq_node.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/steq_node 2>&1 | tee build/signoff_node.log || true
-	grep -q '^SIGNOFF PASS' build/signoff_part.log && grep -q '^SIGNOFF PASS' build/signoff_node.log
+	grep -q '^SIGNOFF PASS' build/signoff_node.log
 
 own-checks:
+	status=0; $(MAKE) own-checks-netlist || status=1; $(MAKE) own-checks-signoff || status=1; exit $$status
+
+# On the final netlists alone
+own-checks-netlist:
 	status=0; \
-	scripts/check_targets.sh $(PART_FINAL).odb $(NODE_FINAL).odb $(SIGNOFF_RUNS)/steq_node || status=1; \
-	scripts/flat_timing.sh $(SIGNOFF_RUNS)/steq_node $(SIGNOFF_RUNS)/steq_part || status=1; \
 	scripts/scan_shift.sh $(PART_FINAL).v $(PART_RESULTS)/chains.txt part || status=1; \
 	scripts/scan_shift.sh $(NODE_FINAL).v $(NODE_RESULTS)/chains.txt node || status=1; \
 	scripts/four_state.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
 	scripts/power_down.sh --netlist $(NODE_FINAL).v --netlist $(PART_FINAL).v || status=1; \
 	scripts/check_upf.sh flow/steq_node.upf $(NODE_FINAL).v $(PART_FINAL).v || status=1; \
+	exit $$status
+
+# On the sign-off runs of both levels
+own-checks-signoff:
+	status=0; \
+	scripts/check_targets.sh $(PART_FINAL).odb $(NODE_FINAL).odb $(SIGNOFF_RUNS)/steq_node || status=1; \
+	scripts/flat_timing.sh $(SIGNOFF_RUNS)/steq_node $(SIGNOFF_RUNS)/steq_part || status=1; \
 	scripts/top_drop.sh || status=1; \
 	scripts/top_drop.sh --lumped --work build/top_drop_lumped || status=1; \
 	exit $$status
