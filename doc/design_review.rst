@@ -1489,14 +1489,29 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
        RSZ-0074.
    * - C18
      - major (flow)
-     - Each pass routed again every net of a cell whose threshold it had
-       swapped, clock leaves included, and the routed verdict lost 16 to
-       31 ps against the repair's estimate. Three passes ended at -10.8 ps
-       on a path the rerouting had moved (run ``clean9``'s partition:
-       -30.7, -19.4, -8.7 ps).
-     - Threshold swaps keep their place and wires, and only the nets of
-       new and resized cells are routed again. Up to five passes.
-     - Run ``clean9``'s third make (``runs/clean9.rst``).
+     - A pass's setup repair swapped pins and thresholds, and routed again
+       every net of a cell whose threshold it had swapped, clock leaves
+       included. The routed verdict fell 14 to 31 ps short of the repair's
+       estimate, and three passes ended at -10.8 ps on a path the rerouting
+       had moved (run ``clean9``'s partition: -30.7, -19.4, -8.7 ps).
+     - Threshold swaps keep their place and wires, and only the nets of new
+       and resized cells are routed again. A closing pass repairs setup
+       without pin swaps, and in the partition first delays the clock of a
+       register that misses and keeps 30 ps of hold and launched slack. Up
+       to five passes.
+     - Run ``clean9``'s sixth make: partition pass 1 -0.08 ps, pass 2
+       +6.01 ps with no violation left; node pass 2 +6.07 ps
+       (``runs/clean9.rst``).
+   * - C19
+     - serious (flow, open)
+     - The node's clock-tree step left ``sample_data_late[27]`` on a trunk
+       net (``net7838``, which drives five ``BUFx12`` leaf buffers and a
+       repeater) in run ``clean9``. Its clock pin sees 97.6 ps of slew at TT
+       against sign-off's 60 ps, and the node fails sign-off's clocks check
+       in every mode.
+     - Open. A register on a net that drives leaf buffers needs a buffer of
+       its own, in the node's tree step or its ECO, and the node a new run.
+     - Sign-off clocks check of run ``clean9``'s node.
 
 Faults at the ports of release 1.1
 ----------------------------------
@@ -1588,4 +1603,5 @@ interface, the integration notes or the plan in release 1.1 (commit
      - The workload prints the window of passes 1 to 6 (figures
        ``full_rate_from_ns`` and ``full_rate_to_ns``), over which sign-off
        takes power and drop. Pass 0 has no error frame and skips its update.
-     - sign-off power and ir at both levels, release 1.2 run
+     - sign-off power and ir at both levels, run ``clean9``: partition
+       42.37 mW and 0.45%, node 187.32 mW and ``VDD`` 1.83%

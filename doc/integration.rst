@@ -594,66 +594,48 @@ cycles (9.6 us) when the link carries nothing else. With error frames on the
 link at full rate (513 words a block) it takes about a third longer at one
 lane and twice as long at two.
 
-Power on the workload
----------------------
+Power at full rate
+------------------
 
-Sign-off's power check on the workload gives the figures below (mW, typical
-corner), from run ``clean8`` for release 1.1 and from run ``base`` for
-release 1.0. The SRAMs' part rests on the fakerams' typical-only views, so
-every figure with a macro in it is an estimate. The node's figures include
-its four partitions. The views charge an SRAM's clock pin on every edge,
-so the saving of the SRAM gates lies almost wholly in the macro row. A
-compiled SRAM draws much less with its chip enable off, so on silicon both
-the release 1.0 figure and the saving would be smaller.
+Sign-off's power check gives the figures below (mW, typical corner) over the
+workload's window of full-rate passes 1 to 6, in which every antenna, user,
+lane and error frame is busy, from run ``clean9`` (release 1.2). The node's
+figures include its four partitions. The SRAMs' part rests on the fakerams'
+typical-only views, so every figure with a macro in it is an estimate. The
+views charge an SRAM's clock pin on every edge, and a compiled SRAM draws much
+less with its chip enable off. The supply and its static drop are sized for
+1.25 times these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - partition 1.0
-     - partition 1.1
-     - node 1.0
-     - node 1.1
+     - partition
+     - node
    * - total
-     - 50.31
-     - 34.69
-     - 222.0
-     - 154.16
+     - 42.37
+     - 187.32
    * - internal
-     - 34.19
-     - 18.75
-     - 14.42
-     - 9.10
+     - 23.67
+     - 10.66
    * - switching
-     - 6.83
-     - 6.65
-     - 3.59
-     - 3.56
+     - 9.42
+     - 4.47
    * - leakage
-     - 0.89
-     - 0.89
-     - 0.33
+     - 0.88
      - 0.33
    * - clock tree
-     - 8.18
-     - 8.04
-     - 5.47
-     - 5.45
+     - 8.33
+     - 5.76
    * - sequential
-     - 10.06
-     - 10.03
-     - 5.31
-     - 5.32
+     - 11.23
+     - 5.67
    * - combinational
-     - 5.68
-     - 5.52
-     - 1.53
-     - 1.54
+     - 10.23
+     - 2.66
    * - macros
-     - 26.40
-     - 11.10
-     - 209.68
-     - 141.85
+     - 12.58
+     - 173.24
 
 Memory BIST
 -----------

@@ -1,34 +1,38 @@
 name,figure,value
 steq_node,bench_cycles,51924
 steq_node,bench_err_latency_cycles,2
+steq_node,bench_full_rate_from_ns,23886.3
+steq_node,bench_full_rate_to_ns,35449.4
 steq_node,bench_msps_per_antenna,16.6
 steq_node,bench_psum_latency_cycles,3
-steq_node,cell_area_um2,3530.47
+steq_node,cell_area_um2,3616.03
 steq_node,core_area_um2,122822
 steq_node,die_area_um2,124341
-steq_node,excepted_endpoints,914
+steq_node,excepted_endpoints,872
 steq_node,exceptions,13
-steq_node,hold_slack_ns,0.009688
+steq_node,hold_slack_ns,0.002894
 steq_node,max_delays_ns,10.941
 steq_node,period_ns,0.941
-steq_node,power_mw,154.159
-steq_node,setup_slack_ns,0.04588
-steq_node,synth_cells,17315
-steq_node,timed_endpoints,26633
-steq_node,wire_length_um,300591
+steq_node,power_mw,187.323
+steq_node,setup_slack_ns,0.031902
+steq_node,synth_cells,17797
+steq_node,timed_endpoints,26813
+steq_node,wire_length_um,309674
 steq_part,bench_cycles,51924
 steq_part,bench_err_latency_cycles,2
+steq_part,bench_full_rate_from_ns,23886.3
+steq_part,bench_full_rate_to_ns,35449.4
 steq_part,bench_msps_per_antenna,16.6
 steq_part,bench_psum_latency_cycles,3
-steq_part,cell_area_um2,7377.82
+steq_part,cell_area_um2,7733.13
 steq_part,core_area_um2,22274.4
 steq_part,die_area_um2,22925.2
 steq_part,excepted_endpoints,0
 steq_part,exceptions,3
-steq_part,hold_slack_ns,0.009032
+steq_part,hold_slack_ns,0.001338
 steq_part,period_ns,0.941
-steq_part,power_mw,34.6931
-steq_part,setup_slack_ns,0.006115
-steq_part,synth_cells,49205
-steq_part,timed_endpoints,42693
-steq_part,wire_length_um,248142
+steq_part,power_mw,42.3658
+steq_part,setup_slack_ns,0.006009
+steq_part,synth_cells,50008
+steq_part,timed_endpoints,43671
+steq_part,wire_length_um,250516
