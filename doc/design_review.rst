@@ -1505,7 +1505,7 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
    * - C19
      - serious (flow, open)
      - The node's clock-tree step left ``sample_data_late[27]`` on a trunk
-       net (``net7838``, which drives five ``BUFx12`` leaf buffers and a
+       net (``net7838``, which drives four ``BUFx12`` leaf buffers and a
        repeater) in run ``clean9``. Its clock pin sees 97.6 ps of slew at TT
        against sign-off's 60 ps, and the node fails sign-off's clocks check
        in every mode.

@@ -154,8 +154,8 @@ The node's one failure::
             fail slew/mbist/TT: 97.6 ps (at most 60), sample_data_late[27]$_DFF_P_/CLK; 1 of 4017 pins over
 
 ``sample_data_late[27]`` and ``sample_data_late[21]`` sit on ``net7838``,
-which also drives the leaf buffers ``clkbuf_leaf_349_clk`` to
-``clkbuf_leaf_353_clk`` and the repeater ``wire7839``, and spans about 130 um.
+which also drives four leaf buffers (``clkbuf_leaf_349_clk``,
+``_350``, ``_351`` and ``_353``) and the repeater ``wire7839``, and spans about 130 um.
 The net and the repeater are already in the node's database after its
 clock-tree step (``4_cts.odb``), so the ECO did not make them. A register on
 a net that drives leaf buffers needs a buffer of its own; that change and a
