@@ -279,6 +279,46 @@ remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
+# Registers on a trunk
+# The tree's clock-net repair can leave a register on a net that also drives
+# leaf buffers: in run clean9 sample_data_late[27] sat on such a net, 130 um
+# long, with 97.6 ps of clock slew at TT against sign-off's 60 ps. Each such
+# register gets a buffer of its own beside it, which routes again with the
+# trunk.
+set trunk_count 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaves 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      incr leaves
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$leaves == 0} continue
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_trunk_$trunk_count]
+    set own_net [odb::dbNet_create $block clknet_trunk_$trunk_count]
+    $own_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $own_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own_net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 964 "[$inst getName]: on [$net getName] with $leaves leaf buffers, clocked through clkbuf_trunk_$trunk_count"
+    incr trunk_count
+  }
+}
+global_connect
+
 # Port registers near their mean arrival, on the extracted parasitics
 source [file join [file dirname [info script]] port_clocks.tcl]
 
