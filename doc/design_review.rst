@@ -1509,9 +1509,11 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
        repeater) in run ``clean9``. Its clock pin sees 97.6 ps of slew at TT
        against sign-off's 60 ps, and the node fails sign-off's clocks check
        in every mode.
-     - Open. A register on a net that drives leaf buffers needs a buffer of
-       its own, in the node's tree step or its ECO, and the node a new run.
-     - Sign-off clocks check of run ``clean9``'s node.
+     - The node's ECO gives each register on a clock net that also drives
+       leaf buffers a buffer of its own beside it (``clkbuf_trunk_*``,
+       commit ``d718ee4``).
+     - Open: the seventh make of run ``clean9`` ran with it; no verdict is
+       recorded.
 
 Faults at the ports of release 1.1
 ----------------------------------

@@ -157,9 +157,17 @@ The node's one failure::
 which also drives four leaf buffers (``clkbuf_leaf_349_clk``,
 ``_350``, ``_351`` and ``_353``) and the repeater ``wire7839``, and spans about 130 um.
 The net and the repeater are already in the node's database after its
-clock-tree step (``4_cts.odb``), so the ECO did not make them. A register on
-a net that drives leaf buffers needs a buffer of its own; that change and a
-new node run were not made in this session (design review C19).
+clock-tree step (``4_cts.odb``), so the ECO did not make them. Commit ``d718ee4`` gives each register on a clock net that also drives leaf
+buffers a buffer of its own in the node's ECO (design review C19). A seventh
+make at that commit reran the node's ECO, both sign-off runs and the own
+checks; its node ECO logged the two registers::
+
+    [INFO FLW-0964] sample_data_late\[27\]$_DFF_P_: on net7838 with 4 leaf buffers, clocked through clkbuf_trunk_0
+    [INFO FLW-0964] sample_data_late\[21\]$_DFF_P_: on net7838 with 4 leaf buffers, clocked through clkbuf_trunk_1
+
+Its partition sign-off passed again (27 passed). The node's verdict of that
+make is not recorded here. The new message shares its id, FLW-0964, with the
+port-clock step's summary line.
 
 .. list-table::
    :header-rows: 1
