@@ -1503,7 +1503,7 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
        +6.01 ps with no violation left; node pass 2 +6.07 ps
        (``runs/clean9.rst``).
    * - C19
-     - serious (flow, open)
+     - serious (flow)
      - The node's clock-tree step left ``sample_data_late[27]`` on a trunk
        net (``net7838``, which drives four ``BUFx12`` leaf buffers and a
        repeater) in run ``clean9``. Its clock pin sees 97.6 ps of slew at TT
@@ -1512,8 +1512,8 @@ the final netlists. Causes and fixes are in ``runs/release11_closure.rst``.
      - The node's ECO gives each register on a clock net that also drives
        leaf buffers a buffer of its own beside it (``clkbuf_trunk_*``,
        commit ``d718ee4``).
-     - Open: the seventh make of run ``clean9`` ran with it; no verdict is
-       recorded.
+     - Seventh make of run ``clean9``: the node's clocks check passes
+       (24 of 24 items) and its sign-off gives ``SIGNOFF PASS``.
 
 Faults at the ports of release 1.1
 ----------------------------------

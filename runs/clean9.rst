@@ -165,8 +165,17 @@ checks; its node ECO logged the two registers::
     [INFO FLW-0964] sample_data_late\[27\]$_DFF_P_: on net7838 with 4 leaf buffers, clocked through clkbuf_trunk_0
     [INFO FLW-0964] sample_data_late\[21\]$_DFF_P_: on net7838 with 4 leaf buffers, clocked through clkbuf_trunk_1
 
-Its partition sign-off passed again (27 passed). The node's verdict of that
-make is not recorded here. The new message shares its id, FLW-0964, with the
+Its node ECO closed in two passes (pass 1 -4.85 ps, pass 2 +6.03 ps at SS,
++8.42 ps of hold at FF), and both sign-off runs passed::
+
+    SIGNOFF PASS steq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS steq_node: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  clocks       24 of 24 items passed, 244 s
+
+Node figures of the seventh make: setup +32.2 ps, hold +2.9 ps, 187.33 mW,
+drop ``VDD`` 1.83%, ``VDD_SW`` 1.23%, ``VSS`` 1.42%. Its own checks and views,
+and the node's release run, had not finished when this record was written,
+and ``runs/signoff.csv`` holds the figures its ``--record`` wrote. The new message shares its id, FLW-0964, with the
 port-clock step's summary line.
 
 .. list-table::
