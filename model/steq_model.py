@@ -25,6 +25,9 @@ Scenario files, one word per line in hex after a comment line:
                  9  pairs j reloaded after power-up
                 10  block preceded by one idle block period (0xffff none)
                 11  first pass in chain_first mode (0xffff never)
+                12  pass s before which start is cleared (0xffff never); passes s
+                    and s+1 never run, start is set again before block s+2,
+                    and blocks s+2 on are the node's blocks 0, 1, ... again
   samples.hex  per block, stream and word: {I[11:0], Q[11:0]}, word w of
                stream p is sample w/4 of antenna 4p + w%4
   taps.hex     per tap-write packet i (pair j = i/4, partition p = i%4) the
@@ -247,6 +250,8 @@ def simulate(sc):
             node.load_taps(sc["taps"][base:base + 4 * sc["reload_pairs"]])
             cleared_before = reload_block
         active = n <= sc["power_down_pass"] or n >= reload_block
+        if sc["stop_pass"] <= n <= sc["stop_pass"] + 1:
+            active = False
         update_on = (sc["update_from"] <= n <= sc["power_down_pass"]) or \
                     (n >= reload_block and n >= sc["update_again"])
         mode = sc["frames"][n]
@@ -465,18 +470,23 @@ def make_errors(rng, passes):
 def scenario(name, seed, blocks, tap_pairs, frames, step_value=0x401, floor_value=0x100,
              start_delay=0, update_from=NEVER, power_down_pass=NEVER, reload_block=NEVER,
              reload_pairs=0, update_again=NEVER, gap_block=NEVER, chain_from=NEVER,
-             loud=(), square=(), quiet=()):
+             stop_pass=NEVER, later_blocks=0, loud=(), square=(), quiet=()):
     rng = random.Random(seed)
-    passes = blocks - 1
-    sc = dict(name=name, blocks=blocks, passes=passes, start_delay=start_delay, step=step_value,
-              floor=floor_value, tap_pairs=tap_pairs, update_from=update_from,
+    passes = blocks + later_blocks - 1
+    sc = dict(name=name, blocks=blocks + later_blocks, passes=passes, start_delay=start_delay,
+              step=step_value, floor=floor_value, tap_pairs=tap_pairs, update_from=update_from,
               power_down_pass=power_down_pass, reload_block=reload_block,
               reload_pairs=reload_pairs, update_again=update_again, gap_block=gap_block,
-              chain_from=chain_from)
+              chain_from=chain_from, stop_pass=stop_pass)
     sc["samples"] = make_samples(rng, blocks, loud, square, quiet)
     sc["taps"] = make_taps(rng, tap_pairs + reload_pairs)
     sc["frames"] = (list(frames) + [0] * passes)[:passes]
-    sc["errors"] = make_errors(rng, passes)
+    sc["errors"] = make_errors(rng, blocks - 1)
+
+    # Later blocks are drawn last, so the earlier draws stay as they were
+    if later_blocks:
+        sc["samples"] += make_samples(rng, later_blocks)
+        sc["errors"] += make_errors(rng, later_blocks)
     return sc
 
 
@@ -494,8 +504,9 @@ def scenarios():
                  start_delay=3, step_value=0x302, floor_value=20, update_from=0, loud=(3,)),
         scenario("smoothing", 5, blocks=5, tap_pairs=64, frames=[0, 1, 1, 1], start_delay=7,
                  step_value=0x804, update_from=0),
-        scenario("early", 6, blocks=5, tap_pairs=512, frames=normal, start_delay=200,
-                 step_value=0, update_from=0, chain_from=0),
+        scenario("early", 6, blocks=5, tap_pairs=512, frames=[0, 1, 1, 1, 0, 0, 0, 1, 1],
+                 start_delay=200, step_value=0, update_from=0, chain_from=0, stop_pass=4,
+                 later_blocks=5),
     ]
 
 
@@ -514,7 +525,7 @@ def write_scenario(sc, root):
     os.makedirs(folder, exist_ok=True)
     params = [sc["blocks"], sc["passes"], sc["start_delay"], sc["step"], sc["floor"],
               sc["tap_pairs"], sc["update_from"], sc["power_down_pass"], sc["reload_block"],
-              sc["reload_pairs"], sc["gap_block"], sc["chain_from"]]
+              sc["reload_pairs"], sc["gap_block"], sc["chain_from"], sc["stop_pass"]]
     write_hex(os.path.join(folder, "params.hex"), params, 8)
     samples = []
     for block in sc["samples"]:

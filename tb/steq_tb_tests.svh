@@ -903,7 +903,7 @@
   // the first to update, from block 0's spectra, so the sums of pass 3 carry
   // steps taken from those estimates. A second phase follows with early blocks.
   task automatic run_smoothing();
-    watchdog(30000 + 12 * BLOCK + 12000);
+    watchdog(30000 + 17 * BLOCK + 12000);
     load_scenario("smoothing");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
@@ -925,11 +925,14 @@
   // first words come two cycles apart while block 0's windows are read, and
   // block 2's words 1 to 127 in consecutive cycles. From pass 1 on, pass n-1
   // updates while block n+1 is transformed, so the sums of pass n show which
-  // spectra the update used.
+  // spectra the update used. Start is then cleared and set again, see
+  // restart_after_stop.
   task automatic run_early_blocks();
     int checked;
+    int stop;
     pulse_reset(cycle + 2, 10);
     load_scenario("early");
+    stop = params[12];
     for (int n = 0; n < MAX_PASSES; n++)
       contribution[n] = (n < passes) ? EXACT : ZERO;
     write_register(STEP, params[3]);
@@ -958,11 +961,33 @@
       fail("tap writes still on the link at start");
     write_register(CTRL, POWER_ON | UPDATE_ENABLE | CHAIN_FIRST | START);
     fork
-      expect_paced(0, passes - 1);
+      expect_paced(0, stop - 1);
       drive_frames(1, passes - 1);
+      restart_after_stop(stop);
     join_none
-    at(T(passes - 1) + BLOCK + 300);
-    if (beats_checked - checked != passes * PAIRS)
-      fail($sformatf("%0d beats checked with early blocks, expected %0d", beats_checked - checked, passes * PAIRS));
+    at(T(stop - 1) + BLOCK + 300);
+    if (beats_checked - checked != stop * PAIRS)
+      fail($sformatf("%0d beats checked with early blocks, expected %0d", beats_checked - checked, stop * PAIRS));
     check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT with early blocks (pass 0 skipped)");
+
+    // Last pass of the new start, up to pair 127
+    at(T(passes - 1) + 46 + C * 128);
+    if (beats_checked - checked != (passes - 3) * PAIRS + 128)
+      fail($sformatf("%0d beats checked with early blocks and the restart, expected %0d", beats_checked - checked,
+                     (passes - 3) * PAIRS + 128));
+  endtask
+
+  // Start is cleared between the last word of block s+1 and T(s), so passes s
+  // and s+1 never run, and set again in the idle end of block s+1. Block s+2
+  // is then block 0 and keeps the scenario's parity because s is even. Block
+  // s+1 is the last that the partitions record before the stop, and pass 1 of
+  // the new start must take its spectra as X(n-2) for its update, which shows
+  // in the sums of pass 2. Pass 0 of the new start gets no frame and skips
+  // its update.
+  task automatic restart_after_stop(input int stop);
+    at(word_time(stop + 1 + node_offset, 127) + 40);
+    write_register(CTRL, POWER_ON | UPDATE_ENABLE | CHAIN_FIRST);
+    at(F(stop + 2) - 1000);
+    write_register(CTRL, POWER_ON | UPDATE_ENABLE | CHAIN_FIRST | START);
+    expect_paced(stop + 2, passes - 1);
   endtask
