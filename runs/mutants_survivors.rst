@@ -198,10 +198,12 @@ further mutant proved equivalent) and 18 of 20 control mutants, one short of
    * - 25
      - ``u_part1`` pass fetch flag never cleared (its compare with
        antenna 3 never true)
-     - not equivalent, not caught: the window reads then wait on the
-       update slot until a partition reset. A test needs a block whose
-       pass never runs, a restart with updates from that block's slot and
-       a frame, about 20,000 cycles; it was not built
+     - caught by the ``smoothing`` run's early-block phase, which now
+       clears ``start`` after the last word of block 5 and before pass 4,
+       and sets it again before block 6, the new block 0. Pass 1 of the
+       new start must update with block 5's spectra as X(n-2). Partition 1
+       never reads block 5's windows, and 77 of the first 128 paced beats
+       of pass 2 are wrong
    * - 26
      - ``u_part3`` error-allowed flag stuck at 1
      - equivalent at the ports: the error store sends a zero error word
@@ -215,3 +217,45 @@ control mutants (survivors 91, 94 and 108), unchanged by that phase. Mutant
 94 (``u_front.u_samples.write_go`` ignores ``read_go``) lets a pair write
 take a window read's cycle; it was not traced why no partition-level run
 catches it.
+
+The stop and restart (commit ``fd819b0``) add five blocks to the early-block
+scenario, drawn after its first five so that those and their sums stay as
+they were. The bench numbers the passes of the new start on from the
+scenario's, so its pass 8 is pass 2 of the new start, and the run ends after
+that pass's pair 127. Pass 0 of the new start has no frame and skips its
+update, and the update counter is not read again after the restart. With
+the mutant emulated in a copy of the RTL (only ``u_part1`` changed), the run
+gives (first error and last lines)::
+
+   [56939] ERROR pass 8 pair 0: psum_out 003f5cafe98b, expected tag 000 data 3f5ca7e98b (mode 0, in 0000000000, local 3f5ca7e98b)
+   pass 8: 77 beats wrong
+   77 errors
+   BENCH FAIL
+
+and on the release 1.2 RTL it passes. ``signoff run signoff/steq_node.toml
+--only lock,design,bench,mutants`` on that commit gave::
+
+   PASS  bench        16 of 16 items passed, 179 s
+   PASS  mutants      2 of 2 items passed, 390 s
+
+with 27 of 30 caught over all modules (90%, one further mutant proved
+equivalent) and 18 of 20 in control logic (90%). Mutant 25 is caught by
+``test=smoothing``, and the survivors are 3, 21, 26, 98 and 100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``smoothing`` run
+     - before
+     - after
+   * - cycles
+     - 51,984
+     - 57,467
+   * - watchdog
+     - 66,576
+     - 76,816
+
+The other eleven node runs kept their cycle counts, and the eleven runs of
+the partition level passed. The partition-level mutation check was not run
+again.
