@@ -18,6 +18,7 @@
   localparam int FIRST_BURST = 2;
   localparam int LAST_BURST = 3;
   localparam int EARLY_END = 4;
+  localparam int OPEN_BURST = 5;
 
   // Sample streams
 
@@ -36,11 +37,13 @@
   endfunction
 
   // Cycle of word w of stream block s. Every plan but EVEN_WORDS sends word 0 in
-  // cycle F(b) and, except LATE_END, ends the block exactly at T(b-1) - 300.
+  // cycle F(b), and FIRST_BURST, LAST_BURST and EARLY_END end the block exactly
+  // at T(b-1) - 300.
   //   LATE_END     words 1 to 127 three cycles apart, the last 4 cycles before F(b+1)
   //   FIRST_BURST  words 1 to 95 two cycles apart, the rest six apart
   //   LAST_BURST   words 1 to 127 in consecutive cycles
   //   EARLY_END    words 1 to 127 three cycles apart
+  //   OPEN_BURST   words 1 to 63 in consecutive cycles, the rest at their even times
   function automatic longint word_time(input int s, input int w);
     int b;
     longint first;
@@ -54,6 +57,7 @@
       LATE_END: return stream_F(s + 1) - 4 - 3 * (127 - w);
       FIRST_BURST: return (w < 96) ? first + 2 * w : last - 6 * (127 - w);
       LAST_BURST: return last - (127 - w);
+      OPEN_BURST: return (w < 64) ? first + w : first + word_halves * w / 2;
       default: return last - 3 * (127 - w);
     endcase
   endfunction

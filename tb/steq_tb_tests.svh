@@ -449,9 +449,10 @@
   // after a reset of its own, so its sums meet no beat until a sync moves the
   // parity of its block 3. A second sync within 128 cycles of a block boundary
   // must be ignored. Beats stop for a while before pass 3 so that the combiner
-  // empties its queue of sums with the wrong parity.
+  // empties its queue of sums with the wrong parity. A last phase restarts the
+  // node on a new stream.
   task automatic run_sync();
-    watchdog(30000);
+    watchdog(30000 + 5 * BLOCK);
     load_scenario("basic");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
@@ -471,6 +472,42 @@
     send_word(F(4) - 60, 1, header(5, SELF, 1 - parity[4]));
     at(T(passes - 1) + BLOCK + 100);
     check_register(LINK_COUNT, 32'h0000_0001, '1, "LINK_COUNT (one ignored sync)");
+    restart_with_open_burst();
+  endtask
+
+  // start is cleared and set again as a chain_first node on a new stream.
+  // Block 0 ends 4 cycles before block 1 begins, and block 1's words 1 to 63
+  // come in consecutive cycles while block 0's windows are read, so pair
+  // writes must queue behind the reads of the single-port sample buffer.
+  // Pass 1 reads blocks 0 and 1 and must carry every sum. Pass 0's window
+  // begins with the last block recorded before the restart.
+  task automatic restart_with_open_burst();
+    int checked;
+    longint from;
+    write_register(CTRL, POWER_ON);
+    link_idle();
+    for (int n = 0; n < MAX_PASSES; n++) begin
+      parity[n] = n % 2;
+      contribution[n] = ZERO;
+    end
+    contribution[0] = ANY;
+    contribution[1] = EXACT;
+    word_plan[0] = LATE_END;
+    word_plan[1] = OPEN_BURST;
+    from = cycle;
+    write_register(CTRL, POWER_ON | CHAIN_FIRST | START);
+    link_idle();
+    stream_base = cycle + 200;
+    node_offset = 0;
+    checked = beats_checked;
+    fork
+      drive_samples(0, 2);
+      expect_paced(0, 1);
+    join_none
+    at(T(1) + BLOCK + 46);
+    if (beats_checked - checked != 2 * PAIRS)
+      fail($sformatf("%0d beats checked after the restart, expected %0d", beats_checked - checked, 2 * PAIRS));
+    $display("[%0d] restart phase took %0d cycles", cycle, cycle - from);
   endtask
 
   // Error frames just in time, half late, missing and discarded, with a low
