@@ -215,3 +215,182 @@ control mutants (survivors 91, 94 and 108), unchanged by that phase. Mutant
 94 (``u_front.u_samples.write_go`` ignores ``read_go``) lets a pair write
 take a window read's cycle; it was not traced why no partition-level run
 catches it.
+
+Partition survivors of release 1.2
+----------------------------------
+
+On release 1.2's RTL (run clean9) the partition's mutation check caught 27
+of 30 over all modules and 17 of 20 in control logic, with control mutant
+107 proved equivalent. That meets both bars, but six mutants survived. We
+took each one back to the Akimiski-STEQ interface and the integration notes.
+One breaks a behaviour that no run drove, and the ``sync`` run now drives
+it. The other five change nothing at the node's ports for any input that
+the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 52 30
+
+   * - mutant
+     - draw
+     - change
+     - outcome
+   * - 94
+     - control
+     - sample buffer's ``write_go`` ignores ``read_go``, so a queued pair
+       write takes a window read's cycle
+     - caught by the ``sync`` run's new last phase
+   * - 108
+     - control
+     - read sequence's ``phase_count`` not cleared by a pass start
+     - equivalent at the ports
+   * - 6
+     - all
+     - ``bist_last_q`` stuck at 1
+     - equivalent at the ports
+   * - 11
+     - all
+     - ring memory 0 collar's ``group_mismatch[1]`` stuck at 0
+     - equivalent at the ports, needs a faulty memory
+   * - 16
+     - all
+     - power memory collar sets ``done`` on any compare
+     - equivalent at the ports
+   * - 91
+     - control
+     - tap memory 0 collar compares without ``~bist_we``
+     - equivalent at the ports
+
+Pair writes against window reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under mutant 94 a pair write and a window read go out in the same cycle.
+The read still returns the right word, but the pair is written at the read
+address, over a word of the block being read, and its own address keeps an
+older block's pair. The window of the next block is then wrong, and so is
+every sum of the pass that uses it.
+
+No run had a pair waiting in the queue in a read cycle. The reads overlap
+new words only in the ``smoothing`` run's second phase, where block 1's
+words come two cycles apart while block 0's windows are read. At that
+spacing every pair enters the queue in a cycle without a read and leaves at
+once. A probe build of the bench (not kept), counting cycles of partition 0
+with a queued pair and a read, gave 2 in every run, from the first clock
+edge on, before any reset had acted. Only the ``sync`` run with its new phase
+gave more, 26.
+
+The ``sync`` run now ends with a restart. ``start`` is cleared and set again
+with ``chain_first`` on a new stream of the ``basic`` scenario. Block 0 ends
+4 cycles before block 1 begins, and block 1's words 1 to 63 come in
+consecutive cycles while block 0's windows are read. This is the queue's
+worst case, four pairs in four cycles against reads on every other cycle.
+Every paced beat of pass 1, whose window is blocks 0 and 1, must carry its
+sum. Pass 0's window begins with the block recorded before the restart, so
+its beats need only be free of unknown bits. The phase takes 6,909 cycles. The run's
+watchdog went from 30,000 to 30,000 plus five block periods (40,240 cycles).
+
+With the mutant emulated in partition 0 on a copy of the RTL, the run
+fails::
+
+   [33118] ERROR pass 1 pair 0: psum_out 800054900285, expected tag 200 data 3fe590013d (mode 0, in 0000000000, local 3fe590013d)
+   [35164] restart phase took 6909 cycles
+   pass 1: 128 beats wrong
+   128 errors
+   BENCH FAIL
+
+On the unchanged RTL it passes::
+
+   [28248] register 13 LINK_COUNT (one ignored sync) reads 00000001
+   [35164] restart phase took 6909 cycles
+   BENCH PASS
+
+The 128 wrong beats are every pair of pass 1 with taps loaded. The scenario
+loads 128 pairs, and the others carry zero either way. Release 1.1's RTL
+(commit ``2c9e9cb``) fails the run in the same way, with 128 wrong beats of
+pass 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``sync`` run
+     - before
+     - after
+   * - last check (cycle)
+     - 28,248
+     - 35,164
+   * - simulated time
+     - 27 us
+     - 33 us
+   * - watchdog (cycles)
+     - 30,000
+     - 40,240
+
+Equivalent survivors
+~~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 is the one named 107 in the clean6 draw (Partition mutants after
+clean6, section Survivors), and the reason holds. ``phase_count`` rests at 0
+between passes, and a start in the counter's final cycle clears it anyway.
+A start any earlier puts two passes less than ``512*C`` cycles apart, which
+the partition's own assertion rejects. The node keeps passes that far apart
+while blocks are, unless ``START_DELAY`` is lowered while ``start`` is set,
+and the bring-up in the integration notes writes it before ``start``.
+
+Mutants 6 and 16 set a collar's ``done`` on its first compare, not on the
+March's last access. The controller takes the ``done`` bits once, after the
+drain of a complete March, and by then both forms are set. Only a March cut
+between a memory's first compare and its last would differ, and only
+isolation or ``rst_n`` cuts one. Isolation reports every partition memory
+untested and failed whatever the collars hold, and ``rst_n`` clears the
+controller.
+
+Mutant 11 hides a mismatch in bits 31:16 alone of one memory. The memory
+models never fail, and the only mismatches a run can make come from a supply
+trip in the March, which fails every bit group of the word and isolates the
+partitions as well.
+
+Mutant 91 lets a collar compare in a cycle with both ``bist_we`` and
+``bist_cmp``. The controller raises ``bist_we`` on the write step and
+``bist_cmp`` on the read step, never both, so that pair never reaches the
+partition.
+
+Results on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every run passed at both levels with the new phase (``--only
+lock,design,bench``: 16 of 16 bench items for ``steq_node``, 12 runs, and 14
+of 14 for ``steq_part``, 11 runs). Then ``signoff run signoff/steq_part.toml
+--only lock,design,bench,mutants`` gave::
+
+   PASS  bench        14 of 14 items passed, 364 s
+   PASS  mutants      2 of 2 items passed, 510 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Mutant 94 is caught by ``test=sync``, and the survivors are 6, 11, 16, 91
+and 108.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition mutants
+     - clean9
+     - with the restart phase
+   * - all modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 6, 11, 16, 91, 94, 108
+     - 6, 11, 16, 91, 108
+
+The node's mutation check was not run with the new phase, and neither were
+coverage and gate-level simulation. The lock check is not applicable in this
+checkout. Mutant 94 was emulated in partition 0 alone, by a copy of the
+sample buffer that ignores ``read_go`` in that instance. The reasons for
+mutants 6, 11, 16, 91 and 108 come from reading the RTL and the interface,
+with no proof run for them.
