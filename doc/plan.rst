@@ -1026,7 +1026,9 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
    * - sync
      - Syncs at several distances from a block boundary, including just
        inside and outside 128 cycles. Block parities, the ignored-sync
-       counter and the sums.
+       counter and the sums. Then a restart with ``chain_first`` whose
+       block 1 sends words 1 to 63 in consecutive cycles while block 0's
+       windows are read, and every paced beat of pass 1 with its sum.
      - R5
    * - frames
      - Frames in time, just in time, too late, and with headers just outside
@@ -1067,7 +1069,11 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        with ``STEP`` 0, ``START_DELAY`` 200, updates on and blocks that end
        exactly at ``T(n) - 300``, with words two cycles apart during the
        previous block's window reads and in consecutive cycles. Every paced
-       beat of passes 0 to 3 and the update counter.
+       beat of passes 0 to 3 and the update counter. Then ``start`` is
+       cleared before ``T(4)``, so that passes 4 and 5 never run, and set
+       again before the next block. Pass 1 of the new start updates from
+       the last block recorded before the stop, and every paced beat of
+       passes 0 and 1 and the first 128 of pass 2 must match the model.
      - F1, F4
 
 Sign-off runs the testbench on RTL and netlists, mutants from the first
