@@ -599,7 +599,7 @@ Power at full rate
 
 Sign-off's power check gives the figures below (mW, typical corner) over the
 workload's window of full-rate passes 1 to 6, in which every antenna, user,
-lane and error frame is busy, from run ``clean9`` (release 1.2). The node's
+lane and error frame is busy, from run ``clean10`` (release 1.2). The node's
 figures include its four partitions. The SRAMs' part rests on the fakerams'
 typical-only views, so every figure with a macro in it is an estimate. The
 views charge an SRAM's clock pin on every edge, and a compiled SRAM draws much
@@ -614,7 +614,7 @@ less with its chip enable off. The supply and its static drop are sized for
      - node
    * - total
      - 42.37
-     - 187.32
+     - 187.33
    * - internal
      - 23.67
      - 10.66

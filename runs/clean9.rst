@@ -172,9 +172,14 @@ Its node ECO closed in two passes (pass 1 -4.85 ps, pass 2 +6.03 ps at SS,
     SIGNOFF PASS steq_node: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     PASS  clocks       24 of 24 items passed, 244 s
 
+The node's release run at the same commit, in the same clone and after the
+seventh make, also passed::
+
+    SIGNOFF PASS steq_node (--release): 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Node figures of the seventh make: setup +32.2 ps, hold +2.9 ps, 187.33 mW,
-drop ``VDD`` 1.83%, ``VDD_SW`` 1.23%, ``VSS`` 1.42%. Its own checks and views,
-and the node's release run, had not finished when this record was written,
+drop ``VDD`` 1.83%, ``VDD_SW`` 1.23%, ``VSS`` 1.42%. Its own checks and views
+had not finished when the make was stopped,
 and ``runs/signoff.csv`` holds the figures its ``--record`` wrote. The new message shares its id, FLW-0964, with the
 port-clock step's summary line.
 
