@@ -66,8 +66,17 @@ ir_retry_1.6d,steq_node,signoff,,,,,,,,signoff 1.6d run again on 2026-12-23 with
 ecotest,steq_node,eco,,,,0,0,,22869,make eco-node FLOW_CORES=8 at 9e25b23 (ECO access retry changed) on a copy of clean4's build; final and eco stages redone; ECO log equal to clean4's apart from paths and threads (415 cells; 751 nets; 0 markers); 6_final.def and 6_final.v identical
 grid18,steq_node,ir-study,,,,,,,,top_drop.sh lumped and spread on clean4's final node with the grid rebuilt by the old and new pdn.tcl and supplies_join.tcl (M7 pair at partition middles; MY M9 offset); lumped VDD/VDD_SW/VSS 1.61/1.80/2.56% old and 1.61/1.46/1.69% new; spread 1.61/1.36/1.21% old and 1.61/1.30/1.17% new; 1.52 um M8 variant left VDD_SW unconnected (PSM-0069) and was not taken
 libfix,steq_node,views,,,,,,,,handoff_timing_model.tcl with full clock-tree latency on clean4's database: SS clk max 204.90 -> 461.43 ps (rise) and 218.16 -> 499.27 ps (fall) above min 343.69/373.83; FF unchanged (SRAM is the latest pin); check_clock_tree_arcs.py fails on clean4's old SS view
-trial18,steq_node,eco,15.1,0,,0,0,,,make eco-node FLOW_CORES=5 at f5ae92c (M7 pair; MY M9 offset) on a copy of clean4's build; grt 0 overflow (M7 1.62%); route and ECO 0 violations; signoff 1.6d --only power,ir: VDD 1.61% VDD_SW 1.46% VSS 1.69% pass; 221.99 mW
+trial18,steq_node,eco,15.1,0,,0,0,,,make eco-node FLOW_CORES=5 at f5ae92c (M7 pair; MY M9 offset) on a copy of clean4's build; grt 0 overflow (M7 1.62%); route and ECO 0 violations; signoff 1.6d --only power ir: VDD 1.61% VDD_SW 1.46% VSS 1.69% pass; 221.99 mW
 clean6,steq_part,signoff,15.0,0,8.3,0,0,22925,53921,release 1.0: make signoff from empty at d5426e7 in one go (3 h 06 min at 13 threads); SIGNOFF PASS 27; --release SIGNOFF PASS 28; drop VSS 0.37% VDD 0.33%; 50.31 mW; mutants 26/30 all and 18/20 control
-clean6,steq_node,signoff,43.2,0,6.3,0,0,124341,22869,release 1.0: same run; SIGNOFF PASS 28; --release SIGNOFF PASS 29; drop VDD 1.61% VDD_SW 1.46% VSS 1.69%; own top drop spread 1.61/1.30/1.17% and lumped 1.61/1.46/1.69%; flat +15.0/+6.3 ps; 222.0 mW; cells 238,553 open
+clean6,steq_node,signoff,43.2,0,6.3,0,0,124341,22869,release 1.0: same run; SIGNOFF PASS 28; --release SIGNOFF PASS 29; drop VDD 1.61% VDD_SW 1.46% VSS 1.69%; own top drop spread 1.61/1.30/1.17% and lumped 1.61/1.46/1.69%; flat +15.0/+6.3 ps; 222.0 mW; cells 238553 open
 mutants_survivors,steq_node,mutants,,,,,,,,signoff 1.6d --only lock design bench mutants after the bist run gained a supply trip in the 256x64 March and a clean run after it; all 26 -> 27 of 30 (86.7 -> 90%); control 18 of 20 (90%) unchanged; mutant 11 caught by test=bist; 4 21 26 98 100 survive and are equivalent at the ports; bench passes at both levels
 mutants_partition,steq_part,mutants,,,,,,,,signoff 1.6d mutation check with the new run smoothing (STEP 0x804): all 27 of 30 (90.0%) and control 18 of 20 (90.0%) against 26 of 30 (86.7%) and 18 of 20 on clean6; mutant 28 caught; 6 11 16 91 107 survive since no specified input shows them at the node's ports with fault-free memories
+clean7,steq_part,signoff,5.0,0,1.5,0,0,22925,,release 1.1 candidate: make signoff at 7522ca4; SIGNOFF PASS 27; --release PASS 28; 34.69 mW; drop 0.37%
+clean7,steq_node,signoff,47.0,0,-4.3,0,0,124341,,same run; SIGNOFF FAIL on slack (hold psum_in_data[17] to u_comb.in_data[17] at FF); 154.07 mW; VDD 1.40% VDD_SW 1.01% VSS 1.16%
+clean8,steq_part,signoff,6.1,0,9.0,0,0,22925,54097,release 1.1 at 2c9e9cb; SIGNOFF PASS 27; --release PASS 28; 34.69 mW; drop 0.37%; mutants 27/30 18/20
+clean8,steq_node,signoff,45.9,0,9.7,0,0,124341,23643,release 1.1; SIGNOFF PASS 28; --release PASS 29; 154.16 mW; VDD 1.43% VDD_SW 1.01% VSS 1.16%; cells 240031 open
+window_trial,steq_part,power,,,,,,,,signoff power and ir of release 1.1's partition over the full-rate window (passes 1 to 6): 41.33 mW and 0.377% against 34.69 mW and 0.37% over the run; goals restated at 45.0 and 200.0 mW
+clean9,steq_part,signoff,6.0,0,1.3,0,0,22925,57984,release 1.2 candidate: six makes in one clone (ECO closing passes mended between them); sixth at 5c60316: SIGNOFF PASS 27; --release PASS 28; 42.37 mW; drop 0.45%; utilization 58.9% open
+clean9,steq_node,signoff,32.2,0,2.9,0,0,124341,24262,sixth make SIGNOFF FAIL on clocks (sample_data_late[27] on trunk net7838; 97.6 ps slew at TT); seventh at d718ee4 SIGNOFF PASS 28 and --release PASS 29; 187.33 mW; VDD 1.83% VDD_SW 1.23% VSS 1.42%
+clean10,steq_part,signoff,6.0,0,1.3,0,0,22925,57984,release 1.2: make signoff from empty (6b2ecaa then 47d53f4 before sign-off); SIGNOFF PASS 27; --release PASS 28; 42.37 mW; drop 0.45%; mutants 27/30 18/20; utilization 58.9% open
+clean10,steq_node,signoff,32.2,0,2.9,0,0,124341,24262,release 1.2; SIGNOFF PASS 28; --release PASS 29; 187.33 mW; VDD 1.83% VDD_SW 1.23% VSS 1.42%; mutants 27/30 18/20; own checks pass but targets (cells 256198; utilization); 3 h 27 min at 13 threads
