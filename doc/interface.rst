@@ -125,10 +125,11 @@ begins pass ``n`` over block ``n`` at the reference cycle
 
 and every other time on this page counts from ``T(n)``. The last word of block
 ``n+1`` must reach the pins no earlier than ``T(n) - 300``, because its
-transform starts with that word, or once pass ``n-1`` has fetched its last
-spectra if that is later, and must not be complete when pass ``n`` begins. A
-stream that spreads its words evenly over the block meets this with any start
-delay.
+transform starts with that word and must not be complete when pass ``n``
+begins. The transform starts later if block ``n`` is still being read or
+transformed, until block ``n`` has left the FFT, or if pass ``n-1`` has not yet
+fetched its last spectra. A stream that spreads its words evenly over the
+block meets this with any start delay.
 
 Partial-sum link
 ~~~~~~~~~~~~~~~~

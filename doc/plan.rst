@@ -59,6 +59,12 @@ other cycle while a block is transformed. Each sample pair therefore waits in
 a three-entry queue for a free cycle, which is enough for words in consecutive
 cycles.
 
+The FFT follows one run at a time, and a new window start restarts it. A block
+that is complete while the block before is still being read or transformed
+therefore waits until the FFT has emitted that block's last bins, 336 cycles
+after its window reads began. Blocks start at least ``512*C`` cycles apart, so
+one waiting block is all the buffer has to keep.
+
 FFT
 ~~~
 
@@ -131,7 +137,8 @@ after a partition reset, and after ``start`` is set again it is what the
 spectrum ring holds from before (Akimiski-STEQ interface, section Block parity
 and sync). ``X(a,k; n-2)`` is read from the ring slot that block ``n+2`` will
 overwrite, so the windows of that block are read, and its transform started,
-only once its last word is in and pass ``n`` has fetched bin 63.
+only once its last word is in, block ``n+1`` has left the FFT and pass ``n``
+has fetched bin 63.
 
 Schedule
 --------
