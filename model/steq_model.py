@@ -507,6 +507,8 @@ def scenarios():
         scenario("early", 6, blocks=5, tap_pairs=512, frames=[0, 1, 1, 1, 0, 0, 0, 1, 1],
                  start_delay=200, step_value=0, update_from=0, chain_from=0, stop_pass=4,
                  later_blocks=5),
+        scenario("pairs", 7, blocks=11, tap_pairs=512, frames=[], start_delay=5, chain_from=0,
+                 stop_pass=4),
     ]
 
 

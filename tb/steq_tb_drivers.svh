@@ -19,6 +19,7 @@
   localparam int LAST_BURST = 3;
   localparam int EARLY_END = 4;
   localparam int OPEN_BURST = 5;
+  localparam int TAIL_BURST = 6;
 
   // Sample streams
 
@@ -44,6 +45,7 @@
   //   LAST_BURST   words 1 to 127 in consecutive cycles
   //   EARLY_END    words 1 to 127 three cycles apart
   //   OPEN_BURST   words 1 to 63 in consecutive cycles, the rest at their even times
+  //   TAIL_BURST   words 1 to 127 in consecutive cycles, the last in the cycle before F(b+1)
   function automatic longint word_time(input int s, input int w);
     int b;
     longint first;
@@ -58,6 +60,7 @@
       FIRST_BURST: return (w < 96) ? first + 2 * w : last - 6 * (127 - w);
       LAST_BURST: return last - (127 - w);
       OPEN_BURST: return (w < 64) ? first + w : first + word_halves * w / 2;
+      TAIL_BURST: return stream_F(s + 1) - 128 + w;
       default: return last - 3 * (127 - w);
     endcase
   endfunction

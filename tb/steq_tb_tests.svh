@@ -938,9 +938,10 @@
 
   // Power estimates with pwr_shift at 8, the top bit of its field. Pass 2 is
   // the first to update, from block 0's spectra, so the sums of pass 3 carry
-  // steps taken from those estimates. A second phase follows with early blocks.
+  // steps taken from those estimates. Phases with early blocks and with
+  // block pairs follow.
   task automatic run_smoothing();
-    watchdog(30000 + 17 * BLOCK + 12000);
+    watchdog(30000 + 17 * BLOCK + 12000 + 11 * BLOCK + 14000);
     load_scenario("smoothing");
     bringup(1, FAST_TIMING);
     load_taps(0, tap_pairs);
@@ -955,6 +956,7 @@
       fail($sformatf("%0d beats checked, expected %0d", beats_checked, passes * PAIRS));
     check_register(UPDATE_COUNT, 32'h0001_0000, '1, "UPDATE_COUNT (pass 0 skipped)");
     run_early_blocks();
+    run_block_pairs();
   endtask
 
   // Blocks at full rate whose last word comes exactly at T(n) - 300, from a
@@ -1027,4 +1029,61 @@
     at(F(stop + 2) - 1000);
     write_register(CTRL, POWER_ON | UPDATE_ENABLE | CHAIN_FIRST | START);
     expect_paced(stop + 2, passes - 1);
+  endtask
+
+  // Block pairs at full rate from a chain_first node with taps on every pair
+  // and updates off. Each even block sends word 0 in cycle F(n) and the rest
+  // in the 127 cycles before F(n+1), and each odd block sends all its words
+  // in consecutive cycles, the last at T(n-1) - 300. At START_DELAY 5 an odd
+  // block is complete while the even block's windows are still read, and at
+  // 65 its window reads begin while the even block's transform still sends
+  // bins. Passes 0 to 3 run at 5, then start is cleared before T(4) and set
+  // again at 65 for passes 0 to 3 of the new start, the model's passes 6 to 9.
+  task automatic run_block_pairs();
+    int checked;
+    int stop;
+    longint from;
+    pulse_reset(cycle + 2, 10);
+    from = cycle;
+    load_scenario("pairs");
+    stop = params[12];
+    for (int n = 0; n < MAX_PASSES; n++)
+      contribution[n] = (n < passes) ? EXACT : ZERO;
+    write_register(START_DELAY, start_delay);
+    write_register(PWR_TIMING, FAST_TIMING);
+    write_register(CTRL, POWER_ON);
+    wait_powered(64);
+    for (int b = 0; b < blocks; b++)
+      word_plan[b] = (b % 2) ? LAST_BURST : TAIL_BURST;
+    checked = beats_checked;
+
+    load_taps(0, tap_pairs);
+    stream_base = cycle + 20 * tap_pairs + 100 - BLOCK - 1000;
+    node_offset = 2;
+    fork
+      drive_samples(0, blocks + 1);
+    join_none
+    at(F(-1) + 1000);
+    write_register(CTRL, POWER_ON | CHAIN_FIRST | START);
+
+    // The new delay holds for every T(n) once pass stop - 1 has its beats queued.
+    fork
+      expect_paced(0, stop - 1);
+      begin
+        at(word_time(stop + 1 + node_offset, 127) + 40);
+        write_register(CTRL, POWER_ON | CHAIN_FIRST);
+        write_register(START_DELAY, 65);
+      end
+    join
+    start_delay = 65;
+    write_register(CTRL, POWER_ON | CHAIN_FIRST | START);
+    $display("[%0d] start set again with START_DELAY %0d before block %0d", cycle, start_delay, stop + 2);
+    fork
+      expect_paced(stop + 2, passes - 1);
+    join_none
+    at(T(passes - 1) + C * PAIRS + 48);
+    if (beats_checked - checked != (passes - 2) * PAIRS)
+      fail($sformatf("%0d beats checked with block pairs, expected %0d", beats_checked - checked,
+                     (passes - 2) * PAIRS));
+    $display("[%0d] block pair phases took %0d cycles", cycle, cycle - from);
   endtask
