@@ -13,7 +13,8 @@ module steq_fft (
   input [23:0] in_data,
   output reg out_valid,
   output reg [6:0] out_index,
-  output reg [63:0] out_data
+  output reg [63:0] out_data,
+  output running
 );
 
   // Cycles from the input register to each stage's input
@@ -87,6 +88,7 @@ module steq_fft (
   end
 
   assign phase = elapsed[5:0];
+  assign running = busy;
 
   // Stage positions, registered one cycle ahead to keep the wide selects off the counter.
   // They are wrong for one cycle after in_start, when no stage but the first holds the run.

@@ -1,8 +1,9 @@
 // Sample buffer and FFT of one partition
 //
 // The buffer records the partition's sample stream and, once a block is complete, streams
-// its four 64-sample windows into the FFT, once no pass needs the slot it overwrites. We label each output word with the block's ring
-// slot, the antenna and the bin, and mark the end of the block.
+// its four 64-sample windows into the FFT, once the block before has left the FFT and no
+// pass needs the slot it overwrites. We label each output word with the block's ring slot,
+// the antenna and the bin, and mark the end of the block.
 module steq_front (
   input clk,
   input rst_n,
@@ -34,6 +35,7 @@ module steq_front (
   wire window_start;
   wire [23:0] window_data;
   wire [1:0] window_slot;
+  wire fft_running;
 
   wire out_valid;
   wire [6:0] out_index;
@@ -52,6 +54,7 @@ module steq_front (
     .window_start(window_start),
     .window_data(window_data),
     .window_slot(window_slot),
+    .transform_busy(fft_running),
     .update_fetch(update_fetch),
     .update_slot(update_slot),
     .bist_en(bist_en),
@@ -74,7 +77,8 @@ module steq_front (
     .in_data(window_data),
     .out_valid(out_valid),
     .out_index(out_index),
-    .out_data(fft_data)
+    .out_data(fft_data),
+    .running(fft_running)
   );
 
   // Block labels

@@ -4,9 +4,9 @@
 // word at {block mod 4, sample / 2, antenna}. When the 128th word of a block is in, we read
 // its four windows (16 words of the previous block, then 16 of this one, per antenna) on
 // every other cycle and stream them out one sample a cycle, and the queued pairs are written
-// in the cycles between reads. The reads wait while a pass still fetches the old spectra
-// from the ring slot that this block's transform will overwrite. After reset the memory is
-// written with zeros before ready rises.
+// in the cycles between reads. A complete block waits until the block before has left the
+// FFT and no pass still fetches the old spectra from the ring slot that its transform will
+// overwrite. After reset the memory is written with zeros before ready rises.
 module steq_sample_buffer (
   input clk,
   input rst_n,
@@ -18,6 +18,7 @@ module steq_sample_buffer (
   output window_start,
   output [23:0] window_data,
   output [1:0] window_slot,
+  input transform_busy,
   input update_fetch,
   input [1:0] update_slot,
   input bist_en,
@@ -46,7 +47,8 @@ module steq_sample_buffer (
   reg [55:0] queue_entry [0:2];
   reg [47:0] memory_pair;
 
-  reg waiting;
+  reg queued;
+  reg [1:0] queued_slot;
   reg reading;
   reg read_turn;
   reg [6:0] read_count;
@@ -77,6 +79,7 @@ module steq_sample_buffer (
   wire pair_ready;
   wire [55:0] pair_entry;
   wire window_hold;
+  wire read_start;
   wire read_go;
   wire write_go;
   wire [1:0] read_block;
@@ -177,29 +180,49 @@ module steq_sample_buffer (
     end
   end
 
-  // Window reads
-  // The reads wait while a pass that has not fetched its last bin may still need the old
-  // spectra in the slot that this block's transform writes. Pass n-1, started at the
-  // partition in cycle S, fetches bin 63 by S + 496*C + 22, and the transform is done
-  // 338 cycles later, in S + 2345 at one lane and S + 1353 at two. At full rate pass n
-  // takes its slots in S + 2049 (S + 1025) and pass n+1 in S + 4097 (S + 2049).
-  assign window_hold = update_fetch & (update_slot == run_slot);
+  // Complete block
+  // A block may complete while the block before is still read or in the FFT, whose run
+  // restarts at every window start, so we keep it until the FFT is free. The reads also wait
+  // while a pass that has not fetched its last bin may still need the old spectra in the
+  // slot that this block's transform writes. Pass n-1, started at the partition in cycle S,
+  // fetches bin 63 by S + 496*C + 22, and the transform is done 338 cycles later, in
+  // S + 2345 at one lane and S + 1353 at two. At full rate pass n takes its slots in
+  // S + 2049 (S + 1025) and pass n+1 in S + 4097 (S + 2049).
+  assign window_hold = update_fetch & (update_slot == queued_slot);
+  assign read_start = queued & ~reading & ~transform_busy & ~window_hold;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= 1'b0;
+      queued <= 1'b0;
+      queued_slot <= 2'd0;
+    end else if (block_complete) begin
+      queued <= 1'b1;
+      queued_slot <= block_slot;
+    end else if (read_start) begin
+      queued <= 1'b0;
+    end
+  end
+
+  // One record is enough, since blocks start 512*C cycles apart or more and the waiting
+  // block's reads begin before the next block completes
+  always @(posedge clk) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
+      assert (!(block_complete && queued && !read_start));
+    end
+  end
+
+  // Window reads
+  always @(posedge clk) begin
+    if (!rst_n) begin
       reading <= 1'b0;
       read_turn <= 1'b0;
       read_count <= 7'd0;
       run_slot <= 2'd0;
-    end else if (block_complete & ~reading) begin
-      waiting <= 1'b1;
-      run_slot <= block_slot;
-    end else if (waiting & ~window_hold) begin
-      waiting <= 1'b0;
+    end else if (read_start) begin
       reading <= 1'b1;
       read_turn <= 1'b1;
       read_count <= 7'd0;
+      run_slot <= queued_slot;
     end else if (reading) begin
       read_turn <= ~read_turn;
       if (read_turn) begin
