@@ -1075,6 +1075,17 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        the last block recorded before the stop, and every paced beat of
        passes 0 and 1 and the first 128 of pass 2 must match the model.
      - F1, F4
+   * - smoothing (block pairs)
+     - A last phase with ``chain_first``, taps on every pair, updates off
+       and blocks at full rate. Each even block ``n`` sends word 0 at
+       ``F(n)`` and words 1 to 127 in the 127 cycles before ``F(n+1)``, and
+       each odd block ``n+1`` sends its words in consecutive cycles, the last
+       at ``T(n) - 300``. At ``START_DELAY`` 5 the odd block is complete while
+       the even block's windows are still read, and after a restart at
+       ``START_DELAY`` 65 its window reads begin while the even block's bins
+       still leave the FFT. Every paced beat of passes 0 to 3 at each delay
+       must match the model. The phase takes 35,744 cycles.
+     -
 
 Sign-off runs the testbench on RTL and netlists, mutants from the first
 landing whose testbench passes, and coverage from RTL freeze on. A mutant that
