@@ -1032,9 +1032,9 @@
   endtask
 
   // Block pairs at full rate from a chain_first node with taps on every pair
-  // and updates off. Each even block sends word 0 in cycle F(n) and the rest
-  // in the 127 cycles before F(n+1), and each odd block sends all its words
-  // in consecutive cycles, the last at T(n-1) - 300. At START_DELAY 5 an odd
+  // and updates off. Each even block n sends word 0 in cycle F(n) and the
+  // rest in the 127 cycles before F(n+1), and each odd block n+1 sends all its
+  // words in consecutive cycles, the last at T(n) - 300. At START_DELAY 5 an odd
   // block is complete while the even block's windows are still read, and at
   // 65 its window reads begin while the even block's transform still sends
   // bins. Passes 0 to 3 run at 5, then start is cleared before T(4) and set
