@@ -1607,3 +1607,38 @@ interface, the integration notes or the plan in release 1.1 (commit
        takes power and drop. Pass 0 has no error frame and skips its update.
      - sign-off power and ir at both levels, run ``clean9``: partition
        42.37 mW and 0.45%, node 187.32 mW and ``VDD`` 1.83%
+
+Faults at the ports of release 1.2
+----------------------------------
+
+The case below is legal input by the interface and broke the plan's
+arithmetic in release 1.2 (commit ``47d53f4``). Its test fails on release
+1.2's RTL and passes on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F7
+     - serious
+     - Block ``n+1`` ends soon after block ``n``, within the documented
+       limit ``T(n) - 300``. The sample buffer began window reads only when
+       it was idle and kept no record of a block that completed during the
+       reads, so that block was never transformed and pass ``n+1`` took
+       block ``n``'s slot (start delay up to about 40). With a later last
+       word, the reads of block ``n+1`` began while the FFT still emitted
+       block ``n``'s bins and restarted its run, so block ``n`` was cut short
+       and pass ``n`` took an older slot (start delay about 43 to 119).
+     - The sample buffer keeps one complete block that waits, and starts its
+       window reads once the FFT has emitted the last bins of the block
+       before (the FFT reports its run) and no pass still fetches the slot
+       it overwrites.
+     - smoothing run, block-pair phase: ``chain_first``, taps on every
+       pair, even blocks ending at ``F(n+1) - 1`` and odd blocks in
+       consecutive cycles ending at ``T(n) - 300``, at ``START_DELAY`` 5 and
+       65, every paced beat of passes 0 to 3 at each delay

@@ -1092,7 +1092,7 @@ carries the tap-memory wrapper's assertion that a read and a write never meet.
        ``START_DELAY`` 65 its window reads begin while the even block's bins
        still leave the FFT. Every paced beat of passes 0 to 3 at each delay
        must match the model. The phase takes 35,744 cycles.
-     -
+     - F7
 
 Sign-off runs the testbench on RTL and netlists, mutants from the first
 landing whose testbench passes, and coverage from RTL freeze on. A mutant that
