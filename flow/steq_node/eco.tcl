@@ -192,9 +192,13 @@ proc eco_pass_route {before stem {extra_nets {}}} {
   # where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
   # node_closure4). The wires of every net on a standard cell within 3 um of
   # that cell are then destroyed too, and routing starts again in the nets'
-  # old guides. Macros and partitions would bring hundreds of nets, and clock
-  # nets stay unless the failing cell is on one, since the port clocks were
-  # balanced on their routed parasitics. No global route runs here: it would
+  # old guides. The pass's own nets start again as well, since the stopped
+  # run leaves them part routed: in run clean11 a retry that destroyed only
+  # the 335 nets near u_store.g_store[0].u_sram.read_compare converged on
+  # 848 router markers that later passes never cleared. Macros and
+  # partitions would bring hundreds of nets, and clock nets stay unless the
+  # failing cell is on one, since the port clocks were balanced on their
+  # routed parasitics. No global route runs here: it would
   # rebuild its grid with M7 closed over the partitions and routes nothing
   # whose wire was only destroyed.
   set reach [expr {3 * [$block getDbUnitsPerMicron]}]
@@ -243,8 +247,8 @@ proc eco_pass_route {before stem {extra_nets {}}} {
         dict set crowded [$net getName] $net
       }
     }
-    utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it routed again"
-    destroy_wires $crowded
+    utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it and the pass's [dict size $nets] nets routed again"
+    destroy_wires [dict merge $nets $crowded]
   }
   if {$attempt == 4} {
     utl::error FLW 997 "detailed routing still finds pins without access after 4 attempts"
