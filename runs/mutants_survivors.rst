@@ -437,3 +437,18 @@ checkout. Mutant 94 was emulated in partition 0 alone, by a copy of the
 sample buffer that ignores ``read_go`` in that instance. The reasons for
 mutants 6, 11, 16, 91 and 108 come from reading the RTL and the interface,
 with no proof run for them.
+
+Release 1.3's draw
+------------------
+
+Release 1.3 changes the sample buffer, the FFT's ports and the front end.
+Sign-off's mutation check ran on that RTL with the bench of release 1.2
+(``--only lock,design,bench,mutants`` at both levels) and gave 27 of 30 and
+18 of 20 at each level. The partition's sign-off in run ``clean11``, with the
+``smoothing`` run's block-pair phase, gave the same.
+
+The node's survivors are 3, 21, 26, 98 and 100, the same mutations as in
+release 1.2's draw. At the partition they are 6, 11, 16, 91 and 109. Mutant
+109 is the mutation named 108 in release 1.2's draw (the read sequence's
+``phase_count`` not cleared by a pass start), renumbered because the sample
+buffer's text changed, and the reason given above for 108 holds for it.
