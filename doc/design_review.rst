@@ -1613,7 +1613,7 @@ Faults at the ports of release 1.2
 
 The case below is legal input by the interface and broke the plan's
 arithmetic in release 1.2 (commit ``47d53f4``). Its test fails on release
-1.2's RTL and passes on release 1.3's.
+1.2's RTL and passes on the RTL that mends it (commit ``0c2c333``).
 
 .. list-table::
    :header-rows: 1

@@ -24,15 +24,15 @@ steq_part,bench_full_rate_from_ns,23886.3
 steq_part,bench_full_rate_to_ns,35449.4
 steq_part,bench_msps_per_antenna,16.6
 steq_part,bench_psum_latency_cycles,3
-steq_part,cell_area_um2,7733.13
+steq_part,cell_area_um2,7617.88
 steq_part,core_area_um2,22274.4
 steq_part,die_area_um2,22925.2
 steq_part,excepted_endpoints,0
 steq_part,exceptions,3
-steq_part,hold_slack_ns,0.001338
+steq_part,hold_slack_ns,0.009809
 steq_part,period_ns,0.941
-steq_part,power_mw,42.3658
-steq_part,setup_slack_ns,0.006009
-steq_part,synth_cells,50008
-steq_part,timed_endpoints,43671
-steq_part,wire_length_um,250516
+steq_part,power_mw,41.9817
+steq_part,setup_slack_ns,0.004024
+steq_part,synth_cells,49695
+steq_part,timed_endpoints,43683
+steq_part,wire_length_um,249444
