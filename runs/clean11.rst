@@ -1,5 +1,5 @@
-Release 1.3 (run clean11)
-=========================
+The F7 mend laid out (run clean11)
+==================================
 
 Run ``clean11`` is a fresh clone of the repository with an empty
 ``build/``, in which ``make signoff FLOW_CORES=13 SIGNOFF_FLAGS=--record``

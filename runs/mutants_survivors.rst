@@ -438,10 +438,11 @@ sample buffer that ignores ``read_go`` in that instance. The reasons for
 mutants 6, 11, 16, 91 and 108 come from reading the RTL and the interface,
 with no proof run for them.
 
-Release 1.3's draw
-------------------
+Draw of the F7 mend
+-------------------
 
-Release 1.3 changes the sample buffer, the FFT's ports and the front end.
+The mend of fault F7 changes the sample buffer, the FFT's ports and the
+front end.
 Sign-off's mutation check ran on that RTL with the bench of release 1.2
 (``--only lock,design,bench,mutants`` at both levels) and gave 27 of 30 and
 18 of 20 at each level. The partition's sign-off in run ``clean11``, with the

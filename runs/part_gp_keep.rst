@@ -20,7 +20,7 @@ partition's layout, since run ``clean8``'s build is gone.
    * - stage
      - release 1.1 (``trial1``)
      - release 1.2 (``clean10``)
-     - release 1.3 (``clean11``)
+     - F7 mended (``clean11``)
    * - synthesis
      - 6,850.5 um2
      - 6,950.2 um2
@@ -55,7 +55,7 @@ violations.
 Trial
 -----
 
-Run ``gp_keep`` is a make of commit ``db67180`` (release 1.3's RTL) through
+Run ``gp_keep`` is a make of commit ``db67180`` (the RTL that mends F7) through
 the partition's clock tree at four threads, with ``GPL_KEEP_OVERFLOW = 0``,
 which passes ``-keep_resize_below_overflow 0`` to global placement so that
 no timing-driven repair is kept. Placement's own ``repair_design`` then

@@ -81,5 +81,5 @@ clean9,steq_node,signoff,32.2,0,2.9,0,0,124341,24262,sixth make SIGNOFF FAIL on 
 clean10,steq_part,signoff,6.0,0,1.3,0,0,22925,57984,release 1.2: make signoff from empty (6b2ecaa then 47d53f4 before sign-off); SIGNOFF PASS 27; --release PASS 28; 42.37 mW; drop 0.45%; mutants 27/30 18/20; utilization 58.9% open
 clean10,steq_node,signoff,32.2,0,2.9,0,0,124341,24262,release 1.2; SIGNOFF PASS 28; --release PASS 29; 187.33 mW; VDD 1.83% VDD_SW 1.23% VSS 1.42%; mutants 27/30 18/20; own checks pass but targets (cells 256198; utilization); 3 h 27 min at 13 threads
 gp_keep,steq_part,cts,-56.6,-11165.3,,,,22925,,placement with GPL_KEEP_OVERFLOW 0 at db67180: cell area 7611.0 against 7672.2 after the clock tree; 622 endpoints failing setup against 2; not routed
-clean11,steq_part,signoff,4.0,0,9.8,0,0,22925,56594,release 1.3 RTL (F7 mended) at 0c2c333 then db67180 before sign-off; SIGNOFF PASS 27; --release PASS 28; 41.98 mW; drop 0.40%; mutants 27/30 18/20; utilization 58.3% open
+clean11,steq_part,signoff,4.0,0,9.8,0,0,22925,56594,RTL with F7 mended at 0c2c333 then db67180 before sign-off; SIGNOFF PASS 27; --release PASS 28; 41.98 mW; drop 0.40%; mutants 27/30 18/20; utilization 58.3% open
 clean11,steq_node,eco,,,,,848,124341,,node ECO stops on DRT-1231 (u_store.g_store[0].u_sram.read_compare/SE); access retry leaves 848 router markers in three makes (0c2c333; a9b5e10 with padding; 94e60ec); pass 2 setup +3.62 ps hold +9.85 ps and 1 slew that repair left; stopped in pass 3; no node sign-off
