@@ -4,27 +4,46 @@
 # those that detailed routing left with a violation, are routed again. Run
 # by 'make eco-node' in a flow variant of its own, which starts from a copy
 # of the base variant's 6_final.
+#
+# The stage may take more than one session (eco_sessions.sh): a session whose
+# detailed routing stops on a pin without access leaves the database from
+# just before that routing and a note of the pin, and the next session goes
+# on from there (Pins without an access point, below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set resume_note $::env(RESULTS_DIR)/6_eco_resume.tcl
+set ::eco_session 0
+if {[file exists $resume_note]} {
+  # Sets eco_session, eco_resume_stem, eco_resume_insts and eco_resume_nets
+  source $resume_note
+  file delete $resume_note
+  load_design 6_eco_route.odb 6_final.sdc
+  utl::info FLW 922 "session $::eco_session goes on with the routing of $::eco_resume_stem from 6_eco_route.odb"
+} else {
+  load_design 6_final.odb 6_final.sdc
+}
 source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 
 # Constraints against the built tree, on the routed parasitics
 set ::clock_tree_built 1
 source $::env(NODE_SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+if {$::eco_session == 0} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-puts "Before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+if {$::eco_session == 0} {
+  puts "Before the ECO"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # Nets that detailed routing left with a violation
 proc violating_nets {report} {
@@ -130,6 +149,9 @@ proc eco_pass_repair {{design 1} {setup 1} {hold 1}} {
 # Legalization and routing of a pass
 proc eco_pass_route {before stem {extra_nets {}}} {
   set block [ord::get_db_block]
+  if {$::eco_session > 0} {
+    append stem _s$::eco_session
+  }
 
   # New and resized cells
   # A threshold swap keeps the cell's outline and pins, so the cell stays
@@ -183,90 +205,102 @@ proc eco_pass_route {before stem {extra_nets {}}} {
   destroy_wires $nets
   utl::info FLW 991 "[dict size $nets] nets routed again"
   global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+  eco_pass_detail $stem [dict keys $nets]
+}
+
+# The nets near a cell
+# Every net on a standard cell within 3 um of the cell. Macros and partitions
+# would bring hundreds of nets, and clock nets stay unless the cell is on one,
+# since the port clocks were balanced on their routed parasitics.
+proc nets_near {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 923 "no cell $inst_name in the database"
+  }
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set own_clocks {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set own_clocks [$net getName] 1
+    }
+  }
+  set box [$inst getBBox]
+  set crowded {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $own_clocks [$net getName]]} continue
+      dict set crowded [$net getName] $net
+    }
+  }
+  return $crowded
+}
+
+# Detailed routing of a pass, and what follows it
+# STEM names the reports, NETS are the names of the nets that the pass
+# routes again (their wires are already destroyed) and INSTS the cells whose
+# pins earlier sessions found without access.
+#
+# Pins without an access point
+# detailed_route can stop with DRT-1231 on a pin that the ECO did not touch,
+# where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
+# node_closure4, u_store.g_store[0].u_sram.read_compare/SE in run clean11).
+# The wires of every net near that cell are then destroyed too, and routing
+# starts again in the nets' old guides. No global route runs for them: it
+# would rebuild its grid with M7 closed over the partitions and routes
+# nothing whose wire was only destroyed.
+#
+# The router keeps its own copy of the design from one detailed_route to the
+# next in a session, and a stopped run leaves that copy part routed. In run
+# clean11 the retry in the same session began with the stopped run's 848
+# markers and ended with the same 848, whatever nets it destroyed, and so did
+# every later detailed_route of that session (the four reports were byte for
+# byte the same). In trial eco_session on clean11's database the ECO's
+# first routing stopped on the same pin in a new session too; a second
+# detailed_route there read no design and began from the stopped run's 848
+# markers, while a new session that destroyed the 300 wires near the cell
+# routed to no marker in six iterations. The retry therefore runs in a
+# session of its own: before each
+# detailed routing the database is written as 6_eco_route.odb, and where the
+# routing stops on a pin without access, the session writes the note
+# 6_eco_resume.tcl and ends with status 3. eco_sessions.sh then starts the
+# next session, which reads that database, destroys the nets near every cell
+# in the note, and routes again.
+proc eco_pass_detail {stem nets {insts {}}} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set eco_report $::env(REPORTS_DIR)/${stem}_drc.rpt
-
-  # Pins without an access point
-  # detailed_route can stop with DRT-1231 on a pin that the ECO did not touch,
-  # where new cells now crowd its access (u_store.buffer_addr[7]/SI in run
-  # node_closure4). The wires of every net on a standard cell within 3 um of
-  # that cell are then destroyed too, and routing starts again in the nets'
-  # old guides. The pass's own nets start again as well, since the stopped
-  # run leaves them part routed: in run clean11 a retry that destroyed only
-  # the 335 nets near u_store.g_store[0].u_sram.read_compare converged on
-  # 848 router markers that later passes never cleared. Macros and
-  # partitions would bring hundreds of nets, and clock nets stay unless the
-  # failing cell is on one, since the port clocks were balanced on their
-  # routed parasitics. No global route runs here: it would
-  # rebuild its grid with M7 closed over the partitions and routes nothing
-  # whose wire was only destroyed.
-  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco_report -verbose 1} message]} {
-      break
-    }
-    # The pin's name is in the log, not in the error's message
-    set inst_name {}
-    set log_file [file join $::env(LOG_DIR) 6_eco.tmp.log]
-    if {![file exists $log_file]} {
-      set log_file [file join $::env(LOG_DIR) 6_eco.log]
-    }
-    if {[string match *DRT-1231* $message] && [file exists $log_file]} {
-      set stream [open $log_file]
-      foreach line [split [read $stream] "\n"] {
-        regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> inst_name
-      }
-      close $stream
-    }
-    if {$inst_name eq {}} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    set own_clocks {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        dict set own_clocks [$net getName] 1
-      }
-    }
-    set box [$inst getBBox]
+  if {[llength $insts] > 0} {
     set crowded {}
-    foreach other [$block getInsts] {
-      if {[[$other getMaster] isBlock]} continue
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getSigType] eq "CLOCK" && ![dict exists $own_clocks [$net getName]]} continue
-        dict set crowded [$net getName] $net
-      }
+    foreach inst_name $insts {
+      set crowded [dict merge $crowded [nets_near $inst_name]]
     }
-    utl::info FLW 996 "$inst_name has a pin without access, [dict size $crowded] nets near it and the pass's [dict size $nets] nets routed again"
-    destroy_wires [dict merge $nets $crowded]
+    utl::info FLW 996 "[join $insts {, }]: pins without access in earlier sessions, [dict size $crowded] nets near them routed again"
+    destroy_wires $crowded
   }
-  if {$attempt == 4} {
-    utl::error FLW 997 "detailed routing still finds pins without access after 4 attempts"
-  }
+  set eco_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  eco_detailed_route $stem $eco_report $nets $insts
 
   # A second pass for nets that still have a violation
   set marked [violating_nets $eco_report]
   if {[dict size $marked] > 0} {
     utl::info FLW 994 "[dict size $marked] nets with violations after the ECO's routing, routed again"
     destroy_wires $marked
-    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc_again.rpt -verbose 1
-    set stream [open $::env(REPORTS_DIR)/${stem}_drc_again.rpt]
+    set again_report $::env(REPORTS_DIR)/${stem}_drc_again.rpt
+    eco_detailed_route $stem $again_report [concat $nets [dict keys $marked]] $insts
+    set stream [open $again_report]
     set markers [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
     if {$markers > 0} {
       # The router's own check also marks false violations at its tile edges,
       # so the stage goes on and sign-off's routing check judges what is left.
-      set left [violating_nets $::env(REPORTS_DIR)/${stem}_drc_again.rpt]
+      set left [violating_nets $again_report]
       utl::warn FLW 998 "$markers router markers left after the second pass, on nets [join [lrange [dict keys $left] 0 9] { }]"
     }
   }
@@ -276,63 +310,109 @@ proc eco_pass_route {before stem {extra_nets {}}} {
   check_placement
 }
 
+# One detailed route, after the database is written as 6_eco_route.odb;
+# on DRT-1231 the session writes its note and ends with status 3
+proc eco_detailed_route {stem report nets insts} {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb
+  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    return
+  }
+  # The pin's name is in the log, not in the error's message
+  set inst_name {}
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[string match *DRT-1231* $message] && [file exists $log_file]} {
+    set stream [open $log_file]
+    foreach line [split [read $stream] "\n"] {
+      regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $line -> inst_name
+    }
+    close $stream
+  }
+  if {$inst_name eq {}} {
+    error $message
+  }
+  if {[lsearch -exact $insts $inst_name] >= 0} {
+    utl::error FLW 997 "$inst_name still has a pin without access after the nets near it were routed again"
+  }
+  if {$::eco_session >= 4} {
+    utl::error FLW 924 "detailed routing still finds pins without access in session $::eco_session"
+  }
+  lappend insts $inst_name
+  set note [open $::env(RESULTS_DIR)/6_eco_resume.tcl w]
+  puts $note [list set ::eco_session [expr {$::eco_session + 1}]]
+  puts $note [list set ::eco_resume_stem $stem]
+  puts $note [list set ::eco_resume_nets $nets]
+  puts $note [list set ::eco_resume_insts $insts]
+  close $note
+  utl::warn FLW 925 "$inst_name has a pin without access; session [expr {$::eco_session + 1}] routes $stem again from 6_eco_route.odb"
+  exit 3
+}
+
 # Repair
 # Global routing gets the layers and adjustments of the base run, with M8 as
 # its top layer at no capacity, and detailed routing M7 back (grt_pre.tcl).
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
+if {$::eco_session == 0} {
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
-# Registers on a trunk
-# The tree's clock-net repair can leave a register on a net that also drives
-# leaf buffers: in run clean9 sample_data_late[27] sat on such a net, 130 um
-# long, with 97.6 ps of clock slew at TT against sign-off's 60 ps. Each such
-# register gets a buffer of its own beside it, which routes again with the
-# trunk.
-set trunk_count 0
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaves 0
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-      incr leaves
-    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend registers $iterm
+  # Registers on a trunk
+  # The tree's clock-net repair can leave a register on a net that also drives
+  # leaf buffers: in run clean9 sample_data_late[27] sat on such a net, 130 um
+  # long, with 97.6 ps of clock slew at TT against sign-off's 60 ps. Each such
+  # register gets a buffer of its own beside it, which routes again with the
+  # trunk.
+  set trunk_count 0
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        incr leaves
+      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$leaves == 0} continue
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_trunk_$trunk_count]
+      set own_net [odb::dbNet_create $block clknet_trunk_$trunk_count]
+      $own_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $own_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $own_net
+      set box [$inst getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 964 "[$inst getName]: on [$net getName] with $leaves leaf buffers, clocked through clkbuf_trunk_$trunk_count"
+      incr trunk_count
     }
   }
-  if {$leaves == 0} continue
-  foreach iterm $registers {
-    set inst [$iterm getInst]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_trunk_$trunk_count]
-    set own_net [odb::dbNet_create $block clknet_trunk_$trunk_count]
-    $own_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $own_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $own_net
-    set box [$inst getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 964 "[$inst getName]: on [$net getName] with $leaves leaf buffers, clocked through clkbuf_trunk_$trunk_count"
-    incr trunk_count
-  }
+  global_connect
+
+  # Port registers near their mean arrival, on the extracted parasitics
+  source [file join [file dirname [info script]] port_clocks.tcl]
+
+  eco_pass_repair
+
+  # New and resized cells, the marked nets and the clock nets of moved port
+  # registers are routed again
+  eco_pass_route $before 6_eco [dict merge $marked $::port_clock_nets]
+} else {
+  # A later session routes what the one before it left, and then starts the
+  # closing passes again from the first
+  eco_pass_detail $::eco_resume_stem $::eco_resume_nets $::eco_resume_insts
 }
-global_connect
 
-# Port registers near their mean arrival, on the extracted parasitics
-source [file join [file dirname [info script]] port_clocks.tcl]
-
-eco_pass_repair
-
-# New and resized cells, the marked nets and the clock nets of moved port
-# registers are routed again, and then the closing passes
-eco_pass_route $before 6_eco [dict merge $marked $::port_clock_nets]
+# The closing passes
 source [file join [file dirname [info script]] .. eco_close.tcl]
 
 # Slack after the ECO is read from the final report's extraction.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file delete $::env(RESULTS_DIR)/6_eco_route.odb
