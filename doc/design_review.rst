@@ -1642,3 +1642,37 @@ arithmetic in release 1.2 (commit ``47d53f4``). Its test fails on release
        pair, even blocks ending at ``F(n+1) - 1`` and odd blocks in
        consecutive cycles ending at ``T(n) - 300``, at ``START_DELAY`` 5 and
        65, every paced beat of passes 0 to 3 at each delay
+
+Closure of the F7 mend
+----------------------
+
+The node's ECO on the layout of the RTL that mends F7 (run ``clean11``)
+stopped its first detailed route on a pin without access, and its retry
+could not clear what the stopped route left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C20
+     - serious (flow)
+     - The node ECO's first detailed route stopped with DRT-1231 on
+       ``u_store.g_store[0].u_sram.read_compare$_DFF_P_/SE``, and the retry
+       in the same session (G23 to G27) began from the stopped route's 848
+       router markers and ended on the same 848, as did every later route of
+       the session. The router keeps its copy of the design between routes
+       in one session, and a second route after DRT-1231 reads no design.
+     - Each ECO route first writes the database; on DRT-1231 the session
+       writes a note of the cell and ends, and a new session reads that
+       database, destroys the nets near the cell and routes again
+       (``flow/steq_node/eco_sessions.sh``, commit ``c2dde76``).
+     - Trial ``eco_session`` (``runs/eco_session.rst``): the same route in a
+       new session, with the 300 nets near the cell destroyed, ended at 0
+       markers. Fourth make of run ``clean11``: session 1 routed to 0
+       markers, pass 2 left no violation, and the node's sign-off gives
+       ``SIGNOFF PASS`` (``runs/clean11.rst``).

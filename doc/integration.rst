@@ -599,7 +599,7 @@ Power at full rate
 
 Sign-off's power check gives the figures below (mW, typical corner) over the
 workload's window of full-rate passes 1 to 6, in which every antenna, user,
-lane and error frame is busy, from run ``clean10`` (release 1.2). The node's
+lane and error frame is busy, from run ``clean11`` (release 1.3). The node's
 figures include its four partitions. The SRAMs' part rests on the fakerams'
 typical-only views, so every figure with a macro in it is an estimate. The
 views charge an SRAM's clock pin on every edge, and a compiled SRAM draws much
@@ -613,29 +613,29 @@ less with its chip enable off. The supply and its static drop are sized for
      - partition
      - node
    * - total
-     - 42.37
-     - 187.33
+     - 41.98
+     - 185.49
    * - internal
-     - 23.67
-     - 10.66
+     - 23.44
+     - 10.39
    * - switching
-     - 9.42
-     - 4.47
+     - 9.27
+     - 4.44
    * - leakage
      - 0.88
-     - 0.33
+     - 0.34
    * - clock tree
-     - 8.33
-     - 5.76
+     - 8.22
+     - 5.43
    * - sequential
-     - 11.23
+     - 11.24
      - 5.67
    * - combinational
-     - 10.23
-     - 2.66
+     - 9.95
+     - 2.68
    * - macros
      - 12.58
-     - 173.24
+     - 171.70
 
 Memory BIST
 -----------

@@ -1,10 +1,12 @@
-The F7 mend laid out (run clean11)
-==================================
+Release 1.3 (run clean11)
+=========================
 
 Run ``clean11`` is a fresh clone of the repository with an empty
 ``build/``, in which ``make signoff FLOW_CORES=13 SIGNOFF_FLAGS=--record``
-ran three times. The first make began at commit ``0c2c333`` (the sample
-buffer's mend) at 18:37 UTC. At 19:12, before either sign-off run had
+ran four times. The fourth, at commit ``c2dde76``, gave ``SIGNOFF PASS`` at
+both levels; it is release 1.3. The first make began at commit ``0c2c333``
+(the sample buffer's mend) at 18:37 UTC on 25 December. At 19:12, before
+either sign-off run had
 started, the clone was moved to ``db67180``, which adds the bench's
 block-pair phase, the model's ``pairs`` case and documents, and no input of
 any flow stage.
@@ -37,6 +39,25 @@ any flow stage.
    * - node ECO, third make (commit ``94e60ec``)
      - 22:01 to 23:17
      - stopped by hand in pass 3, the same course as the first
+   * - fourth make (commit ``c2dde76``): every stage before the node's ECO
+       up to date by content
+     - 01:02 (26 December)
+     -
+   * - node ECO, session 0
+     - 01:02 to 01:09
+     - DRT-1231 on the same pin, note written
+   * - node ECO, session 1
+     - 01:09 to 01:39
+     - 0 router markers; pass 2 left no violation
+   * - partition sign-off, beside the node's ECO
+     - 01:02 to 01:20
+     - ``SIGNOFF PASS``, as before
+   * - node sign-off
+     - 01:39 to 02:00
+     - ``SIGNOFF PASS``
+   * - own checks and hand-off views
+     - 02:00 to 02:22
+     - all pass but the targets check (two listed misses)
 
 Node ECO
 --------
@@ -65,34 +86,124 @@ legalized the ECO's new and resized cells with a site of padding (commit
 way. The third make's retry also destroys the wires of the pass's own 824
 nets (commit ``94e60ec``). It gave the same counts, 3348 falling to 848.
 
-We did not find why the pin has no access point in the ECO's routing when
-the base run routed it with no violation. The markers are not where the
-pin is: they lie along the strip and the channel, where the stopped first
-routing had already worked, and the likeliest reading is that it left
-wires of nets outside both destroyed sets, which later routings, working
-only on their own nets, never rip up. That was not checked. The next step
-is to find pins without access before any routing of the ECO, so that a
-retry starts from untouched wires.
+Why the retry failed
+~~~~~~~~~~~~~~~~~~~~
 
-The third make followed the first line for line through pass 2, whose
-verdict again read setup +3.62 ps at SS, hold +9.85 ps at FF and one slew
-violation. Pass 2's repair changed no cell, so passes 3 to 5 could only
-repeat that verdict and stop the stage with FLW-0974, and the make was
-stopped at 23:17 in pass 3. The slew violation was not traced. The node's
-sign-off did not run, and neither did the own checks, which read its
-final database.
+The four router reports of the third make (``6_eco_drc.rpt``,
+``6_eco_drc_again.rpt``, ``6_eco_pass1_drc.rpt``,
+``6_eco_pass1_drc_again.rpt``) have the same md5 sum, and 848 is the count at
+which the stopped route ended (``Completing 60% with 848 violations``).
+Trial ``eco_session`` (``runs/eco_session.rst``) showed that a second
+``detailed_route`` in the session reads no design and begins from the
+stopped route's markers, and that a new session with the 300 nets near the
+cell destroyed routes to no marker. Why the pin has no access point in the
+ECO's route was not found: pin access gives every pin of the design one
+(``#stdCellPinNoAp = 0``), and the error comes later, from the router's
+workers.
+
+Fourth make
+~~~~~~~~~~~
+
+Commit ``c2dde76`` writes the database before each detailed route of the
+ECO, and on DRT-1231 ends the session with a note of the cell, and
+``flow/steq_node/eco_sessions.sh`` starts a new one from that database
+(design review C20)::
+
+    eco_sessions: session 0 stopped on a pin without access; next session
+    [INFO FLW-0922] session 1 goes on with the routing of 6_eco from 6_eco_route.odb
+    [INFO FLW-0996] u_store.g_store\[0\].u_sram.read_compare$_DFF_P_: pins without access in earlier sessions, 335 nets near them routed again
+    [INFO DRT-0199]   Number of violations = 2500.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0970] pass 1, flow mode (func, shift and mbist paths), slow: setup 0.23 ps, hold 10.16 ps
+    [INFO FLW-0970] pass 1, flow mode (func, shift and mbist paths), fast: setup 183.42 ps, hold -11.70 ps
+    [INFO FLW-0971] pass 1: 0 slew and 0 capacitance violations
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO FLW-0970] pass 2, flow mode (func, shift and mbist paths), slow: setup 0.22 ps, hold 29.80 ps
+    [INFO FLW-0970] pass 2, flow mode (func, shift and mbist paths), fast: setup 183.42 ps, hold 10.03 ps
+    [INFO FLW-0972] pass 2: no violation left
+
+The slew violation of the first three makes did not come back. It was not
+traced; a net that the stopped routes left part routed would explain it,
+which was not checked. The flow's setup verdict (+0.22 ps at SS) lies
+10 ps under sign-off's (+10.2 ps), as release 1.2's did (+6.07 against
++32.2 ps); the gap was not traced.
+
+Node
+----
+
+::
+
+    SIGNOFF PASS steq_node: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS steq_node (--release): 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``clean10``)
+     - this run
+   * - setup (worst, SS)
+     - +32.2 ps
+     - +10.2 ps
+   * - hold (worst, FF)
+     - +2.9 ps
+     - +10.0 ps
+   * - power over the full-rate window, with the partitions (estimate)
+     - 187.33 mW
+     - 185.49 mW
+   * - static drop, sign-off (estimate)
+     - ``VDD`` 1.83%, ``VDD_SW`` 1.23%, ``VSS`` 1.42%
+     - ``VDD`` 1.72%, ``VDD_SW`` 1.22%, ``VSS`` 1.41%
+   * - line and branch coverage
+     - 98.3%, 96.5%
+     - 98.3%, 96.6%
+   * - mutants, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - placed cells in the top, cell area
+     - 24,262, 3,616.4 um2
+     - 24,280, 3,630.8 um2
+
+The survivors are 3, 21, 26, 98 and 100, as in release 1.2. The node's setup
+slack fell from +32.2 ps to +10.2 ps; its worst path was not compared with
+release 1.2's.
+
+Own checks
+~~~~~~~~~~
+
+The fourth make's own checks, on the final netlists and databases::
+
+    scan_shift: part PASS, 4 chains, 1744 to 1745 flops, 2001 cycles
+    scan_shift: node PASS, 2 chains, 1957 to 1957 flops, 8463 cycles, 1024 sequencer loads, pwr_req high and clamps open throughout
+    four_state: PASS, control outputs known after reset in 5 of 5 scenarios
+    power_down: PASS, 4608 beats checked (1536 against the model, 3072 with zero added), 5147 words forwarded
+    UPF CHECK PASS: 21 commands; 3 supply ports, 3 supply nets, 2 supply sets, 2 domains (UPF only); ...
+    flat_timing: PASS, 3 modes at SS and FF        (func SS setup 2.0 ps, FF hold 9.8 ps)
+    TOP DROP PASS   spread: VDD 1.72%, VDD_SW 1.09%, VSS 1.09%; lumped: VDD 1.72%, VDD_SW 1.22%, VSS 1.41%
+    VIEWS PASS: 49 files in build/handoff
+    check_targets: FAIL, 2 targets missed
+
+The targets check misses the total cell count (250,656 as placed: 24,280 in
+the top and 56,594 in each partition, against about 132,000) and the
+partition's utilization (58.3% against 56% within 2 points). Both stand in
+``signoff/pending`` with their causes. Its other items pass: SLVT shares
+12.0% (partition) and 15.1% (node), 26 SRAMs, the node's floorplan, and a
+drop of 1.700% along the channel straps. ``make signoff`` therefore ended
+with status 2.
 
 Partition
 ---------
 
 The partition's sign-off ran in the first make, beside the node's build,
-and again in the third (the second was stopped during it), with the same
-result::
+and again in the third and fourth (the second was stopped during it), with
+the same result::
 
     SIGNOFF PASS steq_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Then ``signoff run --release`` in the same clone at commit ``4fefa6c``, which
-adds ``signoff/pending`` and its rows and no input of a flow stage::
+adds ``signoff/pending`` and its rows and no input of a flow stage, and again
+at ``c2dde76`` after the fourth make, with the same verdict::
 
     SIGNOFF PASS steq_part (--release): 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -145,9 +256,7 @@ placement trial of ``runs/part_gp_keep.rst`` ran beside this run.
 Not run
 -------
 
-* The node's sign-off and release runs on a clean routed database, and so
-  the node's figures of this RTL.
-* The own checks on the final netlists (scan shift, four-state, power-down,
-  UPF), the targets check, flat timing, the top drop and the hand-off views,
-  which all read the node's ECO.
 * The whole bench at two lanes.
+* A single make from an empty ``build/`` at one commit: the partition's
+  layout and the node's base layout come from the first make, and the
+  fourth found them up to date by the content of their inputs.
