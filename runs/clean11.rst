@@ -166,8 +166,12 @@ Node
      - 24,280, 3,630.8 um2
 
 The survivors are 3, 21, 26, 98 and 100, as in release 1.2. The node's setup
-slack fell from +32.2 ps to +10.2 ps; its worst path was not compared with
-release 1.2's.
+slack fell from +32.2 ps to +10.2 ps. Its worst path at SS now runs from
+``edge_bist_done[0]`` to ``u_bist.pass`` through eight wire buffers and a
+chain of OR gates (0.84 ns of data path), where release 1.2's was
+``u_comb.in_data[40]`` to an entry of the combiner's queue; that BIST path
+was not among release 1.2's listed worst paths. Why the node's placement
+moved the two registers further apart was not traced.
 
 Own checks
 ~~~~~~~~~~
