@@ -261,6 +261,8 @@ Not run
 -------
 
 * The whole bench at two lanes.
-* A single make from an empty ``build/`` at one commit: the partition's
-  layout and the node's base layout come from the first make, and the
-  fourth found them up to date by the content of their inputs.
+* A single make from an empty ``build/`` at one commit was not made here:
+  the partition's layout and the node's base layout come from the first
+  make, and the fourth found them up to date by the content of their
+  inputs. Run ``clean12`` made it afterwards, with the same figures
+  (``runs/clean12.rst``).

@@ -85,3 +85,4 @@ clean11,steq_part,signoff,4.0,0,9.8,0,0,22925,56594,RTL with F7 mended at 0c2c33
 clean11,steq_node,eco,,,,,848,124341,,node ECO stops on DRT-1231 (u_store.g_store[0].u_sram.read_compare/SE); access retry leaves 848 router markers in three makes (0c2c333; a9b5e10 with padding; 94e60ec); pass 2 setup +3.62 ps hold +9.85 ps and 1 slew that repair left; stopped in pass 3; no node sign-off
 eco_session,steq_node,eco,,,,,0,,,clean11's routed node at c2e463d with 8 threads: the ECO's first route stops on DRT-1231 in a new session too; a second detailed_route in that session starts from the stopped run's 848 markers; a new session with the 300 nets near the cell destroyed routes to 0 markers in six iterations
 clean11,steq_node,signoff,10.2,0,10.0,0,0,124341,24280,release 1.3 at c2dde76 (fourth make of the clone); ECO session 1 after DRT-1231 routed to 0 markers; SIGNOFF PASS 28; 185.49 mW; VDD 1.72% VDD_SW 1.22% VSS 1.41%; mutants 27/30 18/20; own checks pass but targets (cells 250656; utilization 58.3%)
+clean12,steq_node,signoff,10.2,0,10.0,0,0,124341,24280,release 1.3 at c2dde76 in one make from an empty build/ (02:23 to 05:57); same verdicts and figures as clean11 (report.json differs only in rtl_simulation_s); partition and node --release PASS 28 and 29; targets check misses cells 250656 and utilization 58.3%
